@@ -1,0 +1,437 @@
+Bokaro-INFL interface
+=====================
+
+Bokaro-INFL inflates DEFLATE streams (RFC 1951) for eight independent
+contexts. Each input block packet carries one 4 KB block of host data,
+compressed on its own, so no match ever needs history from an earlier
+block. This note gives what is seen at the ports, the packet formats, the
+registers, the error codes and the reset sequence. It is the reference for
+the testbench and the reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 875 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - Input fabric clock, 1.0 GHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - fabric_clk
+     - Input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - fabric_clk
+     - Input beat accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - fabric_clk
+     - Input beat, byte 0 in bits 7:0
+   * - ``s_axis_tkeep``
+     - in
+     - 16
+     - fabric_clk
+     - Byte enables
+   * - ``s_axis_tid``
+     - in
+     - 3
+     - fabric_clk
+     - Context of the beat
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - fabric_clk
+     - Last beat of a packet
+   * - ``s_axis_room``
+     - out
+     - 8
+     - fabric_clk
+     - Bit c high while context c can take at least four more beats
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core_clk
+     - Output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core_clk
+     - Output beat taken when high with ``m_axis_tvalid``
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - core_clk
+     - Output beat, byte 0 in bits 7:0
+   * - ``m_axis_tkeep``
+     - out
+     - 16
+     - core_clk
+     - Byte enables
+   * - ``m_axis_tid``
+     - out
+     - 3
+     - core_clk
+     - Context of the beat
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core_clk
+     - Set on record beats (completion, configuration response, abort)
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Held low in functional use; bypasses the reset synchronizers for scan
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, low in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - Scan chain inputs (chain 0 on ``fabric_clk``, 1 to 7 on ``core_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - Scan chain outputs
+
+Both streams follow AXI4-Stream. A beat is transferred on a rising clock
+edge at which TVALID and TREADY are both high. Once asserted, TVALID and
+the beat stay unchanged until the transfer.
+
+Input packets
+-------------
+
+Every input packet begins with a descriptor beat, followed by its payload
+beats. The context is ``s_axis_tid`` and must be the same on every beat of
+a packet. Beats of packets for different contexts may interleave beat by
+beat. Beats of one context are taken in order.
+
+.. list-table:: Descriptor beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - TYPE
+     - 0 block packet, 1 configuration packet
+   * - 15:1
+     - reserved
+     - Ignored
+   * - 31:16
+     - LENGTH
+     - Payload bytes that follow the descriptor
+   * - 63:32
+     - TAG
+     - Returned in the block's completion beat
+   * - 127:64
+     - reserved
+     - Ignored
+
+The payload has ceil(LENGTH / 16) beats. Payload byte i lies in beat i / 16,
+bits 8 * (i mod 16) + 7 down to 8 * (i mod 16). TKEEP is all ones on the
+descriptor and every payload beat except the last, whose TKEEP has its low
+LENGTH - 16 * (beats - 1) bits set. TLAST is set on the last payload beat
+only, or on the descriptor when LENGTH is 0.
+
+A block packet carries the compressed bytes of one 4 KB block, as one or
+more DEFLATE blocks, the last with BFINAL set. The DEFLATE bits are read
+from bit 0 of payload byte 0 onwards, as RFC 1951 section 3.1.1 orders them.
+Bytes after the end of the final DEFLATE block are discarded without error.
+Bits past the end of the payload read as zero, and an iteration that needs
+them ends the block with code 5.
+
+A configuration packet carries one register operation in each payload beat,
+so its LENGTH is a multiple of 16. Operations run in order, after every
+earlier block packet of the same context has completed (its completion beat
+has entered the output queue), and before any later packet of that context
+starts.
+
+.. list-table:: Configuration operation beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 1:0
+     - OP
+     - 1 write, 2 read, 0 and 3 no operation
+   * - 15:8
+     - ADDRESS
+     - Register address
+   * - 63:32
+     - DATA
+     - Write data
+   * - 127:64, 7:2, 31:16
+     - reserved
+     - Ignored
+
+A write has no response. A read returns one configuration response beat on
+the same context.
+
+Framing
+-------
+
+The input unit compares TLAST and TKEEP with LENGTH.
+
+- TLAST on a beat before LENGTH is reached: that beat is the packet's last,
+  and it is marked with a framing error.
+- No TLAST on the beat that reaches LENGTH: the beat is marked with a
+  framing error, and the following beats up to and including the one with
+  TLAST are dropped. The marked beat is passed on only when that TLAST
+  arrives.
+- TKEEP not all ones on a beat that is not the packet's last, or a last beat
+  whose TKEEP does not match LENGTH: that beat is marked with a framing
+  error. Its bytes are taken as if TKEEP were correct.
+
+A block packet with a marked beat ends with error code 7 once the marked
+beat's bits reach the decoder. The data beats and the output length of such
+a block are not specified, and the host discards them. If the final DEFLATE
+block ends before the marked beat is reached, the block may instead complete
+with its decoded result. Either way the next packet of the context starts at
+the next descriptor and decodes exactly. A marked beat of a configuration
+packet is not executed and returns a configuration response with status 3.
+
+Flow control
+------------
+
+``s_axis_room[c]`` is registered and is high while context c has room for
+at least four more beats, counting beats in flight in the input unit. A
+source that interleaves contexts must send a beat of context c only while
+bit c is high, and may then send at most four beats of c after the bit
+falls. ``s_axis_tready`` is registered from a skid buffer and stays high
+outside reset for such a source. A source that ignores ``s_axis_room`` is
+still served correctly, but a beat for a full context waits in the skid
+buffer and holds ``s_axis_tready`` low until its context has room.
+
+Output beats
+------------
+
+Every output beat carries a context on ``m_axis_tid``. Beats of one context
+appear in order. Beats of different contexts interleave in no fixed order.
+
+Data beats have TLAST low. A block's output of n bytes is sent as
+ceil(n / 16) data beats in position order. Beat k carries output bytes 16k to
+16k + 15, byte 16k in bits 7:0. TKEEP is all ones except on the block's last
+data beat, which has its low n - 16k bits set. A block with no output sends
+no data beat.
+
+Record beats have TLAST high and TKEEP all ones. Unused bits are zero.
+
+.. list-table:: Record beat fields
+   :header-rows: 1
+
+   * - Bits
+     - Completion (TYPE 1)
+     - Configuration response (TYPE 2)
+     - Abort (TYPE 3)
+   * - 3:0
+     - TYPE = 1
+     - TYPE = 2
+     - TYPE = 3
+   * - 15:8
+     - error code
+     - status
+     - zero
+   * - 28:16
+     - output length in bytes, 0 to 4096
+     - bits 23:16 register address
+     - zero
+   * - 63:32
+     - TAG of the block packet
+     - read data
+     - zero
+
+Every block packet ends with exactly one completion beat on its context,
+after all of its data beats. The output length counts the bytes sent in the
+block's data beats. A block counts as delivered only when its completion
+beat has been transferred.
+
+Configuration response status: 0 done, 1 unknown register address, 3
+framing error on the operation beat. Read data is zero unless the status is
+0.
+
+Error codes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - OK
+     - The final DEFLATE block ended normally
+   * - 1
+     - BTYPE
+     - Block type 3
+   * - 2
+     - STORED_LEN
+     - Stored block with LEN not the complement of NLEN
+   * - 3
+     - BAD_CODE
+     - HLIT above 286 or HDIST above 30 (as counts), a code-length repeat
+       with no previous length or past HLIT + HDIST, an over-subscribed code,
+       an incomplete code-length code, an incomplete literal/length or
+       distance code other than those allowed below, or a literal/length
+       code without symbol 256
+   * - 4
+     - BAD_SYMBOL
+     - A code that the block's code does not define, literal/length symbol
+       286 or 287, or distance symbol 30 or 31
+   * - 5
+     - INPUT_END
+     - An iteration needs bits past the end of the packet
+   * - 6
+     - OUTPUT_OVERFLOW
+     - A literal or match would take the output past OUT_LIMIT
+   * - 7
+     - FRAMING
+     - A framing error was marked on a beat of the packet
+   * - 8
+     - DISTANCE
+     - Reserved. Not produced by the base revision
+   * - 9 to 255
+     - reserved
+     - Not produced
+
+The first error in stream order ends the block. Except for code 7, the data
+beats carry exactly the bytes produced by the symbols before the failing
+one, and the output length counts them. A literal or match that would
+overflow is not output at all.
+
+The code checks follow zlib. A literal/length code or a distance code that
+has a single code of length one is allowed incomplete, and so is a
+distance code with no codes at all. A symbol that such a code leaves
+undefined is an error (code 4) only when it appears. The code-length code
+must be complete, except that a single code of length one is allowed.
+
+History
+-------
+
+Each context keeps the last 4096 bytes that it wrote in a ring. Output byte
+p of a block is written to ring address p (p is below 4096). A match of
+distance d at position p copies its bytes one at a time, byte p + i taking
+the ring's byte at address (p + i - d) mod 4096, as it stands at that moment.
+A match that reaches before the start of its block therefore copies the
+older bytes that the ring holds there (the base revision reports no error).
+When a block ends, the bytes of its last 16-byte row past its end are
+written as zero. Bytes not written since the last core or fabric reset are
+undefined.
+
+Distances up to 32768 are accepted. Length and distance codes follow RFC
+1951 section 3.2.5.
+
+Registers
+---------
+
+Each context has its own copy of these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - RO
+     - 0x424B0100
+     - Identification
+   * - 0x01
+     - OUT_LIMIT
+     - RW
+     - 4096
+     - Bits 12:0. Most output bytes of one block. Values above 4096 act as
+       4096. Takes effect from the next block packet of the context
+   * - 0x02
+     - BLOCKS
+     - RO
+     - 0
+     - Bits 15:0. Completion beats queued on this context, wrapping
+   * - 0x03
+     - ERRORS
+     - RO
+     - 0
+     - Bits 15:0. Completion beats with a non-zero error code, wrapping
+
+Reads of reserved bits return zero. A write to a read-only or unknown
+address is ignored. BLOCKS and ERRORS are cleared by a core reset only.
+OUT_LIMIT is reset by a core reset only.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and
+released through two-stage synchronizers in their own clock.
+
+While either reset is low, and until both have been high for three
+``fabric_clk`` edges, ``s_axis_tready`` and ``s_axis_room`` are low. They
+fall at the first ``fabric_clk`` edge after either reset falls. A beat taken
+at that edge is discarded with the staged input. While ``core_rst_n`` is low
+``m_axis_tvalid`` is low, from the first ``core_clk`` edge after it falls.
+
+Core reset. Every core unit, the output queue and the registers are
+cleared. The staged input and the fabric side of the input unit are
+cleared too. Every open block of every context is lost.
+
+Fabric reset alone. The fabric side of the input unit and the staged input
+are cleared, and every context's decode state is cleared. Beats already in
+the output queue, completions among them, are still delivered, and the
+registers keep their values.
+
+After either reset ends, and before any other beat of that context that
+follows the reset, one abort beat is sent on each of the eight contexts,
+context 0 first. An abort beat on context c means that every block packet
+of c accepted before it that has not had its completion beat is lost. Input
+is accepted again only when both resets have ended, and no sooner than
+three ``fabric_clk`` edges after that. History contents are undefined after
+either reset.
+
+Ordering
+--------
+
+- Packets of one context are processed in order, blocks and configuration
+  packets alike.
+- The order of beats of different contexts on ``m_axis`` is free.
+- A configuration read of BLOCKS or ERRORS counts every completion of the
+  context that precedes it in that context's packet order.
+- When ``m_axis_tready`` is held low, no beat is lost and no context
+  overtakes its own order.
+- Throughput: with the sustained workload, all eight contexts busy and
+  the source following ``s_axis_room``, the block delivers at least four
+  output bytes per ``core_clk`` cycle.
