@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. Only faults shown with a
+failing case were kept. Every fix below is in the plan and the interface
+note. The last column names the bench run (``+test=NAME``) or flow step that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A context became ready only after leaving stage 4, so the registered
+       grant steered the RAM one or two cycles late. Each iteration took 5
+       to 6 cycles and throughput fell to 3.1 to 3.7 bytes per cycle.
+     - High
+     - The next iteration is picked in stage 3 from readiness predicted
+       there. The RAM's input latch is the loop register. Unpicked contexts
+       park.
+     - Assertion in ``bk_decode_pipe`` that a ready context reads its table
+       every fourth cycle. ``workload`` (bytes per cycle)
+   * - R2
+     - One ``s_axis_tready`` in front of 16 beats per context. A source
+       sending a 103-beat packet whole blocked the stream at beat 17 for
+       about 5,700 cycles, about 0.7 bytes per cycle.
+     - High
+     - ``s_axis_room[7:0]``, registered, for per-context flow control, and
+       ``s_axis_tready`` registered from a skid buffer.
+     - ``workload`` (interleaving source), ``whole_packets``
+   * - R3
+     - A reset of one domain alone lost accepted blocks. A fabric reset
+       discarded a staged block that never got a completion, a core reset
+       cleared a queued completion, and beats were accepted after
+       ``core_rst_n`` fell.
+     - High
+     - The staging crossing is reset as one piece by either reset.
+       ``s_axis_tready`` and ``s_axis_room`` are low while either reset is
+       active. After every reset one abort beat per context covers every
+       accepted block without a completion.
+     - ``core_reset``, ``fabric_reset``
+   * - R4
+     - A Gray pointer reset on one side alone jumped several bits, so the
+       other side could sample 14 or 15 and read a stale entry as a
+       descriptor.
+     - Medium
+     - Both pointer sets and their synchronizers clear together and then
+       change only by Gray steps.
+     - ``pointer_sweep`` (resets at many pointer values, jittered clock
+       phase)
+   * - R5
+     - Staging held only TDATA. TLAST on beat 50 of a 103-beat packet made
+       the core read the next packet's descriptor as block data.
+     - High
+     - Two flags per staging entry (last beat, framing error) cross with
+       the entry under the same pointers. The beat that reaches the length
+       is published only with its TLAST. Beats past the length are dropped.
+     - ``framing`` (TLAST early and late, TKEEP short, each followed by a
+       good block)
+   * - R6
+     - Distances over 4096 and output over 4 KB broke the ring. Distance
+       8193 read as 1 in 13 bits, distance 4120 gave old or new bytes
+       depending on write timing, and length-258 matches ran past 4 KB.
+     - High
+     - The bank is exactly a 4 KB ring, with forwarding keyed on the
+       wrapped source row. Records carry the distance modulo 4096 with a
+       flag for 4096 and above. Output past OUT_LIMIT (at most 4096) ends
+       the block with code 6.
+     - ``ring``, ``errors`` (a block that expands past 4 KB)
+   * - R7
+     - Copy grants did not book the bank's write slot. A length-258 match at
+       distance 100 was granted four reads in a row and a completed row was
+       lost.
+     - Medium
+     - The copy pick books the read cycle and the later write cycle of a
+       completed row. The write buffer holds every row in flight and
+       forwards from all of them.
+     - ``copy_hazards`` (length 258 at distances 17 and 100),
+       ``backpressure`` (50 stalled cycles mid-match), assertion of one
+       access per bank per cycle in ``bk_copy_engine``
+   * - R8
+     - One kept source row was shared by all contexts. Contexts 1 and 6
+       alternating straddling matches overwrote each other's row.
+     - Medium
+     - A tagged kept row per context.
+     - ``copy_hazards`` (contexts 1 and 6 together), bench watchdog
+   * - R9
+     - The builder rejected codes that RFC 1951 allows incomplete, such as
+       a single one-bit distance code or no distance codes.
+     - Medium
+     - Accept a single one-bit lit/len or distance code and an empty
+       distance code. The code-length code stays strict. An undefined
+       symbol is an error only where it appears.
+     - ``block_types``, with the expected output checked against zlib
+   * - R10
+     - A rotated fakeram's M4 pins can be reached only by a V4 via whose M4
+       enclosure lies inside the macro's M4 obstruction. This would show
+       only at detailed routing.
+     - Medium
+     - Pin access is proven at the floorplan by the router's pin-access
+       step, in CI.
+     - Pin-access check on the floorplan database (``make ci``)
+   * - R11
+     - The cell ceiling of 100,000 is twice the 50,000 estimate.
+     - Medium
+     - None. The ceiling allows for synthesis settings, which alone move
+       the count by half. The planned size stays about 50,000, and the first
+       synthesis's count is recorded in ``runs/``.
+     - First synthesis count in ``runs/``, sign-off size check
+   * - R12
+     - At the end of a packet about 20 valid bits remain and no more input
+       comes, so a rule of 63 valid bits never issued the last iterations.
+     - Medium
+     - A context is also ready once its packet's last word is merged. Bits
+       past the end read as zero, and an iteration that consumes them ends
+       the block with code 5.
+     - ``block_types`` and ``errors``, with the bench watchdog on every
+       completion

@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+Bokaro-INFL is delivered as a hard block with its routed database, GDS,
+LEF, Liberty per corner, netlist, SPEF and one SDC per mode. These notes
+list what the chip around it must provide.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` at 875 MHz enters on the north edge and ``fabric_clk`` at
+  1.0 GHz on the south edge. The two are asynchronous, and the block needs
+  no phase relation between them.
+- ``core_rst_n`` and ``fabric_rst_n`` may be asserted at any time,
+  asynchronously. Each is released inside the block through a two-stage
+  synchronizer in its own clock. Both clocks must run while a reset is
+  released.
+- After any reset the block sends one abort beat per context. The host
+  must treat every block of that context without a completion beat as lost
+  and send it again.
+
+Input source
+------------
+
+- The source should interleave block packets of different contexts beat
+  by beat and send a beat for context c only while ``s_axis_room[c]`` is
+  high. It may send up to four beats of c after the bit falls. A source
+  that ignores ``s_axis_room`` is served correctly but can stall the whole
+  stream behind one full context, which costs most of the throughput.
+- ``s_axis_tready`` and ``s_axis_room`` are registered. Inputs have 400 ps
+  of the fabric clock period outside the block.
+
+Output sink
+-----------
+
+- ``m_axis_*`` outputs are registered and leave 500 ps of the core clock
+  period outside the block. ``m_axis_tready`` may be held low for any time
+  without loss.
+- Beats of different contexts interleave. The sink must sort them by
+  ``m_axis_tid``.
+
+Test
+----
+
+- ``test_mode`` is static and low in functional use. It bypasses the reset
+  synchronizers for scan.
+- ``scan_en`` selects shift. In shift mode both clocks run at 100 MHz and
+  every port has 2 ns of budget outside the block.
+- There are 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 is
+  clocked by ``fabric_clk`` and chains 1 to 7 by ``core_clk``. The flops of
+  ASAP7's scan cells have only an inverted output, so a chain may invert.
+  The chain lengths and inversions are given with the scan views.
+
+Power
+-----
+
+The block's supply pins are the M9 straps of VDD and VSS. The chip grid
+must connect to them at the pitch given in the sign-off configuration's
+supply sources. The static IR drop inside the block is at most 3% of the
+supply at the workload's power. The chip grid's own drop comes on top of
+this, so the chip budget must share the total between the levels.

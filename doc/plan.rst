@@ -1,0 +1,293 @@
+Bokaro-INFL plan
+================
+
+Bokaro-INFL inflates DEFLATE streams (RFC 1951) on the read path of an SSD
+controller. Four instances share the controller's 14 GB/s PCIe Gen5 x4 read
+path, so each one must deliver 3.5 GB/s. At 875 MHz that is 4.0 output bytes
+per core cycle. The host compresses every 4 KB block on its own, so a match
+never reaches outside its block and each context needs only 4 KB of history.
+
+The block is one flat level, ``bokaro``, in ASAP7. A second configuration,
+``bokaro_eco``, takes one functional change on the routed database. The
+ports, packets, registers and resets are specified in the interface note
+(``doc/interface.rst``) and the signals between the units in the unit note
+(``doc/units.rst``).
+
+Data flow
+---------
+
+Input beats arrive on ``fabric_clk`` and are staged per context. The core
+side parses each packet's descriptor and refills the context's bit window.
+The table builder owns a context's bits from a DEFLATE block header until
+its decode tables are loaded. The context's decode pipeline then resolves
+one literal, one whole match or end-of-block per iteration and pushes a
+record into the context's symbol queue. Literals enter the context's write
+combiner directly. Matches pass through the copy engine, which reads the
+context's history bank. Every completed 16-byte row is written to the bank
+and sent to the output packer as one beat.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+   * - Input unit, fabric side
+     - ``bk_input_fabric``
+     - fabric_clk
+   * - Input unit, core side
+     - ``bk_input_core``
+     - core_clk
+   * - Table builder
+     - ``bk_table_builder``
+     - core_clk
+   * - Decode pipeline (two) with its picker
+     - ``bk_decode_pipe``, ``bk_pipe_pick``
+     - core_clk
+   * - Copy engine, history banks, copy picker
+     - ``bk_copy_engine``, ``bk_scheduler``
+     - core_clk
+   * - Output packer
+     - ``bk_output_packer``
+     - core_clk
+   * - Registers
+     - ``bk_config``
+     - core_clk
+   * - Wrappers
+     - ``bk_table_ram``, ``bk_history_ram``, ``bk_stage_ram``,
+       ``bk_clock_gate``, ``bk_sync``, ``bk_reset_sync``
+     -
+
+Contexts 0 to 3 belong to pipeline 0 and contexts 4 to 7 to pipeline 1.
+Context c uses history bank c and the quarter c mod 4 of its pipeline's
+table RAM.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Clock
+   * - History, 4 KB per context
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - core_clk
+   * - Decode tables, 512 words per context
+     - ``fakeram7_2048x39``
+     - 2
+     - 20.33 x 166.6
+     - core_clk
+   * - Staging, 16 beats per context
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - fabric_clk write, core_clk read
+
+The macros total 18,572 um2. The kit's fakeregfile model has the wrong
+ports and the fakeram models OR their writes, so we keep our own
+behavioural models with the LEF pins in ``rtl/macros/``. The macros have
+typical timing views only, so every corner derates them by 10%.
+
+Decode loop
+-----------
+
+Each pipeline interleaves four contexts, so a context's decode loop, from
+table address to next table address with the read, must close in four
+cycles. The lit/len code is decoded by code length. Each context holds, in
+registers behind a clock gate, the limit and the index offset of each code
+length from 1 to 15 for the lit/len code and for the distance code, and the
+30 distance symbols in index order. The table RAM holds the sorted lit/len
+symbols, four 9-bit symbols per word.
+
+.. list-table:: Loop stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1 Read
+     - The RAM returns the word at the latched address
+   * - 2 Symbol
+     - Pick and classify the symbol, skip the length code and its extra
+       bits, compare the distance code against the distance limits
+   * - 3 Distance
+     - Distance symbol, base and extra bits, total bits of the iteration,
+       window shift. The context's next iteration is picked here
+   * - 4 Next
+     - Compare the next code against the lit/len limits, form its index and
+       drive it onto the RAM address pins
+
+The RAM's own input latch is the loop register. An iteration consumes at
+most 48 bits (15 + 5 + 15 + 13) and stage 4 looks 15 bits further, so a
+context is ready when its window will hold at least 63 valid bits after the
+current iteration, or when its packet's last word has been merged.
+
+Loop budget at 875 MHz. The period is 1142.8 ps. Setup uncertainty takes
+35 ps and the 5% derate about 55 ps of a full-period path, which leaves
+about 1050 ps of logic and wire per stage. The table RAM's clock-to-output
+and setup come out of stages 1 and 4. The tables lie 167 um along the south
+edge, so stage 4's address wires and stage 1's read data cross up to 167 um
+of the macro edge. The stage registers are placed in order along that edge.
+
+Scheduler
+---------
+
+Every cycle the scheduler picks, round-robin, one ready context for each
+pipeline and one for the copy engine, and registers the three grants. The
+pick loop, from the ready and bank-busy masks to the grant registers, is one
+cycle. Each pipeline's picker sits beside its pipeline. The copy picker sits
+beside the copy engine and books each bank's read cycle and, for a chunk
+that completes a row, the later write cycle, so that a bank never sees two
+accesses in one cycle.
+
+Copy engine and history
+-----------------------
+
+Bank c holds context c's current block at row position / 16 and behaves as
+a 4 KB ring. The copy engine serves one context per cycle and copies up to
+``COPY_BYTES`` bytes of a match (16 in this revision). Each context keeps a
+tagged copy of the last source row it read, so a long match needs one new
+read per cycle. Sources that are still in the context's write combiner or in
+the bank's write buffer are forwarded byte by byte, keyed on the wrapped
+source row. The banks of each side share one read bus and one write bus,
+with the selection registered beside each bank. A lone long match on one
+bank runs at 8 bytes per cycle (one read and one write per row).
+
+Throughput budget
+-----------------
+
+We estimate the workload from synthetic log-like 4 KB blocks at about
+2.3:1. Such a block holds about 1,260 literals and 410 matches (mean length
+7), about 75 code-length symbols and 60 to 80 used codes, so about 1,670
+iterations. One context takes 4 cycles per iteration, so about 6,700 cycles
+of decoding. The header takes 100 to 300 cycles and the table fill at most
+320, so a context finishes a block in about 7,200 cycles, and eight contexts
+deliver 8 x 4096 / 7,200 = 4.5 bytes per cycle. That is 12% over the 4.0
+required, so the workload run on RTL must show at least 4.4 before RTL
+freeze. The copy engine has about 7 bytes per cycle of capacity and the
+packer 16. These figures hold only while the source follows
+``s_axis_room`` and every context stays fed.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ps)
+     - Setup / hold uncertainty (ps)
+   * - core_clk
+     - ``core_clk``
+     - 1142.8
+     - 35 / 8
+   * - fabric_clk
+     - ``fabric_clk``
+     - 1000
+     - 30 / 8
+   * - shift mode, both clocks
+     - same ports
+     - 10000
+     - as above
+
+The clocks are asynchronous. The only crossing is the staging store. Beat
+data is never timed across the clocks, because the RAM is the crossing and
+its entries are read only behind a synchronized Gray pointer. Pointer bits
+cross through two-flop synchronizers. Crossing paths are bounded with
+``set_max_delay -ignore_clock_latency`` at 1000 ps and ``set_false_path
+-hold``, so that no path between the clocks is left unconstrained.
+
+The modes are ``func`` and ``shift``. Full scan uses SDFHx* flops, swapped
+in after the floorplan and stitched by location after the first global
+placement, in 8 chains (chain 0 on fabric_clk, chains 1 to 7 on core_clk).
+The two flops of each reset synchronizer are the only unscanned flops, and
+``test_mode`` bypasses them. Clock gates are ICGx1 cells behind
+``bk_clock_gate`` with their test enable on ``scan_en``.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay (ps)
+     - Left for the block (ps)
+   * - ``s_axis_*`` inputs
+     - fabric_clk
+     - 400
+     - 1000 - 400 - 30 = 570
+   * - ``s_axis_tready``, ``s_axis_room``
+     - fabric_clk
+     - 400
+     - 570
+   * - ``m_axis_*`` outputs
+     - core_clk
+     - 500
+     - 1142.8 - 500 - 35 = 607.8
+   * - ``m_axis_tready``
+     - core_clk
+     - 500
+     - 607.8
+   * - every port, shift mode
+     - both
+     - 2000
+     - about 8000
+
+Every output is driven from a register and every input goes to a register,
+so each port path is one register, the pin wire and a buffer. The delays
+count from the mean clock arrival at the registers. Ports are driven by
+BUFx4_ASAP7_75t_R and loaded with 10 fF.
+
+Floorplan
+---------
+
+The outline is 4:1, wide. The read-path ECC engine lies to the south and
+the host DMA to the north, so the input pins are on the south edge and the
+output pins on the north edge.
+
+::
+
+  north: m_axis pins and core_clk in the middle third
+  +--------------------------------------------------------------------+
+  | [H0][H1]      output packer, write combiners           [H4][H5]    |
+  |  bank channel      copy engine, bank buses          bank channel   |
+  | [H2][H3]                                                [H6][H7]    |
+  |  pipeline 0 logic   scheduler, builder, input core  pipeline 1 logic|
+  | [====== table 0 ======]      [S0][S1]      [====== table 1 ======] |
+  +--------------------------------------------------------------------+
+  south: s_axis pins and fabric_clk in the middle third
+
+- The table RAMs lie flush with the south edge at the west and east
+  corners, long side along x, pins facing north, read-data end toward the
+  centre where the symbol queues are.
+- The history banks stand in two rows per side, the upper row flush with
+  the north edge, both rows facing a channel of at least 14 um that holds
+  the per-bank registers and the bank buses.
+- The staging RAMs sit south centre, a few microns in from the edge.
+- Every macro has a 2 um halo.
+
+Outline. The estimate before synthesis is 7,000 to 7,500 um2 of standard
+cells with scan. With the 18,572 um2 of macros at 54% starting utilization,
+the core is (7,250 + 18,572) / 0.54 = 47,800 um2, so about 438 x 109 um. Two
+tables of 166.6 um take 333 um of the width and leave about 100 um in the
+south centre. The first synthesis with scan sets the final figure.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 carry the rails, M5 and M6 straps run over the core and across
+the rotated macros' M4 rails, and M7 to M9 carry straps whose M9 segments
+are the block's supply pins. Signal routing stops at M7. The static IR
+limit is 3% per rail at the workload's power, with each history bank at
+1.5 mW, each table RAM at 2.0 mW and each staging RAM at 0.6 mW. Sign-off
+feeds the grid at points on the M9 straps that stand for the chip grid's
+connections. The chip grid above this block takes its own share of the
+drop, so the 3% here is the block's share alone.
