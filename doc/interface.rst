@@ -336,7 +336,7 @@ The code checks follow zlib. A literal/length code or a distance code that
 has a single code of length one is allowed incomplete, and so is a
 distance code with no codes at all. A symbol that such a code leaves
 undefined is an error (code 4) only when it appears. The code-length code
-must be complete, except that a single code of length one is allowed.
+must always be complete.
 
 History
 -------
