@@ -1,0 +1,54 @@
+# CLOCKS
+create_clock -name core_clk -period 10000.0 [get_ports core_clk]
+create_clock -name fabric_clk -period 10000.0 [get_ports fabric_clk]
+set_clock_uncertainty -setup 35.0 [get_clocks core_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks {core_clk fabric_clk}]
+
+# MODE
+# Shift mode: every scan flop takes SI, clock gates are open and the reset
+# synchronizers are bypassed. The tester holds both resets released while it
+# shifts, since a bypassed reset would otherwise reach both clock domains.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports fabric_rst_n]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The SRAM macros have a typical view only, so they carry 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeregfile_128x64}]
+
+source /opt/signoff/sdc.tcl
+
+# FABRIC SIDE
+set fabric [at_mean_arrival fabric_clk]
+set fabric_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tid[*] s_axis_tlast scan_in[0]}]
+set fabric_outputs [get_ports {s_axis_tready s_axis_room[*] scan_out[0]}]
+set_input_delay {*}$fabric -max 2000.0 $fabric_inputs
+set_input_delay {*}$fabric -min 0.0 $fabric_inputs
+set_output_delay {*}$fabric -max 2000.0 $fabric_outputs
+set_output_delay {*}$fabric -min 0.0 $fabric_outputs
+
+# CORE SIDE
+set core [at_mean_arrival core_clk]
+set core_inputs [get_ports {m_axis_tready scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tid[*] m_axis_tlast scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 2000.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 2000.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# CLOCK CROSSINGS
+# The clocks stay asynchronous in shift mode, so paths between them keep the
+# functional bound and skip hold.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
