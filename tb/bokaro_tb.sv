@@ -1,0 +1,1152 @@
+`timescale 1ns/1ps
+
+module bokaro_tb;
+
+  // SIZES AND LIMITS
+  localparam int NUM_CTX = 8;
+  localparam int MAX_BEATS = 16384;
+  localparam int JUDGE_EDGE = 4;            // first edge of each clock at which the ports are judged
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int MAX_CYCLES = 1000000;
+  localparam int DRAIN_CYCLES = 200;
+  localparam int SMALL_PACKET_BEATS = 12;
+  localparam int LONG_MATCH = 258;
+  localparam int MATCH_DISTANCE_MAX = 128;
+  localparam int MATCH_STALL_CYCLES = 50;
+  localparam int SWEEP_RESETS = 24;
+  localparam real QUIET_NS = 0.08;          // keep reset edges this far from any clock edge
+
+  // RECORD TYPES
+  localparam logic [3:0] TYPE_COMPLETION = 4'd1;
+  localparam logic [3:0] TYPE_RESPONSE = 4'd2;
+  localparam logic [3:0] TYPE_ABORT = 4'd3;
+
+  // M_AXIS_TREADY POLICIES
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_MOSTLY, READY_HUNT, READY_HOLD} ready_policy_t;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic core_rst_n;
+  logic fabric_clk;
+  logic fabric_rst_n;
+  real core_period;
+  real fabric_period;
+  real fabric_rise_time;
+  real fabric_next_rise;
+  bit fabric_jitter;
+
+  // PORTS
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic [15:0] s_axis_tkeep;
+  logic [2:0] s_axis_tid;
+  logic s_axis_tlast;
+  logic [7:0] s_axis_room;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0] m_axis_tkeep;
+  logic [2:0] m_axis_tid;
+  logic m_axis_tlast;
+  logic [7:0] scan_out;
+
+  bokaro dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tid(s_axis_tid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_room(s_axis_room),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tlast(m_axis_tlast),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // RUN SELECTION
+  string test_name;
+  bit follow_room;                          // every run but whole_packets
+  bit reset_run;                            // core_reset, fabric_reset, pointer_sweep
+  bit failed;
+
+  // CASE FILES
+  // A word is {3'b000, loose, tlast, tid, tkeep, tdata}, and word 0 holds the count.
+  logic [151:0] in_mem [MAX_BEATS];
+  logic [151:0] exp_mem [MAX_BEATS];
+  int in_count;
+  int exp_count;
+
+  // INPUT PACKETS PER CONTEXT
+  int in_list [NUM_CTX][$];                 // in_mem index of each beat
+  int packet_start [NUM_CTX][$];            // first in_list entry of each packet
+  int packet_beats [NUM_CTX][$];
+  bit packet_block [NUM_CTX][$];
+  int packet_units [NUM_CTX][$];            // record beats that the packet returns
+  int packet_epoch [NUM_CTX][$];            // epoch when its first beat was taken, -1 before
+  bit packet_done [NUM_CTX][$];
+  bit packet_lost [NUM_CTX][$];
+  int packet_exp_end [NUM_CTX][$];          // exp_list position after its last record beat
+  int total_packets;
+
+  // EXPECTED BEATS PER CONTEXT
+  int exp_list [NUM_CTX][$];                // exp_mem index of each beat
+  int exp_packet [NUM_CTX][$];              // packet that produces it, reset runs only
+  bit exp_stall [NUM_CTX][$];               // backpressure: stall after this beat
+
+  // SOURCE
+  int src_packet [NUM_CTX];                 // packet being sent or next to send
+  int src_beat [NUM_CTX];                   // beats of it taken so far
+  bit offer_valid;
+  int offer_ctx;
+  int last_ctx;
+  int whole_ctx;
+  bit source_pause;
+  int beats_after_room [NUM_CTX];
+  int fabric_edge;
+  int fabric_reset_edges;
+  int fabric_release_edges;
+  bit input_open;
+  bit prev_in_held;
+  logic [147:0] prev_in_beat;
+
+  // RESET BOOKKEEPING
+  int epoch;
+  bit abort_owed [NUM_CTX];
+  bit core_cleared [NUM_CTX];
+  int last_abort_ctx;
+  int resets_applied;
+
+  // OUTPUT CHECKER
+  int out_pos [NUM_CTX];
+  int core_cycle;
+  int core_reset_edges;
+  bit out_held;
+  logic [147:0] out_held_beat;
+  int idle_cycles;
+  ready_policy_t ready_policy;
+  bit draining;
+  int stall_left;
+  int match_stalls;
+  bit completion_waiting;
+  int waiting_ctx;
+
+  // THROUGHPUT
+  bit ctx_started [NUM_CTX];
+  int started_count;
+  bit window_open;
+  bit window_closed;
+  int window_start;
+  int window_end;
+  real window_start_ns;
+  real window_end_ns;
+  longint window_bytes;
+  longint total_bytes;
+  int first_data_cycle;
+  int last_record_cycle;
+
+  // HELPERS
+  function automatic logic [127:0] word_data(input logic [151:0] word);
+    return word[127:0];
+  endfunction
+
+  function automatic logic [15:0] word_keep(input logic [151:0] word);
+    return word[143:128];
+  endfunction
+
+  function automatic int word_ctx(input logic [151:0] word);
+    return int'(word[146:144]);
+  endfunction
+
+  function automatic logic word_last(input logic [151:0] word);
+    return word[147];
+  endfunction
+
+  function automatic logic word_loose(input logic [151:0] word);
+    return word[148];
+  endfunction
+
+  function automatic logic [127:0] keep_mask(input logic [15:0] keep);
+    logic [127:0] mask;
+    for (int i = 0; i < 16; i++)
+      mask[8 * i +: 8] = {8{keep[i]}};
+    return mask;
+  endfunction
+
+  function automatic string beat_text(input logic [2:0] ctx, input logic last, input logic [15:0] keep,
+                                      input logic [127:0] data);
+    return $sformatf("ctx %0d tlast %0d tkeep %04h tdata %032h", ctx, last, keep, data);
+  endfunction
+
+  task automatic fail(input string message);
+    if (!failed)
+      $display("BENCH FAIL %s: %s (core cycle %0d, %0.3f ns)", test_name, message, core_cycle, $realtime);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  // CASE LOADING
+  task automatic load_cases();
+    string in_file;
+    string exp_file;
+    int first;
+    int position;
+
+    in_file = {"tests/cases/", test_name, ".in.hex"};
+    exp_file = {"tests/cases/", test_name, ".exp.hex"};
+    $readmemh(in_file, in_mem);
+    $readmemh(exp_file, exp_mem);
+    in_count = int'(in_mem[0][31:0]);
+    exp_count = int'(exp_mem[0][31:0]);
+    if (in_count < 1 || in_count >= MAX_BEATS || exp_count < NUM_CTX || exp_count >= MAX_BEATS) begin
+      fail($sformatf("case files hold %0d input and %0d expected beats", in_count, exp_count));
+      return;
+    end
+
+    // split the input into packets
+    for (int i = 1; i <= in_count; i++)
+      in_list[word_ctx(in_mem[i])].push_back(i);
+    total_packets = 0;
+    for (int c = 0; c < NUM_CTX; c++) begin
+      first = 0;
+      for (int k = 0; k < in_list[c].size(); k++) begin
+        if (word_last(in_mem[in_list[c][k]])) begin
+          packet_start[c].push_back(first);
+          packet_beats[c].push_back(k - first + 1);
+          packet_block[c].push_back(!word_data(in_mem[in_list[c][first]])[0]);
+          packet_units[c].push_back(response_count(c, first, k - first + 1));
+          packet_epoch[c].push_back(-1);
+          packet_done[c].push_back(1'b0);
+          packet_lost[c].push_back(1'b0);
+          packet_exp_end[c].push_back(0);
+          total_packets++;
+          first = k + 1;
+        end
+      end
+      if (first != in_list[c].size()) begin
+        fail($sformatf("input of context %0d ends inside a packet", c));
+        return;
+      end
+    end
+
+    // expected beats, without the aborts of the first reset
+    for (int i = 1; i <= exp_count; i++)
+      exp_list[word_ctx(exp_mem[i])].push_back(i);
+    for (int c = 0; c < NUM_CTX; c++) begin
+      if (exp_list[c].size() == 0 || !is_abort(exp_mem[exp_list[c][0]])) begin
+        fail($sformatf("expected beats of context %0d do not start with an abort beat", c));
+        return;
+      end
+      void'(exp_list[c].pop_front());
+      for (int k = 0; k < exp_list[c].size(); k++) begin
+        exp_packet[c].push_back(-1);
+        exp_stall[c].push_back(1'b0);
+      end
+    end
+
+    // tie expected record beats to their packets
+    if (reset_run) begin
+      for (int c = 0; c < NUM_CTX; c++) begin
+        position = 0;
+        for (int k = 0; k < packet_start[c].size(); k++) begin
+          for (int unit = 0; unit < packet_units[c][k]; unit++) begin
+            while (position < exp_list[c].size() && !word_last(exp_mem[exp_list[c][position]])) begin
+              exp_packet[c][position] = k;
+              position++;
+            end
+            if (position == exp_list[c].size()) begin
+              fail($sformatf("context %0d: fewer expected records than its input packets return", c));
+              return;
+            end
+            exp_packet[c][position] = k;
+            position++;
+          end
+          packet_exp_end[c][k] = position;
+        end
+        if (position != exp_list[c].size()) begin
+          fail($sformatf("context %0d: more expected beats than its input packets return", c));
+          return;
+        end
+      end
+    end
+
+    if (test_name == "backpressure")
+      for (int c = 0; c < NUM_CTX; c++)
+        mark_long_matches(c);
+  endtask
+
+  function automatic int response_count(input int ctx, input int first, input int beats);
+    int count;
+    logic [127:0] data;
+
+    if (!word_data(in_mem[in_list[ctx][first]])[0])
+      return 1;
+    count = 0;
+    for (int k = 1; k < beats; k++) begin
+      data = word_data(in_mem[in_list[ctx][first + k]]);
+      if (data[1:0] == 2'd2)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit is_abort(input logic [151:0] word);
+    return word_last(word) && word_data(word)[3:0] == TYPE_ABORT;
+  endfunction
+
+  // Marks the beat two rows into every stretch of at least 258 bytes that repeats the bytes d
+  // earlier (d up to 128), so that the output can be stalled while such a match is sent.
+  function automatic void mark_long_matches(input int ctx);
+    byte unsigned block_bytes [4096];
+    int beat_pos [256];
+    int length;
+    int beats;
+    int run;
+    int start;
+    bit marked [256];
+    bit clash;
+    logic [151:0] word;
+
+    length = 0;
+    beats = 0;
+    for (int k = 0; k < exp_list[ctx].size(); k++) begin
+      word = exp_mem[exp_list[ctx][k]];
+      if (!word_last(word)) begin
+        if (beats < 256) begin
+          beat_pos[beats] = k;
+          for (int i = 0; i < 16; i++)
+            if (word_keep(word)[i] && length < 4096) begin
+              block_bytes[length] = word_data(word)[8 * i +: 8];
+              length++;
+            end
+          beats++;
+        end
+      end else begin
+        for (int b = 0; b < 256; b++)
+          marked[b] = 1'b0;
+        for (int distance = 1; distance <= MATCH_DISTANCE_MAX; distance++) begin
+          run = 0;
+          for (int p = distance; p < length; p++) begin
+            if (block_bytes[p] == block_bytes[p - distance])
+              run++;
+            else
+              run = 0;
+            if (run == LONG_MATCH) begin
+              start = p - LONG_MATCH + 1;
+              clash = 1'b0;
+              for (int b = start / 16; b <= p / 16; b++)
+                clash |= marked[b];
+              if (!clash && (start + 32) / 16 < beats) begin
+                for (int b = start / 16; b <= p / 16; b++)
+                  marked[b] = 1'b1;
+                exp_stall[ctx][beat_pos[(start + 32) / 16]] = 1'b1;
+              end
+            end
+          end
+        end
+        length = 0;
+        beats = 0;
+      end
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin : core_clock
+    real rise;
+    real period;
+
+    core_clk = 1'b0;
+    core_period = 1.1428;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    rise = 0.377;
+    forever begin
+      #(rise - $realtime);
+      core_clk = 1'b1;
+      #(rise + core_period / 2.0 - $realtime);
+      core_clk = 1'b0;
+      rise += core_period;
+    end
+  end
+
+  // The pointer_sweep run moves every fabric edge by up to 0.25 ns around its nominal time, so the
+  // phase between the clocks changes from cycle to cycle while the mean period stays 1.0 ns.
+  initial begin : fabric_clock
+    real nominal;
+    string name;
+
+    fabric_clk = 1'b0;
+    fabric_period = 1.0;
+    fabric_jitter = $value$plusargs("test=%s", name) && name == "pointer_sweep";
+    nominal = 0.811;
+    fabric_rise_time = 0.0;
+    fabric_next_rise = nominal;
+    forever begin
+      #(fabric_next_rise - $realtime);
+      fabric_clk = 1'b1;
+      fabric_rise_time = fabric_next_rise;
+      nominal += fabric_period;
+      fabric_next_rise = nominal;
+      if (fabric_jitter)
+        fabric_next_rise += real'($urandom_range(0, 500)) / 1000.0 - 0.25;
+      #((fabric_rise_time + fabric_next_rise) / 2.0 - $realtime);
+      fabric_clk = 1'b0;
+    end
+  end
+
+  // RESET CONTROL
+  task automatic quiet_moment();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    if ($realtime - fabric_rise_time < QUIET_NS || fabric_next_rise - $realtime < QUIET_NS)
+      #(0.2);
+  endtask
+
+  task automatic assert_reset(input bit core);
+    quiet_moment();
+    if (core)
+      core_rst_n = 1'b0;
+    else
+      fabric_rst_n = 1'b0;
+    source_pause = 1'b0;
+    resets_applied++;
+  endtask
+
+  task automatic release_reset(input bit core);
+    quiet_moment();
+    if (core)
+      core_rst_n = 1'b1;
+    else
+      fabric_rst_n = 1'b1;
+    if (core_rst_n && fabric_rst_n) begin
+      epoch++;
+      for (int c = 0; c < NUM_CTX; c++)
+        abort_owed[c] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_edges(input bit core, input int count);
+    repeat (count) begin
+      if (core)
+        @(posedge core_clk);
+      else
+        @(posedge fabric_clk);
+    end
+  endtask
+
+  // SOURCE
+  function automatic bit source_finished();
+    if (offer_valid)
+      return 1'b0;
+    for (int c = 0; c < NUM_CTX; c++)
+      if (src_packet[c] < packet_start[c].size())
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int unsent_packets();
+    int count;
+    count = 0;
+    for (int c = 0; c < NUM_CTX; c++)
+      count += packet_start[c].size() - src_packet[c];
+    return count;
+  endfunction
+
+  function automatic bit has_packet(input int ctx);
+    return src_packet[ctx] < packet_start[ctx].size();
+  endfunction
+
+  function automatic logic [151:0] next_source_word(input int ctx);
+    return in_mem[in_list[ctx][packet_start[ctx][src_packet[ctx]] + src_beat[ctx]]];
+  endfunction
+
+  task automatic take_beat();
+    int c;
+    int k;
+
+    c = offer_ctx;
+    k = src_packet[c];
+    if (src_beat[c] == 0)
+      packet_epoch[c][k] = epoch;
+    src_beat[c]++;
+    if (src_beat[c] == packet_beats[c][k]) begin
+      src_packet[c]++;
+      src_beat[c] = 0;
+    end
+    offer_valid = 1'b0;
+    if (!s_axis_room[c])
+      beats_after_room[c]++;
+    if (follow_room && beats_after_room[c] > 4)
+      fail($sformatf("source sent a fifth beat of context %0d after s_axis_room fell", c));
+  endtask
+
+  // While a reset is low the source drops every packet that it has started and offers the next
+  // descriptor, which then waits on the port until the design takes it after the reset.
+  task automatic choose_in_reset();
+    for (int c = 0; c < NUM_CTX; c++)
+      if (src_beat[c] != 0) begin
+        if (offer_valid && offer_ctx == c)
+          offer_valid = 1'b0;
+        src_packet[c]++;
+        src_beat[c] = 0;
+      end
+    if (offer_valid)
+      return;
+    for (int step = 1; step <= NUM_CTX; step++) begin
+      int c;
+      c = (last_ctx + step) % NUM_CTX;
+      if (has_packet(c)) begin
+        offer_valid = 1'b1;
+        offer_ctx = c;
+        last_ctx = c;
+        whole_ctx = c;
+        return;
+      end
+    end
+  endtask
+
+  task automatic choose_beat();
+    if (offer_valid)
+      return;
+
+    // whole packets in turn
+    if (!follow_room) begin
+      if (src_beat[whole_ctx] != 0) begin
+        offer_valid = 1'b1;
+        offer_ctx = whole_ctx;
+        return;
+      end
+      for (int step = 1; step <= NUM_CTX; step++) begin
+        int c;
+        c = (whole_ctx + step) % NUM_CTX;
+        if (has_packet(c)) begin
+          offer_valid = 1'b1;
+          offer_ctx = c;
+          whole_ctx = c;
+          return;
+        end
+      end
+      return;
+    end
+
+    // beat by beat, following s_axis_room
+    for (int step = 1; step <= NUM_CTX; step++) begin
+      int c;
+      c = (last_ctx + step) % NUM_CTX;
+      if (has_packet(c) && s_axis_room[c] && (src_beat[c] != 0 || !source_pause)) begin
+        offer_valid = 1'b1;
+        offer_ctx = c;
+        last_ctx = c;
+        return;
+      end
+    end
+  endtask
+
+  task automatic fabric_step();
+    bit any_reset;
+    logic [147:0] in_beat;
+
+    any_reset = !(core_rst_n && fabric_rst_n);
+    in_beat = {s_axis_tid, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
+
+    // reset and release windows
+    if (any_reset) begin
+      fabric_reset_edges++;
+      fabric_release_edges = 0;
+      input_open = 1'b0;
+      if (fabric_reset_edges >= 2 && (s_axis_tready || s_axis_room != 8'h00)) begin
+        fail($sformatf("s_axis_tready %0d s_axis_room %02h during reset", s_axis_tready, s_axis_room));
+        return;
+      end
+    end else begin
+      fabric_reset_edges = 0;
+      if (fabric_release_edges < 1000)
+        fabric_release_edges++;
+      if (fabric_release_edges <= 3 && (s_axis_tready || s_axis_room != 8'h00)) begin
+        fail($sformatf("s_axis_tready %0d s_axis_room %02h at fabric edge %0d after the reset ended",
+                       s_axis_tready, s_axis_room, fabric_release_edges));
+        return;
+      end
+      if (follow_room && input_open && !s_axis_tready) begin
+        fail("s_axis_tready fell outside reset while the source follows s_axis_room");
+        return;
+      end
+      if (s_axis_tready)
+        input_open = 1'b1;
+    end
+
+    // source stability
+    if (prev_in_held && !any_reset && (!s_axis_tvalid || in_beat != prev_in_beat)) begin
+      fail("source changed a beat that was not taken");
+      return;
+    end
+
+    // transfer
+    for (int c = 0; c < NUM_CTX; c++)
+      if (s_axis_room[c])
+        beats_after_room[c] = 0;
+    if (s_axis_tvalid && s_axis_tready)
+      take_beat();
+
+    // next beat
+    if (any_reset)
+      choose_in_reset();
+    else
+      choose_beat();
+    prev_in_held = offer_valid && !(s_axis_tvalid && s_axis_tready) && s_axis_tvalid && !any_reset;
+    prev_in_beat = in_beat;
+    if (offer_valid) begin
+      logic [151:0] word;
+      word = next_source_word(offer_ctx);
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= word_data(word);
+      s_axis_tkeep <= word_keep(word);
+      s_axis_tid <= word[146:144];
+      s_axis_tlast <= word_last(word);
+    end else begin
+      s_axis_tvalid <= 1'b0;
+    end
+  endtask
+
+  always @(posedge fabric_clk) begin
+    fabric_edge++;
+    if (fabric_edge >= JUDGE_EDGE && !failed)
+      fabric_step();
+  end
+
+  // OUTPUT CHECKER
+  function automatic bit outputs_finished();
+    for (int c = 0; c < NUM_CTX; c++)
+      if (out_pos[c] < exp_list[c].size() || abort_owed[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit sent_work_finished();
+    for (int c = 0; c < NUM_CTX; c++) begin
+      if (src_beat[c] != 0)
+        return 1'b0;
+      for (int k = 0; k < src_packet[c]; k++)
+        if (!packet_done[c][k] && !packet_lost[c][k] && packet_units[c][k] != 0)
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string open_contexts();
+    string text;
+    text = "";
+    for (int c = 0; c < NUM_CTX; c++)
+      if (out_pos[c] < exp_list[c].size() || abort_owed[c] || has_packet(c))
+        text = {text, $sformatf(" ctx %0d (beat %0d of %0d, packet %0d of %0d sent%s)", c, out_pos[c],
+                                exp_list[c].size(), src_packet[c], packet_start[c].size(),
+                                abort_owed[c] ? ", abort owed" : "")};
+    return text;
+  endfunction
+
+  task automatic check_record(input logic [127:0] data, input logic [15:0] keep);
+    logic [3:0] kind;
+
+    kind = data[3:0];
+    if (keep != 16'hffff) begin
+      fail($sformatf("record beat with tkeep %04h", keep));
+      return;
+    end
+    if (data[127:64] != 64'd0 || data[7:4] != 4'd0) begin
+      fail($sformatf("record beat with reserved bits set: %032h", data));
+      return;
+    end
+    case (kind)
+      TYPE_COMPLETION:
+        if (data[31:29] != 3'd0 || data[28:16] > 13'd4096)
+          fail($sformatf("completion with a bad length field: %032h", data));
+      TYPE_RESPONSE:
+        if (data[31:24] != 8'd0)
+          fail($sformatf("configuration response with reserved bits set: %032h", data));
+      TYPE_ABORT:
+        if (data[63:4] != 60'd0)
+          fail($sformatf("abort beat with fields set: %032h", data));
+      default:
+        fail($sformatf("record beat of type %0d", kind));
+    endcase
+  endtask
+
+  task automatic take_abort(input int ctx);
+    int k;
+
+    if (!abort_owed[ctx]) begin
+      fail($sformatf("abort beat on context %0d with no reset before it", ctx));
+      return;
+    end
+    if (ctx != 0 && last_abort_ctx != ctx - 1) begin
+      fail($sformatf("abort beat on context %0d after one on context %0d", ctx, last_abort_ctx));
+      return;
+    end
+    last_abort_ctx = ctx;
+    abort_owed[ctx] = 1'b0;
+    core_cleared[ctx] = 1'b0;
+
+    // every packet accepted before the reset and not completed is lost
+    if (reset_run)
+      while (out_pos[ctx] < exp_list[ctx].size()) begin
+        k = exp_packet[ctx][out_pos[ctx]];
+        if (packet_epoch[ctx][k] < 0 || packet_epoch[ctx][k] >= epoch)
+          break;
+        packet_lost[ctx][k] = 1'b1;
+        out_pos[ctx] = packet_exp_end[ctx][k];
+      end
+    if (reset_run)
+      for (int p = 0; p < src_packet[ctx]; p++)
+        if (!packet_done[ctx][p] && packet_epoch[ctx][p] >= 0 && packet_epoch[ctx][p] < epoch)
+          packet_lost[ctx][p] = 1'b1;
+  endtask
+
+  task automatic accept_beat();
+    int c;
+    int k;
+    logic [151:0] word;
+    logic [127:0] mask;
+    string got;
+
+    c = int'(m_axis_tid);
+    got = beat_text(m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata);
+
+    // beat format
+    if (m_axis_tlast) begin
+      check_record(m_axis_tdata, m_axis_tkeep);
+      if (failed)
+        return;
+      last_record_cycle = core_cycle;
+    end else if (m_axis_tkeep == 16'h0000 || (m_axis_tkeep & (m_axis_tkeep + 16'd1)) != 16'h0000) begin
+      fail($sformatf("data beat with tkeep %04h", m_axis_tkeep));
+      return;
+    end
+
+    if (m_axis_tlast && m_axis_tdata[3:0] == TYPE_ABORT) begin
+      take_abort(c);
+      return;
+    end
+
+    // order against resets
+    if (core_cleared[c]) begin
+      fail($sformatf("beat from before the core reset delivered after it: %s", got));
+      return;
+    end
+    if (out_pos[c] >= exp_list[c].size()) begin
+      fail($sformatf("unexpected beat: %s", got));
+      return;
+    end
+    k = exp_packet[c][out_pos[c]];
+    if (reset_run && packet_epoch[c][k] < 0) begin
+      fail($sformatf("output of packet %0d before it was sent: %s", k, got));
+      return;
+    end
+    if (abort_owed[c] && (!reset_run || packet_epoch[c][k] == epoch)) begin
+      fail($sformatf("beat ahead of the abort beat that follows a reset: %s", got));
+      return;
+    end
+
+    // compare
+    word = exp_mem[exp_list[c][out_pos[c]]];
+    if (word_loose(word)) begin
+      if (!m_axis_tlast) begin
+        count_data_bytes(c);
+        return;
+      end
+      if (m_axis_tdata[3:0] != word_data(word)[3:0] || m_axis_tdata[15:8] != word_data(word)[15:8] ||
+          m_axis_tdata[63:32] != word_data(word)[63:32]) begin
+        fail($sformatf("beat %0d of context %0d: expected completion %032h (length not compared), got %s",
+                       out_pos[c], c, word_data(word), got));
+        return;
+      end
+    end else begin
+      mask = word_last(word) ? {128{1'b1}} : keep_mask(word_keep(word));
+      if (m_axis_tlast != word_last(word) || m_axis_tkeep != word_keep(word) ||
+          (m_axis_tdata & mask) != (word_data(word) & mask)) begin
+        fail($sformatf("beat %0d of context %0d: expected %s, got %s%s", out_pos[c], c,
+                       beat_text(3'(c), word_last(word), word_keep(word), word_data(word)), got,
+                       abort_owed[c] ? ", with an abort beat owed" : ""));
+        return;
+      end
+    end
+
+    if (!m_axis_tlast)
+      count_data_bytes(c);
+    if (ready_policy == READY_RANDOM && exp_stall[c][out_pos[c]] && stall_left < MATCH_STALL_CYCLES) begin
+      stall_left = MATCH_STALL_CYCLES;
+      match_stalls++;
+    end
+    out_pos[c]++;
+    if (reset_run && out_pos[c] == packet_exp_end[c][k])
+      packet_done[c][k] = 1'b1;
+    if (out_pos[c] == exp_list[c].size() && !window_closed) begin
+      window_closed = 1'b1;
+      window_end = core_cycle;
+      window_end_ns = $realtime;
+    end
+  endtask
+
+  // The workload figure counts data bytes from the first data beat of the last context to
+  // start up to, not including, the cycle of the first final completion of any context.
+  task automatic count_data_bytes(input int ctx);
+    int bytes;
+
+    bytes = $countones(m_axis_tkeep);
+    if (first_data_cycle < 0)
+      first_data_cycle = core_cycle;
+    total_bytes += bytes;
+    if (!ctx_started[ctx]) begin
+      ctx_started[ctx] = 1'b1;
+      started_count++;
+      if (started_count == NUM_CTX && !window_closed) begin
+        window_open = 1'b1;
+        window_start = core_cycle;
+        window_start_ns = $realtime;
+      end
+    end
+    if (window_open && !window_closed)
+      window_bytes += bytes;
+  endtask
+
+  function automatic bit next_ready();
+    if (core_cycle < JUDGE_EDGE)
+      return 1'b0;
+    if (draining)
+      return 1'b1;
+    case (ready_policy)
+      READY_RANDOM: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        if ($urandom_range(0, 199) == 0) begin
+          stall_left = $urandom_range(20, 150);
+          return 1'b0;
+        end
+        return 1'($urandom_range(0, 1));
+      end
+      READY_MOSTLY:
+        return $urandom_range(0, 3) != 0;
+      READY_HUNT: begin
+        // hold a waiting completion, let every other beat go one at a time
+        if (m_axis_tvalid && !m_axis_tready) begin
+          if (m_axis_tlast && m_axis_tdata[3:0] == TYPE_COMPLETION &&
+              small_block_staged(int'(m_axis_tid)) >= 0) begin
+            completion_waiting = 1'b1;
+            waiting_ctx = int'(m_axis_tid);
+            return 1'b0;
+          end
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+      READY_HOLD:
+        return 1'b0;
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  task automatic core_step();
+    bit core_reset;
+    logic [147:0] out_beat;
+
+    core_reset = !core_rst_n;
+    out_beat = {m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+    if (core_reset)
+      core_reset_edges++;
+
+    // port rules
+    if (out_held && !core_reset && (!m_axis_tvalid || out_beat != out_held_beat)) begin
+      fail($sformatf("m_axis beat changed while m_axis_tready was low: %s",
+                     beat_text(m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata)));
+      return;
+    end
+    if (core_reset && core_reset_edges >= 2 && m_axis_tvalid) begin
+      fail("m_axis_tvalid high during core reset");
+      return;
+    end
+
+    // transfer
+    if (m_axis_tvalid && m_axis_tready) begin
+      idle_cycles = 0;
+      accept_beat();
+      if (failed)
+        return;
+    end else if (!source_finished() || !outputs_finished()) begin
+      idle_cycles++;
+    end
+    if (core_reset && core_reset_edges == 1)
+      for (int c = 0; c < NUM_CTX; c++)
+        core_cleared[c] = 1'b1;
+    out_held = m_axis_tvalid && !m_axis_tready && !core_reset;
+    out_held_beat = out_beat;
+    if (!core_reset)
+      core_reset_edges = 0;
+
+    // watchdog
+    if (idle_cycles > WATCHDOG_CYCLES) begin
+      fail($sformatf("no output for %0d core cycles, open:%s", WATCHDOG_CYCLES, open_contexts()));
+      return;
+    end
+    if (core_cycle > MAX_CYCLES)
+      fail($sformatf("run exceeds %0d core cycles, open:%s", MAX_CYCLES, open_contexts()));
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_cycle >= JUDGE_EDGE && !failed)
+      core_step();
+    m_axis_tready <= next_ready();
+  end
+
+  // RESET SCENARIOS
+  // Returns a context whose last packet sent is a small block that waits whole behind an open
+  // block of the same context, or -1.
+  function automatic int small_block_staged(input int exclude);
+    int k;
+    for (int c = 0; c < NUM_CTX; c++) begin
+      k = src_packet[c] - 1;
+      if (c != exclude && k >= 1 && packet_block[c][k] && packet_beats[c][k] <= SMALL_PACKET_BEATS &&
+          packet_epoch[c][k] == epoch && packet_epoch[c][k - 1] == epoch && !packet_done[c][k - 1])
+        return c;
+    end
+    return -1;
+  endfunction
+
+  task automatic single_reset(input bit core);
+    int start;
+    int staged_ctx;
+    string domain;
+
+    domain = core ? "core" : "fabric";
+    start = core_cycle;
+    while (small_block_staged(-1) < 0) begin
+      @(posedge core_clk);
+      if (source_finished() || failed) begin
+        fail("no small block could be staged whole behind an open block");
+        return;
+      end
+    end
+    completion_waiting = 1'b0;
+    ready_policy = READY_HUNT;
+    while (!completion_waiting) begin
+      @(posedge core_clk);
+      if (core_cycle - start > WATCHDOG_CYCLES || failed) begin
+        fail("no completion could be held in the output queue");
+        return;
+      end
+    end
+    ready_policy = READY_HOLD;
+    repeat (4) @(posedge core_clk);
+    staged_ctx = small_block_staged(waiting_ctx);
+    $display("BENCH INFO %s reset with a completion waiting on context %0d and a small block staged on context %0d",
+             domain, waiting_ctx, staged_ctx);
+
+    assert_reset(core);
+    if (core)
+      ready_policy = READY_HIGH;
+    wait_edges(core, 10);
+    release_reset(core);
+    repeat (20) @(posedge core_clk);
+    ready_policy = READY_HIGH;
+  endtask
+
+  // A reset follows every few packets until a fifth of them is left for the exact tail. Every third
+  // reset waits until the source has paused and every packet sent has completed.
+  task automatic sweep_resets();
+    bit idle;
+    bit core;
+    int start;
+    int step;
+    int target;
+
+    step = total_packets / (2 * SWEEP_RESETS);
+    if (step < 1)
+      step = 1;
+    for (int count = 0; count < SWEEP_RESETS; count++) begin
+      target = total_packets - unsent_packets() + step;
+      while (total_packets - unsent_packets() < target && !failed)
+        @(posedge core_clk);
+      if (failed || unsent_packets() * 5 < total_packets)
+        break;
+      idle = count % 3 == 2;
+      core = count % 2 == 1;
+      if (idle) begin
+        source_pause = 1'b1;
+        while (!sent_work_finished() && !failed)
+          @(posedge core_clk);
+        repeat ($urandom_range(0, 40)) @(posedge core_clk);
+      end else begin
+        repeat ($urandom_range(0, 200)) @(posedge core_clk);
+      end
+      if (failed)
+        return;
+
+      assert_reset(core);
+      wait_edges(core, $urandom_range(2, 12));
+      release_reset(core);
+
+      start = core_cycle;
+      while (!failed) begin
+        bit owed;
+        owed = 1'b0;
+        for (int c = 0; c < NUM_CTX; c++)
+          owed |= abort_owed[c];
+        if (!owed)
+          break;
+        if (core_cycle - start > WATCHDOG_CYCLES) begin
+          fail("abort beats missing after a reset");
+          return;
+        end
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin : main
+    real figure;
+
+    // state at time zero, also for runs that start from random values
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tid = '0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    failed = 1'b0;
+    total_packets = 0;
+    offer_valid = 1'b0;
+    offer_ctx = 0;
+    last_ctx = NUM_CTX - 1;
+    whole_ctx = NUM_CTX - 1;
+    source_pause = 1'b0;
+    fabric_edge = 0;
+    fabric_reset_edges = 0;
+    fabric_release_edges = 0;
+    input_open = 1'b0;
+    prev_in_held = 1'b0;
+    prev_in_beat = '0;
+    epoch = 0;
+    last_abort_ctx = NUM_CTX - 1;
+    resets_applied = 0;
+    core_cycle = 0;
+    core_reset_edges = 0;
+    out_held = 1'b0;
+    out_held_beat = '0;
+    idle_cycles = 0;
+    ready_policy = READY_HIGH;
+    draining = 1'b0;
+    stall_left = 0;
+    match_stalls = 0;
+    completion_waiting = 1'b0;
+    waiting_ctx = 0;
+    started_count = 0;
+    window_open = 1'b0;
+    window_closed = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    window_start_ns = 0.0;
+    window_end_ns = 0.0;
+    window_bytes = 0;
+    total_bytes = 0;
+    first_data_cycle = -1;
+    last_record_cycle = 0;
+    for (int c = 0; c < NUM_CTX; c++) begin
+      src_packet[c] = 0;
+      src_beat[c] = 0;
+      beats_after_room[c] = 0;
+      abort_owed[c] = 1'b0;
+      core_cleared[c] = 1'b0;
+      out_pos[c] = 0;
+      ctx_started[c] = 1'b0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    follow_room = test_name != "whole_packets";
+    reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep";
+    if (!failed)
+      load_cases();
+    case (test_name)
+      "backpressure": ready_policy = READY_RANDOM;
+      "pointer_sweep": ready_policy = READY_MOSTLY;
+      default: ready_policy = READY_HIGH;
+    endcase
+
+    // first reset
+    resets_applied = 1;
+    wait_edges(1'b1, 16);
+    release_reset(1'b1);
+    wait_edges(1'b0, 7);
+    release_reset(1'b0);
+
+    // traffic
+    case (test_name)
+      "core_reset": single_reset(1'b1);
+      "fabric_reset": single_reset(1'b0);
+      "pointer_sweep": sweep_resets();
+      default: ;
+    endcase
+    while (!failed && !(source_finished() && outputs_finished()))
+      @(posedge core_clk);
+    draining = 1'b1;
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    if (failed)
+      $finish;
+
+    // final checks
+    for (int c = 0; c < NUM_CTX; c++)
+      for (int k = 0; k < packet_start[c].size(); k++)
+        if (reset_run && !packet_done[c][k] && !packet_lost[c][k] && packet_units[c][k] != 0)
+          fail($sformatf("packet %0d of context %0d neither completed nor aborted", k, c));
+    if (test_name == "backpressure" && match_stalls == 0)
+      fail("no match of 258 bytes found to stall the output in");
+    if (failed)
+      $finish;
+
+    // figures
+    if (reset_run) begin
+      int lost;
+      lost = 0;
+      for (int c = 0; c < NUM_CTX; c++)
+        for (int k = 0; k < packet_start[c].size(); k++)
+          lost += int'(packet_lost[c][k]);
+      $display("BENCH INFO %0d resets after the first, %0d of %0d packets lost to them", resets_applied - 1, lost,
+               total_packets);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    if (test_name == "workload") begin
+      if (!window_open || !window_closed || window_end <= window_start) begin
+        fail("no window in which all eight contexts were busy");
+        $finish;
+      end
+      figure = real'(window_bytes) / real'(window_end - window_start);
+      $display("FIGURE bytes_per_cycle %0.3f", figure);
+      $display("FIGURE busy_start_ns %0.3f", window_start_ns);
+      $display("FIGURE busy_end_ns %0.3f", window_end_ns);
+    end
+    // whole packets: every data byte over the cycles from the first data beat to the last record beat
+    if (test_name == "whole_packets" && first_data_cycle >= 0 && last_record_cycle > first_data_cycle) begin
+      figure = real'(total_bytes) / real'(last_record_cycle - first_data_cycle);
+      $display("FIGURE whole_packet_bytes_per_cycle %0.3f", figure);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
