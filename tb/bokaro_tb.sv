@@ -114,6 +114,8 @@ module bokaro_tb;
   int whole_ctx;
   bit source_pause;
   int beats_after_room [NUM_CTX];
+  int open_packets [NUM_CTX];               // sent and neither completed nor lost
+  int open_limit;
   int fabric_edge;
   int fabric_reset_edges;
   int fabric_release_edges;
@@ -305,6 +307,16 @@ module bokaro_tb;
     return word_last(word) && word_data(word)[3:0] == TYPE_ABORT;
   endfunction
 
+  function automatic void close_packet(input int ctx, input int k, input bit lost);
+    if (packet_done[ctx][k] || packet_lost[ctx][k])
+      return;
+    if (lost)
+      packet_lost[ctx][k] = 1'b1;
+    else
+      packet_done[ctx][k] = 1'b1;
+    open_packets[ctx]--;
+  endfunction
+
   // Marks the beat two rows into every stretch of at least 258 bytes that repeats the bytes d
   // earlier (d up to 128), so that the output can be stalled while such a match is sent.
   function automatic void mark_long_matches(input int ctx);
@@ -477,12 +489,16 @@ module bokaro_tb;
 
     c = offer_ctx;
     k = src_packet[c];
-    if (src_beat[c] == 0)
+    if (src_beat[c] == 0) begin
       packet_epoch[c][k] = epoch;
+      open_packets[c]++;
+    end
     src_beat[c]++;
     if (src_beat[c] == packet_beats[c][k]) begin
       src_packet[c]++;
       src_beat[c] = 0;
+      if (packet_units[c][k] == 0)
+        close_packet(c, k, 1'b0);
     end
     offer_valid = 1'b0;
     if (!s_axis_room[c])
@@ -544,7 +560,8 @@ module bokaro_tb;
     for (int step = 1; step <= NUM_CTX; step++) begin
       int c;
       c = (last_ctx + step) % NUM_CTX;
-      if (has_packet(c) && s_axis_room[c] && (src_beat[c] != 0 || !source_pause)) begin
+      if (has_packet(c) && s_axis_room[c] &&
+          (src_beat[c] != 0 || (!source_pause && open_packets[c] < open_limit))) begin
         offer_valid = 1'b1;
         offer_ctx = c;
         last_ctx = c;
@@ -638,7 +655,7 @@ module bokaro_tb;
       if (src_beat[c] != 0)
         return 1'b0;
       for (int k = 0; k < src_packet[c]; k++)
-        if (!packet_done[c][k] && !packet_lost[c][k] && packet_units[c][k] != 0)
+        if (!packet_done[c][k] && !packet_lost[c][k])
           return 1'b0;
     end
     return 1'b1;
@@ -703,13 +720,13 @@ module bokaro_tb;
         k = exp_packet[ctx][out_pos[ctx]];
         if (packet_epoch[ctx][k] < 0 || packet_epoch[ctx][k] >= epoch)
           break;
-        packet_lost[ctx][k] = 1'b1;
+        close_packet(ctx, k, 1'b1);
         out_pos[ctx] = packet_exp_end[ctx][k];
       end
     if (reset_run)
       for (int p = 0; p < src_packet[ctx]; p++)
-        if (!packet_done[ctx][p] && packet_epoch[ctx][p] >= 0 && packet_epoch[ctx][p] < epoch)
-          packet_lost[ctx][p] = 1'b1;
+        if (packet_epoch[ctx][p] >= 0 && packet_epoch[ctx][p] < epoch)
+          close_packet(ctx, p, 1'b1);
   endtask
 
   task automatic accept_beat();
@@ -789,7 +806,7 @@ module bokaro_tb;
     end
     out_pos[c]++;
     if (reset_run && out_pos[c] == packet_exp_end[c][k])
-      packet_done[c][k] = 1'b1;
+      close_packet(c, k, 1'b0);
     if (out_pos[c] == exp_list[c].size() && !window_closed) begin
       window_closed = 1'b1;
       window_end = core_cycle;
@@ -805,7 +822,7 @@ module bokaro_tb;
     bytes = $countones(m_axis_tkeep);
     if (first_data_cycle < 0)
       first_data_cycle = core_cycle;
-    total_bytes += bytes;
+    total_bytes += longint'(bytes);
     if (!ctx_started[ctx]) begin
       ctx_started[ctx] = 1'b1;
       started_count++;
@@ -816,7 +833,7 @@ module bokaro_tb;
       end
     end
     if (window_open && !window_closed)
-      window_bytes += bytes;
+      window_bytes += longint'(bytes);
   endtask
 
   function automatic bit next_ready();
@@ -963,8 +980,8 @@ module bokaro_tb;
     ready_policy = READY_HIGH;
   endtask
 
-  // A reset follows every few packets until a fifth of them is left for the exact tail. Every third
-  // reset waits until the source has paused and every packet sent has completed.
+  // A reset follows every few packets until a fifth of them is left for the exact tail. Two resets
+  // in three wait until the source has paused and every packet sent has completed.
   task automatic sweep_resets();
     bit idle;
     bit core;
@@ -972,7 +989,7 @@ module bokaro_tb;
     int step;
     int target;
 
-    step = total_packets / (2 * SWEEP_RESETS);
+    step = total_packets / (6 * SWEEP_RESETS);
     if (step < 1)
       step = 1;
     for (int count = 0; count < SWEEP_RESETS; count++) begin
@@ -981,7 +998,7 @@ module bokaro_tb;
         @(posedge core_clk);
       if (failed || unsent_packets() * 5 < total_packets)
         break;
-      idle = count % 3 == 2;
+      idle = count % 3 != 0;
       core = count % 2 == 1;
       if (idle) begin
         source_pause = 1'b1;
@@ -1070,6 +1087,7 @@ module bokaro_tb;
       src_packet[c] = 0;
       src_beat[c] = 0;
       beats_after_room[c] = 0;
+      open_packets[c] = 0;
       abort_owed[c] = 1'b0;
       core_cleared[c] = 1'b0;
       out_pos[c] = 0;
@@ -1082,6 +1100,7 @@ module bokaro_tb;
     reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep";
     if (!failed)
       load_cases();
+    open_limit = test_name == "pointer_sweep" ? 1 : MAX_BEATS;
     case (test_name)
       "backpressure": ready_policy = READY_RANDOM;
       "pointer_sweep": ready_policy = READY_MOSTLY;
@@ -1112,7 +1131,7 @@ module bokaro_tb;
     // final checks
     for (int c = 0; c < NUM_CTX; c++)
       for (int k = 0; k < packet_start[c].size(); k++)
-        if (reset_run && !packet_done[c][k] && !packet_lost[c][k] && packet_units[c][k] != 0)
+        if (reset_run && !packet_done[c][k] && !packet_lost[c][k])
           fail($sformatf("packet %0d of context %0d neither completed nor aborted", k, c));
     if (test_name == "backpressure" && match_stalls == 0)
       fail("no match of 258 bytes found to stall the output in");
