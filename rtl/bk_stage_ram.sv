@@ -10,7 +10,7 @@ module bk_stage_ram (
   output logic [63:0] rdata
 );
 
-  // Whole entries only, so the bit mask is tied open
+  // Entries are written whole
   fakeregfile_128x64 u_ram (
     .wclk      (wclk),
     .wen_in    (we),
