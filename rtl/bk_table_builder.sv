@@ -186,7 +186,6 @@ module bk_table_builder
   logic [11:0] cl_acc;
   logic [2:0]  cl_step;
   logic [4:0]  cl_sym;
-  logic        cl_single;
   logic [4:0]  cl_count;
   logic [11:0] cl_kraft;
 
@@ -200,11 +199,11 @@ module bk_table_builder
   assign cl_kraft = cl_acc + {7'd0, cl_count};
 
   // CODE-LENGTH SYMBOL DECODE
-  // Every code is compared at once against the next seven bits.
+  // Every code is compared at once against the next seven bits. The code is
+  // complete, so exactly one of them matches.
   logic [13:0]        cl_view;
   logic [6:0]         cl_mask [CL_SYMS];
   logic [CL_SYMS-1:0] hit;
-  logic               hit_any;
   logic               hit_repeat;
   logic [3:0]         hit_value;
   logic [3:0]         hit_bits;      // code plus extra bits
@@ -238,7 +237,6 @@ module bk_table_builder
     end
   end
 
-  assign hit_any = |hit;
   assign hit_repeat = |hit[18:16];
 
   // SYMBOL LOOP
@@ -505,7 +503,7 @@ module bk_table_builder
 
       ST_CL_COUNT: begin
         if (cl_step == 3'd7) begin
-          if (cl_kraft == 12'd128 || (cl_kraft == 12'd64 && cl_single)) begin
+          if (cl_kraft == 12'd128) begin
             state_next = ST_CL_CODES;
           end else begin
             fail = 1'b1;
@@ -525,9 +523,6 @@ module bk_table_builder
           if (window_last) begin
             state_next = ST_SHORT;
           end
-        end else if (!hit_any) begin
-          fail = 1'b1;
-          fail_code = ERR_BAD_SYMBOL;
         end else if (state == ST_SHORT && {4'd0, short_bits} > window_bits) begin
           fail = 1'b1;
           fail_code = ERR_INPUT_END;
@@ -721,9 +716,6 @@ module bk_table_builder
       cl_next[cl_step] <= cl_acc[6:0];
       cl_acc <= cl_kraft << 1;
       cl_step <= cl_step + 3'd1;
-      if (cl_step == 3'd1) begin
-        cl_single <= (cl_count == 5'd1);
-      end
     end
 
     if (state == ST_CL_CODES) begin
