@@ -1,0 +1,69 @@
+# PLATFORM
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set threads $::env(THREADS)
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64}
+set macro_lefs [lmap name $macro_masters { file join $::env(MACRO_LEF_DIR) $name.lef }]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {SIMPLE_ INVBUF_ AO_ OA_} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}${vt}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs [lmap name $macro_masters { file join $platform lib NLDM $name.lib }]
+
+set netlist $::env(SYNTH_NETLIST)
+set func_sdc constraints/func.sdc
+set dont_use {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# FLOORPLAN
+set utilization 0.54
+set aspect 4.0
+set core_margin 2.16
+set halo 2.0
+set bank_channel 14.0
+set stage_inset 3.24
+set stage_gap 6.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_h M4
+set pin_layer_v M5
+
+# SCAN
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set unscanned {^u_core_rst_sync\. ^u_core_flush_sync\. ^u_fabric_flush_sync\.}
+set core_chains 7
+set scan_en_buffer BUFx4_ASAP7_75t_R
+set scan_en_fanout 24
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+set setup_margin 0.0
+
+# SPARES
+set spare_anchor {^u_copy\.}
+set spare_cells {
+  NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx1_ASAP7_75t_R 8 AOI22x1_ASAP7_75t_R 4
+  OAI22x1_ASAP7_75t_R 4 XOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 4 OR2x2_ASAP7_75t_R 4
+  SDFHx1_ASAP7_75t_R 8
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 2.16
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {0.120 0.072 5.400 0.300}
+set m6_strap {0.288 0.096 5.400 0.513}
+set m7_strap {0.544 0.352 10.800 1.000}
+set m8_strap {1.600 1.000 21.600 4.000}
+set m9_strap {1.600 1.000 21.600 4.000}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
