@@ -1,0 +1,49 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+open_stage 3_2_scan_stitch
+set_thread_count $threads
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# LEGALIZE
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+# Worst slack and total negative slack of each clock, from the setup
+# endpoints that the timer lists, and the worst paths in full.
+proc clock_summary {clock file} {
+  report_checks -path_delay max -path_group $clock -group_path_count 100000 -format end -digits 1 > $file
+  set in [open $file]
+  set worst ""
+  set total 0.0
+  while {[gets $in line] >= 0} {
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  close $in
+  puts [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps" $clock $worst $total]
+}
+
+estimate_parasitics -placement
+report_design_area
+foreach clock {core_clk fabric_clk} {
+  clock_summary $clock $results/3_3_endpoints_$clock.rpt
+  report_checks -path_delay max -path_group $clock -group_path_count 5 -fields {fanout} -digits 1 \
+    > $results/3_3_paths_$clock.rpt
+}
+report_worst_slack -min -digits 1
+
+save_stage 3_3_place_detail
