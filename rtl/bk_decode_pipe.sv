@@ -631,6 +631,7 @@ module bk_decode_pipe
   logic [5:0]  code_end;
   logic [6:0]  match_total;
   logic        code_past;
+  logic [8:0]  after_code_bits;     // valid bits after the distance code
   logic        distance_past;
   logic        total_past;
   logic [31:0] chunk_mask;
@@ -648,9 +649,12 @@ module bk_decode_pipe
   assign code_end = {1'b0, distance_lead} + {2'b00, distance_code_length};
   assign match_total = {1'b0, code_end} + {3'b000, dist_extra_count};
 
+  // The extra-bit count is compared with the bits left after the distance
+  // code, which is ready before the distance symbol is known.
   assign code_past = {4'd0, distance_length} > distance_avail;
-  assign distance_past = {2'b00, code_end} > distance_avail;
-  assign total_past = {1'b0, match_total} > distance_avail;
+  assign after_code_bits = {1'b0, distance_avail} - {3'b000, code_end};
+  assign distance_past = after_code_bits[8];
+  assign total_past = distance_past | ({4'd0, dist_extra_count} > after_code_bits[7:0]);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
