@@ -53,7 +53,7 @@ module bk_table_builder
     ST_CL_CODES,
     ST_SYMBOL,
     ST_REPEAT,
-    ST_SHORT,        // fewer than 14 bits left in the packet
+    ST_SHORT,        // fewer than 28 bits left in the packet
     ST_SYMBOL_END,
     ST_EOB_CHECK,
     ST_LIMITS,
@@ -123,7 +123,6 @@ module bk_table_builder
   logic        window_err;
   logic [6:0]  lag;
   logic        at_rest;
-  logic [7:0]  avail;
   logic        owned;
 
   assign own_mask = own_pipe ? 2'b10 : 2'b01;
@@ -133,7 +132,6 @@ module bk_table_builder
   assign window_err = bp_err[own_pipe];
   assign lag = bp_consume;
   assign at_rest = (lag == 7'd0);
-  assign avail = window_bits - {1'b0, lag};
   assign owned = (state != ST_IDLE) && (state != ST_OWN) && (state != ST_RELEASE) && (state != ST_GUARD);
 
   // REQUEST PICK
@@ -518,8 +516,10 @@ module bk_table_builder
         end
       end
 
+      // A symbol with its extra bits takes at most 14 bits, and so does the
+      // lag. Asking for 28 bits keeps a subtraction out of the decode loop.
       ST_SYMBOL, ST_SHORT: begin
-        if (state == ST_SYMBOL && avail < 8'd14) begin
+        if (state == ST_SYMBOL && window_bits < 8'd28) begin
           if (window_last) begin
             state_next = ST_SHORT;
           end
@@ -643,10 +643,16 @@ module bk_table_builder
   end
 
   always_ff @(posedge core_clk) begin
-    if (pick) begin
+    if (rst) begin
+      own_pipe <= 1'b0;
+      bld_slot <= 2'd0;
+    end else if (pick) begin
       own_pipe <= pick_ctx[2];
       bld_slot <= pick_ctx[1:0];
     end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (state == ST_HANDOFF) begin
       hd_final <= final_block;
       hd_count <= count_q;
