@@ -1034,8 +1034,6 @@ module bokaro_tb;
 
   // MAIN
   initial begin : main
-    real figure;
-
     // state at time zero, also for runs that start from random values
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
@@ -1125,47 +1123,60 @@ module bokaro_tb;
       @(posedge core_clk);
     draining = 1'b1;
     repeat (DRAIN_CYCLES) @(posedge core_clk);
-    if (failed)
-      $finish;
+    if (!failed)
+      final_checks();
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
 
-    // final checks
+  task automatic final_checks();
+    real figure;
+    int lost;
+
+    // every packet accounted for
+    lost = 0;
     for (int c = 0; c < NUM_CTX; c++)
-      for (int k = 0; k < packet_start[c].size(); k++)
-        if (reset_run && !packet_done[c][k] && !packet_lost[c][k])
+      for (int k = 0; k < packet_start[c].size(); k++) begin
+        if (reset_run && !packet_done[c][k] && !packet_lost[c][k]) begin
           fail($sformatf("packet %0d of context %0d neither completed nor aborted", k, c));
-    if (test_name == "backpressure" && match_stalls == 0)
-      fail("no match of 258 bytes found to stall the output in");
-    if (failed)
-      $finish;
-
-    // figures
-    if (reset_run) begin
-      int lost;
-      lost = 0;
-      for (int c = 0; c < NUM_CTX; c++)
-        for (int k = 0; k < packet_start[c].size(); k++)
-          lost += int'(packet_lost[c][k]);
+          return;
+        end
+        lost += int'(packet_lost[c][k]);
+      end
+    if (reset_run)
       $display("BENCH INFO %0d resets after the first, %0d of %0d packets lost to them", resets_applied - 1, lost,
                total_packets);
+    if (test_name == "backpressure") begin
+      if (match_stalls == 0) begin
+        fail("no match of 258 bytes found to stall the output in");
+        return;
+      end
+      $display("BENCH INFO output stalled for %0d cycles in %0d long matches", MATCH_STALL_CYCLES, match_stalls);
     end
+
+    // figures
     $display("FIGURE cycles %0d", core_cycle);
     if (test_name == "workload") begin
       if (!window_open || !window_closed || window_end <= window_start) begin
         fail("no window in which all eight contexts were busy");
-        $finish;
+        return;
       end
       figure = real'(window_bytes) / real'(window_end - window_start);
       $display("FIGURE bytes_per_cycle %0.3f", figure);
       $display("FIGURE busy_start_ns %0.3f", window_start_ns);
       $display("FIGURE busy_end_ns %0.3f", window_end_ns);
     end
+
     // whole packets: every data byte over the cycles from the first data beat to the last record beat
-    if (test_name == "whole_packets" && first_data_cycle >= 0 && last_record_cycle > first_data_cycle) begin
+    if (test_name == "whole_packets") begin
+      if (first_data_cycle < 0 || last_record_cycle <= first_data_cycle) begin
+        fail("no data beats to measure");
+        return;
+      end
       figure = real'(total_bytes) / real'(last_record_cycle - first_data_cycle);
       $display("FIGURE whole_packet_bytes_per_cycle %0.3f", figure);
     end
-    $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
 endmodule
