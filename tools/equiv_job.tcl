@@ -1,5 +1,5 @@
-lassign $argv netlist folder
-set libraries [lrange $argv 2 end]
+lassign $argv netlist stages folder
+set libraries [lrange $argv 3 end]
 
 # The candidate without its scan outputs, which the reference lacks.
 set in [open $netlist]
@@ -11,6 +11,10 @@ file mkdir $folder/in
 set out [open $folder/in/netlist.v w]
 puts -nonewline $out $text
 close $out
+
+# Synthesis stages guide the search from the RTL to the mapped netlist.
+file delete -force $folder/in/stages
+file copy $stages $folder/in/stages
 
 set in [open $folder/in/findings.txt]
 set findings [read $in]
@@ -30,6 +34,9 @@ puts $job "coarse_cells: true"
 puts $job "clock: \['core_clk', 'fabric_clk'\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
+puts $job "reset: {core_rst_n: 0, fabric_rst_n: 0}"
+puts $job "reset_cycles: 4"
+puts $job "hints: \['in/stages'\]"
 puts $job "budget_wall_s: 1800"
 puts $job "threads: 8"
 puts $job "report_json: report.json"

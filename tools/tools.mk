@@ -17,6 +17,6 @@ $(EQUIV_DIR)/in/reference.v: $(SIG)/synth.sig
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
 $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/in/reference.v $(RESULTS_DIR)/3_2_scan_stitch.v tools/equiv_job.tcl
-	tclsh tools/equiv_job.tcl $(RESULTS_DIR)/3_2_scan_stitch.v $(EQUIV_DIR) $(EQUIV_LIBS)
+	tclsh tools/equiv_job.tcl $(RESULTS_DIR)/3_2_scan_stitch.v $(dir $(SYNTH_NETLIST))stages $(EQUIV_DIR) $(EQUIV_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
 	touch $@
