@@ -1,0 +1,171 @@
+# SETTINGS
+BUILD := build
+SIG := $(BUILD)/sig
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+FUNC_SDC := constraints/func.sdc
+MACROS := fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64
+
+export PLATFORM_DIR THREADS RTL_FILES
+export RESULTS_DIR := $(BUILD)/pnr
+export MACRO_LEF_DIR := $(BUILD)/lef
+export SYNTH_NETLIST := $(BUILD)/synth/bokaro.v
+
+EQUIV_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place ci-flow picture check ci FORCE
+
+all: place picture check
+
+include tools/tools.mk
+
+# CONTENT SIGNATURES
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a signature file that is rewritten only when the hash
+# of its inputs, and of the signature of the stage before, changes.
+define signature
+	@mkdir -p $(@D)
+	@{ echo "$(THREADS) $(PLATFORM_DIR)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
+
+$(SIG)/synth.sig: FORCE
+	$(call signature,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) design.json)
+$(SIG)/lef.sig: FORCE
+	$(call signature,flow/macro_lef.tcl)
+$(SIG)/2_1_floorplan.sig: $(SIG)/synth.sig $(SIG)/lef.sig FORCE
+	$(call signature,$(SIG)/synth.sig $(SIG)/lef.sig flow/floorplan.tcl $(FLOW_COMMON))
+$(SIG)/2_2_scan_swap.sig: $(SIG)/2_1_floorplan.sig FORCE
+	$(call signature,$< flow/scan_swap.tcl $(FLOW_COMMON))
+$(SIG)/2_3_pdn.sig: $(SIG)/2_2_scan_swap.sig FORCE
+	$(call signature,$< flow/pdn.tcl $(FLOW_COMMON))
+$(SIG)/3_1_place_global.sig: $(SIG)/2_3_pdn.sig FORCE
+	$(call signature,$< flow/place_global.tcl $(FLOW_COMMON))
+$(SIG)/3_2_scan_stitch.sig: $(SIG)/3_1_place_global.sig FORCE
+	$(call signature,$< flow/scan_stitch.tcl $(FLOW_COMMON))
+$(SIG)/3_3_place_detail.sig: $(SIG)/3_2_scan_stitch.sig FORCE
+	$(call signature,$< flow/place_detail.tcl $(FLOW_COMMON))
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(SIG)/synth.sig
+	@mkdir -p $(@D)
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+synth: $(SYNTH_NETLIST)
+
+# MACRO VIEWS
+MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
+
+$(MACRO_LEF_DIR)/%.lef: $(SIG)/lef.sig
+	@mkdir -p $(@D)
+	tclsh flow/macro_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@
+
+# LAYOUT STAGES
+STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_place_global 3_2_scan_stitch 3_3_place_detail
+space := $(subst ,, )
+stage_script = flow/$(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1)))).tcl
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SIG)/2_1_floorplan.sig | $(SYNTH_NETLIST) $(MACRO_LEFS)
+$(RESULTS_DIR)/2_2_scan_swap.odb: $(SIG)/2_2_scan_swap.sig | $(RESULTS_DIR)/2_1_floorplan.odb
+$(RESULTS_DIR)/2_3_pdn.odb: $(SIG)/2_3_pdn.sig | $(RESULTS_DIR)/2_2_scan_swap.odb
+$(RESULTS_DIR)/3_1_place_global.odb: $(SIG)/3_1_place_global.sig | $(RESULTS_DIR)/2_3_pdn.odb
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(SIG)/3_2_scan_stitch.sig | $(RESULTS_DIR)/3_1_place_global.odb
+$(RESULTS_DIR)/3_3_place_detail.odb: $(SIG)/3_3_place_detail.sig | $(RESULTS_DIR)/3_2_scan_stitch.odb
+
+$(foreach stage,$(STAGES),$(RESULTS_DIR)/$(stage).odb):
+	@mkdir -p $(@D)
+	$(LAYOUT) $(call stage_script,$(basename $(@F))) > $(basename $@).log 2>&1 \
+	  || { tail -30 $(basename $@).log; exit 1; }
+
+$(RESULTS_DIR)/3_2_scan_stitch.v: $(RESULTS_DIR)/3_2_scan_stitch.odb
+
+floorplan: $(RESULTS_DIR)/2_3_pdn.odb
+place: $(RESULTS_DIR)/3_3_place_detail.odb
+
+# PICTURE
+# The full picture is cut to 1200 pixels and 32 colours for doc/layout.png.
+picture: $(BUILD)/picture/layout_doc.png
+
+$(BUILD)/picture/layout.png: $(RESULTS_DIR)/3_3_place_detail.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(RESULTS_DIR)/3_3_place_detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+$(BUILD)/picture/layout_doc.png: $(BUILD)/picture/layout.png
+	convert $< -resize 1200x -colors 32 $@
+
+# OWN CHECKS
+CHECK_LOG := $(BUILD)/check
+PLACED ?= 3_3_place_detail
+
+check: check-pin-access check-floorplan check-scan check-slvt check-constraints
+
+check-pin-access: $(RESULTS_DIR)/2_3_pdn.odb
+	@mkdir -p $(CHECK_LOG)
+	CHECK_STAGE=2_3_pdn $(LAYOUT) scripts/check_pin_access.tcl > $(CHECK_LOG)/pin_access.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|macro pins' $(CHECK_LOG)/pin_access.log; exit $$status
+
+check-$(RESULTS_DIR)/3_2_scan_stitch.v: $(RESULTS_DIR)/3_2_scan_stitch.odb
+
+floorplan: $(RESULTS_DIR)/2_3_pdn.odb $(RESULTS_DIR)/$(PLACED).odb
+	@mkdir -p $(CHECK_LOG)
+	for stage in 2_3_pdn $(PLACED); do \
+	  CHECK_STAGE=$$stage $(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_LOG)/floorplan_$$stage.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|^utilization' $(CHECK_LOG)/floorplan_$$stage.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-scan: $(RESULTS_DIR)/$(PLACED).odb
+	@mkdir -p $(CHECK_LOG)
+	CHECK_STAGE=$(PLACED) $(LAYOUT) scripts/check_scan.tcl > $(CHECK_LOG)/scan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_LOG)/scan.log; exit $$status
+
+check-slvt: $(RESULTS_DIR)/$(PLACED).odb
+	tclsh scripts/check_slvt.tcl $(RESULTS_DIR)/$(PLACED).def 28
+
+check-constraints: $(RESULTS_DIR)/$(PLACED).odb
+	@mkdir -p $(CHECK_LOG)
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  CHECK_SDC=$$sdc CHECK_STAGE=$(PLACED) $(LAYOUT) scripts/check_constraints.tcl > $(CHECK_LOG)/constraints.log 2>&1; \
+	  status=$$?; echo "$$sdc:"; grep -E '^(PASS|FAIL)' $(CHECK_LOG)/constraints.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+
+# CI
+# The flow goes through scan stitching, the first stage that has the whole
+# scan netlist, and each step below counts once in the summary.
+CI_STEPS := ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-bench:
+	signoff run signoff/bokaro.toml --only lock,design,bench
+
+ci-flow: $(RESULTS_DIR)/3_2_scan_stitch.odb
+
+ci-constraints:
+	$(MAKE) --no-print-directory check-constraints PLACED=3_2_scan_stitch
+
+ci-pin-access: check-pin-access
+
+ci-equivalence: $(EQUIV_DIR)/equiv.pass
+
+ci-early: $(RESULTS_DIR)/3_2_scan_stitch.odb
+	signoff run signoff/bokaro.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan check-scan check-slvt PLACED=3_2_scan_stitch
