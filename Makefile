@@ -2,7 +2,7 @@
 BUILD := build
 SIG := $(BUILD)/sig
 THREADS ?= 8
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 FUNC_SDC := constraints/func.sdc
 MACROS := fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64
