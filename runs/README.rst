@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow at the revision named. Slacks are at the
+SS corner with scan flops, clock gates, 5% OCV and the uncertainties in,
+on placement-estimated wires with ideal clocks. Global routing and
+detailed routing have not run yet, so overflow and DRC count are not
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS core_clk / fabric_clk (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC count
+     - Std-cell and macro area (um2)
+   * - `Macro pin access <pin_access.rst>`_
+     - floorplan, failed at pin access
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - `First placement <first_placement.rst>`_
+     - detailed placement
+     - +76.1 / +186.9
+     - 0
+     - not reported
+     - not run
+     - not run
+     - 33,791 (55%)
+   * - `Placement after RTL update <first_placement.rst>`_
+     - detailed placement
+     - +82.0 / +189.1
+     - 0
+     - +19.1
+     - not run
+     - not run
+     - 32,944 (55%)

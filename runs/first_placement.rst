@@ -1,0 +1,68 @@
+First placement
+===============
+
+The first complete run went from synthesis of the RTL to detailed
+placement with scan stitched. Synthesis gave 94,405 cells (23,665
+registers), twice the planned 50,000 and close to the 100,000 ceiling.
+Standard cells, with the flops counted as their scan twins, take
+14,510 um2 against the plan's 7,000 to 7,500, so the outline grew from
+the planned 440 x 110 um to a core of 495.5 x 123.7 um at the same 54%
+starting utilization. The macros and pins went in as planned, and the
+floorplan, scan, SLVT (5.9%) and pin-access checks passed.
+
+::
+
+   core_clk: worst setup slack 76.1 ps
+   fabric_clk: worst setup slack 186.9 ps
+   Design area 33791 um^2 55% utilization.
+
+The RTL changed during the run. The later run of the same flow gave
+89,031 cells (22,158 registers), a core of 489.0 x 122.0 um, and:
+
+::
+
+   core_clk: worst setup slack 82.0 ps, total negative slack 0.0 ps
+   fabric_clk: worst setup slack 189.1 ps, total negative slack 0.0 ps
+   worst slack min 19.1
+
+Worst paths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Start
+     - End
+     - Cell stages
+     - Slack (ps)
+   * - core_clk
+     - ``u_table_builder.bp_consume[0]``
+     - ``g_pipe[0].u_pipe.count[22]``
+     - 8
+     - +82.0
+   * - core_clk
+     - ``u_input_core.rf_valid[0]``
+     - ``g_pipe[0].u_pipe.u_pick.grant_slot[1]``
+     - 13
+     - +90.0
+   * - fabric_clk
+     - ``u_input_fabric.main_beat[2]``
+     - ``u_input_fabric.room_q[2]``
+     - 9
+     - +189.1
+
+Both clocks meet the placement bar (no worse than -57 ps on core_clk and
+-50 ps on fabric_clk) with margin, so no RTL change is asked for on timing.
+Synthesis alone, on its own wire estimate, had put core_clk 79 ps short
+(FLOW-040 in ``build/synth/synth.log``); placement and repair recovered it.
+
+Not yet measured
+----------------
+
+- Slack behind a real clock tree. The clocks are ideal at placement.
+- Global-route overflow and routing DRC.
+- Sign-off's early run on the placed DEF failed its ``sdc`` check: the
+  specification's budgets give no entry for the scan ports, clocks and
+  resets in functional mode. ``signoff/bokaro.toml`` now gives them one,
+  and the next CI run judges it.
