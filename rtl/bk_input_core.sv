@@ -124,6 +124,7 @@ module bk_input_core
     logic        take;
     logic        allow;
     logic        cfg_busy;
+    logic        armed;       // synchronized write pointer seen at zero since reset
 
     // Write pointer crossing
     for (genvar b = 0; b < 5; b++) begin : g_sync
@@ -144,7 +145,18 @@ module bk_input_core
     // by the registers, so that an OUT_LIMIT write reaches its bs_limit.
     assign cfg_busy = cfg_valid && (cfg_ctx == 3'(c));
     assign allow = (state != PKT_IDLE) || (!wait_cmp && !cfg_busy);
-    assign read_req[c] = (wr_sync != rd_gray) && !reading && !word_pend[c] && !op_pend[c] && allow;
+    assign read_req[c] = (wr_sync != rd_gray) && !reading && !word_pend[c] && !op_pend[c] && allow && armed;
+
+    // A reset shorter than the crossing's delay can end while the
+    // synchronizers still show the old write pointer. Reading waits until
+    // the cleared pointer has arrived, to avoid reading stale entries.
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        armed <= 1'b0;
+      end else if (wr_sync == 5'd0) begin
+        armed <= 1'b1;
+      end
+    end
 
     // The read pointer moves only when the entry is taken, so the fabric
     // never rewrites an entry while it is being read.
