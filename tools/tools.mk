@@ -5,8 +5,8 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 
 # EQUIVALENCE
-# The reference is the RTL as read, and the candidate the stitched netlist of
-# the CI flow, compared in functional mode with scan_en low. The prover wants
+# The reference is the RTL as read, and the candidate the placed and stitched
+# netlist of the CI flow, compared in functional mode with scan_en low. The prover wants
 # its inputs one folder below its real working folder.
 EQUIV_DIR = $(BUILD)/equiv
 
@@ -16,7 +16,7 @@ $(EQUIV_DIR)/in/reference.v: $(SIG)/synth.sig
 	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
-$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/in/reference.v $(RESULTS_DIR)/3_2_scan_stitch.v tools/equiv_job.tcl
-	tclsh tools/equiv_job.tcl $(RESULTS_DIR)/3_2_scan_stitch.v $(dir $(SYNTH_NETLIST))stages $(EQUIV_DIR) $(EQUIV_LIBS)
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/in/reference.v $(RESULTS_DIR)/$(CI_STAGE).v tools/equiv_job.tcl
+	tclsh tools/equiv_job.tcl $(RESULTS_DIR)/$(CI_STAGE).v $(dir $(SYNTH_NETLIST))stages $(EQUIV_DIR) $(EQUIV_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
 	touch $@
