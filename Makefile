@@ -6,6 +6,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 FUNC_SDC := constraints/func.sdc
 MACROS := fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64
+CI_STAGE := 3_3_place_detail
 
 export PLATFORM_DIR THREADS RTL_FILES
 export RESULTS_DIR := $(BUILD)/pnr
@@ -82,7 +83,7 @@ $(foreach stage,$(STAGES),$(RESULTS_DIR)/$(stage).odb):
 	$(LAYOUT) $(call stage_script,$(basename $(@F))) > $(basename $@).log 2>&1 \
 	  || { tail -30 $(basename $@).log; exit 1; }
 
-$(RESULTS_DIR)/3_2_scan_stitch.v: $(RESULTS_DIR)/3_2_scan_stitch.odb
+$(foreach stage,$(STAGES),$(RESULTS_DIR)/$(stage).v): %.v: %.odb
 
 floorplan: $(RESULTS_DIR)/2_3_pdn.odb
 place: $(RESULTS_DIR)/3_3_place_detail.odb
@@ -110,9 +111,7 @@ check-pin-access: $(RESULTS_DIR)/2_3_pdn.odb
 	CHECK_STAGE=2_3_pdn $(LAYOUT) scripts/check_pin_access.tcl > $(CHECK_LOG)/pin_access.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|macro pins' $(CHECK_LOG)/pin_access.log; exit $$status
 
-check-$(RESULTS_DIR)/3_2_scan_stitch.v: $(RESULTS_DIR)/3_2_scan_stitch.odb
-
-floorplan: $(RESULTS_DIR)/2_3_pdn.odb $(RESULTS_DIR)/$(PLACED).odb
+check-floorplan: $(RESULTS_DIR)/2_3_pdn.odb $(RESULTS_DIR)/$(PLACED).odb
 	@mkdir -p $(CHECK_LOG)
 	for stage in 2_3_pdn $(PLACED); do \
 	  CHECK_STAGE=$$stage $(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_LOG)/floorplan_$$stage.log 2>&1; \
@@ -138,8 +137,9 @@ check-constraints: $(RESULTS_DIR)/$(PLACED).odb
 
 
 # CI
-# The flow goes through scan stitching, the first stage that has the whole
-# scan netlist, and each step below counts once in the summary.
+# The flow goes through detailed placement, so that the checks, the proof and
+# the early sign-off see the legal, stitched netlist. Each step below counts
+# once in the summary.
 CI_STEPS := ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan
 
 ci:
@@ -155,17 +155,17 @@ ci:
 ci-bench:
 	signoff run signoff/bokaro.toml --only lock,design,bench
 
-ci-flow: $(RESULTS_DIR)/3_2_scan_stitch.odb
+ci-flow: $(RESULTS_DIR)/$(CI_STAGE).odb
 
 ci-constraints:
-	$(MAKE) --no-print-directory check-constraints PLACED=3_2_scan_stitch
+	$(MAKE) --no-print-directory check-constraints PLACED=$(CI_STAGE)
 
 ci-pin-access: check-pin-access
 
 ci-equivalence: $(EQUIV_DIR)/equiv.pass
 
-ci-early: $(RESULTS_DIR)/3_2_scan_stitch.odb
-	signoff run signoff/bokaro.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def
+ci-early: $(RESULTS_DIR)/$(CI_STAGE).odb
+	signoff run signoff/bokaro.toml --early $(RESULTS_DIR)/$(CI_STAGE).def
 
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan check-scan check-slvt PLACED=3_2_scan_stitch
+	$(MAKE) --no-print-directory check-floorplan check-scan check-slvt PLACED=$(CI_STAGE)

@@ -37,4 +37,5 @@ proc save_stage {name} {
   }
   write_db $results/$name.odb
   write_def $results/$name.def
+  write_verilog $results/$name.v
 }

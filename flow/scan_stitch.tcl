@@ -158,4 +158,3 @@ while {[llength [$scan_en getITerms]] > $scan_en_fanout} {
 }
 
 save_stage 3_2_scan_stitch
-write_verilog $results/3_2_scan_stitch.v

@@ -154,8 +154,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [[$inst getBBox] getBox]
-  foreach halo $halos {
-    if {[$halo overlaps $box]} {
+  foreach keep_out $halos {
+    if {[$keep_out overlaps $box]} {
       incr intruders
       set example [plain [$inst getName]]
       break
