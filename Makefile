@@ -1,7 +1,7 @@
 # SETTINGS
 BUILD := build
 SIG := $(BUILD)/sig
-THREADS ?= 8
+THREADS := 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 FUNC_SDC := constraints/func.sdc
