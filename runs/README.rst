@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow at the revision named. Slacks are at the
-SS corner with scan flops, clock gates, 5% OCV and the uncertainties in,
+Each row is one run of the flow at the revision of its record. Slacks are
+at the SS corner with scan flops, clock gates, 5% OCV and the uncertainties in,
 on placement-estimated wires with ideal clocks. Global routing and
 detailed routing have not run yet, so overflow and DRC count are not
 measured.
@@ -42,3 +42,19 @@ measured.
      - not run
      - not run
      - 32,944 (55%)
+   * - `CI on a clean clone <first_placement.rst>`_
+     - detailed placement
+     - +129.7 / +202.1
+     - 0
+     - +19.4
+     - not run
+     - not run
+     - 33,017 (55%)
+   * - `Crossing search <crossings.rst>`_
+     - detailed placement, crossings judged
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured

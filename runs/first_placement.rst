@@ -25,6 +25,16 @@ The RTL changed during the run. The later run of the same flow gave
    fabric_clk: worst setup slack 189.1 ps, total negative slack 0.0 ps
    worst slack min 19.1
 
+CI then ran the whole flow on a clean clone in 6 min 47 s (7 steps passed,
+none failed). Synthesis gave 89,521 cells (22,166 registers), the core was
+488.6 x 122.3 um, and SLVT cells were 7.0% of the placed cells:
+
+::
+
+   core_clk: worst setup slack 129.7 ps, total negative slack 0.0 ps
+   fabric_clk: worst setup slack 202.1 ps, total negative slack 0.0 ps
+   worst slack min 19.4
+
 Worst paths
 -----------
 
@@ -51,8 +61,24 @@ Worst paths
      - ``u_input_fabric.room_q[2]``
      - 9
      - +189.1
+   * - core_clk (CI run)
+     - ``g_pipe[1].u_pipe.sq_valid``
+     - ``g_pipe[1].u_pipe.u_pick.last_park[1]``
+     - 10
+     - +129.7
+   * - core_clk (CI run)
+     - ``u_table_builder.bld_slot[0]``
+     - ``u_table_builder.remaining[8]``
+     - 11
+     - +144.8
+   * - fabric_clk (CI run)
+     - ``u_input_fabric.mode[0]``
+     - ``u_input_fabric.room_q[2]``
+     - 7
+     - +202.1
 
-Both clocks meet the placement bar (no worse than -57 ps on core_clk and
+The worst core_clk paths of the CI run are the pipeline's pick, from the
+symbol-queue push to the grant registers. Both clocks meet the placement bar (no worse than -57 ps on core_clk and
 -50 ps on fabric_clk) with margin, so no RTL change is asked for on timing.
 Synthesis alone, on its own wire estimate, had put core_clk 79 ps short
 (FLOW-040 in ``build/synth/synth.log``); placement and repair recovered it.
@@ -62,7 +88,17 @@ Not yet measured
 
 - Slack behind a real clock tree. The clocks are ideal at placement.
 - Global-route overflow and routing DRC.
-- Sign-off's early run on the placed DEF failed its ``sdc`` check: the
-  specification's budgets give no entry for the scan ports, clocks and
-  resets in functional mode. ``signoff/bokaro.toml`` now gives them one,
-  and the next CI run judges it.
+- Nothing past placement: sign-off's full run needs the routed layout.
+
+Sign-off's early run on the first placed DEF failed its ``sdc`` check,
+because the specification's functional budgets have no entry for the scan
+ports, the clocks and the resets:
+
+::
+
+   fail input_delay/func: scan_in[0]: no [[timing.port]] gives input_ns
+   fail driver/func: core_clk, core_rst_n, fabric_clk and 9 more: driven by BUFx4_ASAP7_75t_R, and no [[timing.port]] gives its driver
+
+``signoff/bokaro.toml`` now gives them entries, and the early run of CI
+passed ``sdc`` (23 of 23), ``constrained`` (19 of 19), ``exceptions`` and
+``placement``.

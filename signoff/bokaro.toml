@@ -64,22 +64,18 @@ scheme = "synchroniser"
 from = ["u_input_fabric.wr_gray*", "u_input_core.g_ctx*.rd_gray*"]
 reason = "Gray-coded staging pointers, one bit into each two-flop bk_sync"
 
+# The staging RAM words cross inside the two-clock macros, which the search
+# does not see. The flags beside them are read under the same pointers.
 [[crossing]]
 scheme = "qualified"
-from = ["u_input_fabric.entry_last*", "u_input_fabric.entry_err*", "u_stage_0.u_ram", "u_stage_1.u_ram"]
-reason = "entry flags and staging RAM words are read only between the read pointer and the synchronized write pointer"
+from = ["u_input_fabric.entry_last*", "u_input_fabric.entry_err*"]
+reason = "entry flags are read only between the read pointer and the synchronized write pointer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through bk_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
 
 # Feed points stand for the chip grid's bumps on the M9 straps: every other
 # strap of each net (43.2 um apart) at three heights 42 um apart, for the
