@@ -12,7 +12,7 @@ report_tns -digits 1
 
 # SPARES
 # Spare gates and flops for the functional ECO are placed as a block at the
-# centre of the copy engine's logic. Their inputs are tied low, and the gates
+# centre of the copy-issue logic. Their inputs are tied low, and the gates
 # are kept from repair. The flops stay free so that the clock tree and the scan
 # chains take them in.
 set block [ord::get_db_block]

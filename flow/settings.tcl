@@ -19,7 +19,10 @@ set macro_libs [lmap name $macro_masters { file join $platform lib NLDM $name.li
 
 set netlist $::env(SYNTH_NETLIST)
 set func_sdc constraints/func.sdc
-set dont_use {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# No scan twin for DFFHQx4 or the negative-edge flops, no latches, clock gates
+# stay the wrapper's ICGx1, and the xp33 cells are too weak to drive the long
+# wires of this outline.
+set dont_use {*xp33_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # FLOORPLAN
 set utilization 0.54
@@ -49,7 +52,7 @@ set place_seed 1
 set setup_margin 0.0
 
 # SPARES
-set spare_anchor {^u_copy\.}
+set spare_anchor {^u_copy\.(g_ctx\[|u_sched\.)}   ;# per-context issue state and the copy picker
 set spare_cells {
   NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx1_ASAP7_75t_R 8 AOI22x1_ASAP7_75t_R 4
   OAI22x1_ASAP7_75t_R 4 XOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 4 OR2x2_ASAP7_75t_R 4
@@ -60,6 +63,7 @@ set spare_pitch 2.16
 
 # POWER GRID
 set rail_width 0.018
+# straps as width, spacing, pitch and offset in um
 set m5_strap {0.120 0.072 5.400 0.300}
 set m6_strap {0.288 0.096 5.400 0.513}
 set m7_strap {0.544 0.352 10.800 1.000}

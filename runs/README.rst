@@ -50,6 +50,14 @@ measured.
      - not run
      - not run
      - 33,017 (55%)
+   * - `x1p5 cells allowed <first_placement.rst>`_
+     - detailed placement
+     - +54.6 / +197.2
+     - 0
+     - +17.6
+     - not run
+     - not run
+     - 33,012 (55%)
    * - `Crossing search <crossings.rst>`_
      - detailed placement, crossings judged
      - not timed

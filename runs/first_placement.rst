@@ -35,6 +35,17 @@ none failed). Synthesis gave 89,521 cells (22,166 registers), the core was
    fabric_clk: worst setup slack 202.1 ps, total negative slack 0.0 ps
    worst slack min 19.4
 
+The next run let synthesis use the x1p5 sizes again, on an RTL that had
+changed in the meantime (88,743 cells, SLVT 8.1%). The worst core_clk path
+is still a pipeline's pick, now from ``g_pipe[0].u_pipe.state[10]`` to
+``g_pipe[0].u_pipe.u_pick.grant_slot[0]`` through 11 cells:
+
+::
+
+   core_clk: worst setup slack 54.6 ps, total negative slack 0.0 ps
+   fabric_clk: worst setup slack 197.2 ps, total negative slack 0.0 ps
+   worst slack min 17.6
+
 Worst paths
 -----------
 
