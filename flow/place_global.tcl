@@ -5,7 +5,11 @@ open_stage 2_3_pdn
 set_thread_count $threads
 
 # GLOBAL PLACEMENT
+# Repair leaves scan_en alone here. Its tree is built by location once the
+# chains are stitched.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+unset_dont_touch [get_nets scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

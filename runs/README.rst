@@ -58,6 +58,14 @@ measured.
      - not run
      - not run
      - 33,012 (55%)
+   * - `scan_en tree by location <first_placement.rst>`_
+     - detailed placement
+     - +87.6 / +188.1
+     - 0
+     - +19.6
+     - not run
+     - not run
+     - 32,961 (55%)
    * - `Crossing search <crossings.rst>`_
      - detailed placement, crossings judged
      - not timed

@@ -46,6 +46,19 @@ is still a pipeline's pick, now from ``g_pipe[0].u_pipe.state[10]`` to
    fabric_clk: worst setup slack 197.2 ps, total negative slack 0.0 ps
    worst slack min 17.6
 
+In these runs the placer's own repair had already buffered ``scan_en``
+during global placement, so the tree of ``flow/scan_stitch.tcl`` never
+started, and the net ran through up to 16 buffers on uneven branches. The
+placer now leaves ``scan_en`` alone until the chains are stitched, and the
+tree is built by location: 4, 64 and 1,024 buffers above 22,200 scan
+enables, three buffers from the port to every flop. On the same netlist:
+
+::
+
+   core_clk: worst setup slack 87.6 ps, total negative slack 0.0 ps
+   fabric_clk: worst setup slack 188.1 ps, total negative slack 0.0 ps
+   worst slack min 19.6
+
 Worst paths
 -----------
 
