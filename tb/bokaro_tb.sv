@@ -21,6 +21,13 @@ module bokaro_tb;
   localparam logic [3:0] TYPE_RESPONSE = 4'd2;
   localparam logic [3:0] TYPE_ABORT = 4'd3;
 
+  // REGISTERS
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_OUT_LIMIT = 8'h01;
+  localparam logic [7:0] REG_BLOCKS = 8'h02;
+  localparam logic [7:0] REG_ERRORS = 8'h03;
+  localparam logic [31:0] ID_VALUE = 32'h424B_0100;
+
   // M_AXIS_TREADY POLICIES
   typedef enum int {READY_HIGH, READY_RANDOM, READY_MOSTLY, READY_HUNT, READY_HOLD} ready_policy_t;
 
@@ -87,6 +94,8 @@ module bokaro_tb;
   logic [151:0] exp_mem [MAX_BEATS];
   int in_count;
   int exp_count;
+  int in_top;                               // last word used, bench-made packets included
+  int exp_top;
 
   // INPUT PACKETS PER CONTEXT
   int in_list [NUM_CTX][$];                 // in_mem index of each beat
@@ -129,6 +138,8 @@ module bokaro_tb;
   bit core_cleared [NUM_CTX];
   int last_abort_ctx;
   int resets_applied;
+  int blocks_seen [NUM_CTX];                // completions since the last core reset
+  int errors_seen [NUM_CTX];
 
   // OUTPUT CHECKER
   int out_pos [NUM_CTX];
@@ -211,6 +222,8 @@ module bokaro_tb;
     $readmemh(exp_file, exp_mem);
     in_count = int'(in_mem[0][31:0]);
     exp_count = int'(exp_mem[0][31:0]);
+    in_top = in_count;
+    exp_top = exp_count;
     if (in_count < 1 || in_count >= MAX_BEATS || exp_count < NUM_CTX || exp_count >= MAX_BEATS) begin
       fail($sformatf("case files hold %0d input and %0d expected beats", in_count, exp_count));
       return;
@@ -800,6 +813,11 @@ module bokaro_tb;
 
     if (!m_axis_tlast)
       count_data_bytes(c);
+    if (m_axis_tlast && m_axis_tdata[3:0] == TYPE_COMPLETION) begin
+      blocks_seen[c]++;
+      if (m_axis_tdata[15:8] != 8'd0)
+        errors_seen[c]++;
+    end
     if (ready_policy == READY_RANDOM && exp_stall[c][out_pos[c]] && stall_left < MATCH_STALL_CYCLES) begin
       stall_left = MATCH_STALL_CYCLES;
       match_stalls++;
@@ -905,8 +923,11 @@ module bokaro_tb;
       idle_cycles++;
     end
     if (core_reset && core_reset_edges == 1)
-      for (int c = 0; c < NUM_CTX; c++)
+      for (int c = 0; c < NUM_CTX; c++) begin
         core_cleared[c] = 1'b1;
+        blocks_seen[c] = 0;
+        errors_seen[c] = 0;
+      end
     out_held = m_axis_tvalid && !m_axis_tready && !core_reset;
     out_held_beat = out_beat;
     if (!core_reset)
@@ -1032,6 +1053,84 @@ module bokaro_tb;
     end
   endtask
 
+  // REGISTERS ACROSS A RESET
+  task automatic wait_all_done();
+    while (!failed && !(source_finished() && outputs_finished()))
+      @(posedge core_clk);
+  endtask
+
+  task automatic push_input(input int ctx, input bit last, input logic [127:0] data);
+    in_top++;
+    in_mem[in_top] = {3'b000, 1'b0, last, 3'(ctx), 16'hffff, data};
+    in_list[ctx].push_back(in_top);
+  endtask
+
+  // Appends a configuration packet of one optional OUT_LIMIT write and reads of the given
+  // registers, with the responses that the bench expects for them.
+  task automatic add_register_packet(input int ctx, input bit write_limit, input logic [31:0] limit,
+                                     input logic [7:0] address [4], input logic [31:0] value [4]);
+    int beats;
+    int k;
+
+    beats = 4 + int'(write_limit);
+    k = packet_start[ctx].size();
+    packet_start[ctx].push_back(in_list[ctx].size());
+    packet_beats[ctx].push_back(beats + 1);
+    packet_block[ctx].push_back(1'b0);
+    packet_units[ctx].push_back(4);
+    packet_epoch[ctx].push_back(-1);
+    packet_done[ctx].push_back(1'b0);
+    packet_lost[ctx].push_back(1'b0);
+    total_packets++;
+    push_input(ctx, 1'b0, {64'd0, 32'd0, 16'(16 * beats), 16'h0001});
+    if (write_limit)
+      push_input(ctx, 1'b0, {64'd0, limit, 16'h0000, REG_OUT_LIMIT, 8'h01});
+    for (int i = 0; i < 4; i++) begin
+      push_input(ctx, i == 3, {64'd0, 32'd0, 16'h0000, address[i], 8'h02});
+      exp_top++;
+      exp_mem[exp_top] = {3'b000, 1'b0, 1'b1, 3'(ctx), 16'hffff, 64'd0, value[i], 8'h00, address[i], 8'h00, 8'h02};
+      exp_list[ctx].push_back(exp_top);
+      exp_packet[ctx].push_back(k);
+      exp_stall[ctx].push_back(1'b0);
+    end
+    packet_exp_end[ctx].push_back(exp_list[ctx].size());
+  endtask
+
+  // After the traffic of a reset run the bench writes OUT_LIMIT, reads the counters, applies the
+  // run's reset once more and reads them again: a fabric reset keeps every register, a core reset
+  // clears them.
+  task automatic register_epilogue();
+    bit core;
+    logic [7:0] address [4];
+    logic [31:0] value [4];
+    logic [31:0] limit [NUM_CTX];
+
+    for (int c = 0; c < NUM_CTX; c++) begin
+      limit[c] = 32'd1000 + 32'(100 * c);
+      address = '{REG_OUT_LIMIT, REG_BLOCKS, REG_ERRORS, REG_ID};
+      value = '{limit[c], 32'(blocks_seen[c] % 65536), 32'(errors_seen[c] % 65536), ID_VALUE};
+      add_register_packet(c, 1'b1, limit[c], address, value);
+    end
+    wait_all_done();
+    if (failed)
+      return;
+
+    core = test_name == "core_reset";
+    assert_reset(core);
+    wait_edges(core, 8);
+    release_reset(core);
+    wait_all_done();
+    if (failed)
+      return;
+
+    for (int c = 0; c < NUM_CTX; c++) begin
+      address = '{REG_ID, REG_OUT_LIMIT, REG_BLOCKS, REG_ERRORS};
+      value = '{ID_VALUE, core ? 32'd4096 : limit[c], 32'(blocks_seen[c] % 65536), 32'(errors_seen[c] % 65536)};
+      add_register_packet(c, 1'b0, 32'd0, address, value);
+    end
+    wait_all_done();
+  endtask
+
   // MAIN
   initial begin : main
     // state at time zero, also for runs that start from random values
@@ -1086,6 +1185,8 @@ module bokaro_tb;
       src_beat[c] = 0;
       beats_after_room[c] = 0;
       open_packets[c] = 0;
+      blocks_seen[c] = 0;
+      errors_seen[c] = 0;
       abort_owed[c] = 1'b0;
       core_cleared[c] = 1'b0;
       out_pos[c] = 0;
@@ -1119,8 +1220,9 @@ module bokaro_tb;
       "pointer_sweep": sweep_resets();
       default: ;
     endcase
-    while (!failed && !(source_finished() && outputs_finished()))
-      @(posedge core_clk);
+    wait_all_done();
+    if (reset_run && !failed)
+      register_epilogue();
     draining = 1'b1;
     repeat (DRAIN_CYCLES) @(posedge core_clk);
     if (!failed)
