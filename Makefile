@@ -17,7 +17,8 @@ EQUIV_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow picture check ci FORCE
+.PHONY: all synth floorplan place picture check check-pin-access check-floorplan check-scan check-slvt \
+  check-constraints ci ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
 
 all: place picture check
 
@@ -108,12 +109,12 @@ check: check-pin-access check-floorplan check-scan check-slvt check-constraints
 
 check-pin-access: $(RESULTS_DIR)/2_3_pdn.odb
 	@mkdir -p $(CHECK_LOG)
-	CHECK_STAGE=2_3_pdn $(LAYOUT) scripts/check_pin_access.tcl > $(CHECK_LOG)/pin_access.log 2>&1; \
+	@CHECK_STAGE=2_3_pdn $(LAYOUT) scripts/check_pin_access.tcl > $(CHECK_LOG)/pin_access.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|macro pins' $(CHECK_LOG)/pin_access.log; exit $$status
 
 check-floorplan: $(RESULTS_DIR)/2_3_pdn.odb $(RESULTS_DIR)/$(PLACED).odb
 	@mkdir -p $(CHECK_LOG)
-	for stage in 2_3_pdn $(PLACED); do \
+	@for stage in 2_3_pdn $(PLACED); do \
 	  CHECK_STAGE=$$stage $(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_LOG)/floorplan_$$stage.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^utilization' $(CHECK_LOG)/floorplan_$$stage.log; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -121,7 +122,7 @@ check-floorplan: $(RESULTS_DIR)/2_3_pdn.odb $(RESULTS_DIR)/$(PLACED).odb
 
 check-scan: $(RESULTS_DIR)/$(PLACED).odb
 	@mkdir -p $(CHECK_LOG)
-	CHECK_STAGE=$(PLACED) $(LAYOUT) scripts/check_scan.tcl > $(CHECK_LOG)/scan.log 2>&1; \
+	@CHECK_STAGE=$(PLACED) $(LAYOUT) scripts/check_scan.tcl > $(CHECK_LOG)/scan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_LOG)/scan.log; exit $$status
 
 check-slvt: $(RESULTS_DIR)/$(PLACED).odb
@@ -129,7 +130,7 @@ check-slvt: $(RESULTS_DIR)/$(PLACED).odb
 
 check-constraints: $(RESULTS_DIR)/$(PLACED).odb
 	@mkdir -p $(CHECK_LOG)
-	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
 	  CHECK_SDC=$$sdc CHECK_STAGE=$(PLACED) $(LAYOUT) scripts/check_constraints.tcl > $(CHECK_LOG)/constraints.log 2>&1; \
 	  status=$$?; echo "$$sdc:"; grep -E '^(PASS|FAIL)' $(CHECK_LOG)/constraints.log; \
 	  [ $$status -eq 0 ] || exit 1; \
