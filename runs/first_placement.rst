@@ -59,6 +59,13 @@ enables, three buffers from the port to every flop. On the same netlist:
    fabric_clk: worst setup slack 188.1 ps, total negative slack 0.0 ps
    worst slack min 19.6
 
+A clean clone in CI gave the same figures to the picosecond. Its worst
+core_clk path is now the decode loop's stage 4, from
+``g_pipe[0].u_pipe.next_look[4]`` to the address pins of
+``g_pipe[0].u_pipe.u_table.u_ram`` through 10 cells, and the worst
+fabric_clk path runs from ``u_input_fabric.main_beat[1]`` to
+``u_input_fabric.w_err`` through 9 cells.
+
 Worst paths
 -----------
 
