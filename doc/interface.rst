@@ -397,7 +397,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and
-released through two-stage synchronizers in their own clock.
+released through two-stage synchronizers in their own clock. Each reset
+must be held low for at least two cycles of each clock, with both clocks
+running.
 
 While either reset is low, and until both have been high for three
 ``fabric_clk`` edges, ``s_axis_tready`` and ``s_axis_room`` are low. They
