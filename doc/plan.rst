@@ -274,11 +274,30 @@ output pins on the north edge.
 - The staging RAMs sit south centre, a few microns in from the edge.
 - Every macro has a 2 um halo.
 
-Outline. The estimate before synthesis is 7,000 to 7,500 um2 of standard
-cells with scan. With the 18,572 um2 of macros at 54% starting utilization,
-the core is (7,250 + 18,572) / 0.54 = 47,800 um2, so about 438 x 109 um. Two
-tables of 166.6 um take 333 um of the width and leave about 100 um in the
-south centre. The first synthesis with scan sets the final figure.
+Outline. The estimate before synthesis was 7,000 to 7,500 um2 of standard
+cells with scan, which with the 18,572 um2 of macros at 54% starting
+utilization gave a core of (7,250 + 18,572) / 0.54 = 47,800 um2, about
+438 x 109 um. The floorplan script sizes the core from the synthesized
+netlist itself, counting each flop at the area of its scan twin. The
+synthesis recorded in ``runs/`` (88,743 cells, 22,166 registers) has about
+13,650 um2 of standard cells with scan, so the core is
+(13,650 + 18,572) / 0.54 = 59,700 um2, or 489.0 x 122.0 um at 4:1. Two
+tables of 166.6 um take 333 um of the width and leave about 155 um in the
+south centre for the staging RAMs, the input unit and the pins.
+
+The standard cells came out at about twice the estimate. Most of the extra
+area is registers that the plan requires: the decode parameters (about 630
+bits per context after compaction), the builder's code lengths and partial
+table words, and the copy engine's combiners, kept rows and write buffers.
+The copy width stays at 16 bytes, because it is not where the area is.
+
+Rotated fakeram pins. In the kit's LEF views the M4 obstruction and the M4
+supply rails of a fakeram reach its pin edge, so after rotation no pin has
+an access point (0 of 2,726 in the first floorplan). The flow uses run-time
+copies of the three LEFs in which both start 0.1 um in from the pin edge,
+and places each macro so that its pins sit on the M4 and M5 tracks. The
+router's pin-access step then reaches every pin. Sign-off reads the same
+copies.
 
 Power grid and IR drop
 ----------------------
