@@ -150,7 +150,7 @@ Copy engine and history
 
 Bank c holds context c's current block at row position / 16 and behaves as
 a 4 KB ring. The copy engine serves one context per cycle and copies up to
-``COPY_BYTES`` bytes of a match (16 in this revision). Each context keeps a
+16 bytes of a match, the full copy width of the plan. Each context keeps a
 tagged copy of the last source row it read, so a long match needs one new
 read per cycle. Sources that are still in the context's write combiner or in
 the bank's write buffer are forwarded byte by byte, keyed on the wrapped

@@ -3,7 +3,6 @@ package bk_pkg;
 
   // SIZES
   localparam int NUM_CTX = 8;
-  localparam int COPY_BYTES = 16;           // copy engine bytes per cycle, 8 to 16
   localparam int LIMIT_W = 13;              // output position and limit, 0 to 4096
 
   // SYMBOL RECORD
