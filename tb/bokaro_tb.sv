@@ -678,10 +678,13 @@ module bokaro_tb;
     string text;
     text = "";
     for (int c = 0; c < NUM_CTX; c++)
-      if (out_pos[c] < exp_list[c].size() || abort_owed[c] || has_packet(c))
-        text = {text, $sformatf(" ctx %0d (beat %0d of %0d, packet %0d of %0d sent%s)", c, out_pos[c],
-                                exp_list[c].size(), src_packet[c], packet_start[c].size(),
-                                abort_owed[c] ? ", abort owed" : "")};
+      if (out_pos[c] < exp_list[c].size() || abort_owed[c] || has_packet(c)) begin
+        text = {text, $sformatf(" ctx %0d (%0d of %0d beats out, %0d of %0d packets in", c, out_pos[c],
+                                exp_list[c].size(), src_packet[c], packet_start[c].size())};
+        if (abort_owed[c])
+          text = {text, ", abort owed"};
+        text = {text, ")"};
+      end
     return text;
   endfunction
 
@@ -804,9 +807,10 @@ module bokaro_tb;
       mask = word_last(word) ? {128{1'b1}} : keep_mask(word_keep(word));
       if (m_axis_tlast != word_last(word) || m_axis_tkeep != word_keep(word) ||
           (m_axis_tdata & mask) != (word_data(word) & mask)) begin
-        fail($sformatf("beat %0d of context %0d: expected %s, got %s%s", out_pos[c], c,
-                       beat_text(3'(c), word_last(word), word_keep(word), word_data(word)), got,
-                       abort_owed[c] ? ", with an abort beat owed" : ""));
+        if (abort_owed[c])
+          got = {got, ", with an abort beat owed"};
+        fail($sformatf("beat %0d of context %0d: expected %s, got %s", out_pos[c], c,
+                       beat_text(3'(c), word_last(word), word_keep(word), word_data(word)), got));
         return;
       end
     end
