@@ -974,25 +974,29 @@ module bokaro_tb;
 
     domain = core ? "core" : "fabric";
     start = core_cycle;
-    while (small_block_staged(-1) < 0) begin
-      @(posedge core_clk);
-      if (source_finished() || failed) begin
-        fail("no small block could be staged whole behind an open block");
-        return;
+    staged_ctx = -1;
+    while (staged_ctx < 0) begin
+      ready_policy = READY_HIGH;
+      while (small_block_staged(-1) < 0) begin
+        @(posedge core_clk);
+        if (source_finished() || failed) begin
+          fail("no small block could be staged whole behind an open block");
+          return;
+        end
       end
-    end
-    completion_waiting = 1'b0;
-    ready_policy = READY_HUNT;
-    while (!completion_waiting) begin
-      @(posedge core_clk);
-      if (core_cycle - start > WATCHDOG_CYCLES || failed) begin
-        fail("no completion could be held in the output queue");
-        return;
+      completion_waiting = 1'b0;
+      ready_policy = READY_HUNT;
+      while (!completion_waiting) begin
+        @(posedge core_clk);
+        if (core_cycle - start > WATCHDOG_CYCLES || failed) begin
+          fail("no completion could be held in the output queue");
+          return;
+        end
       end
+      ready_policy = READY_HOLD;
+      repeat (4) @(posedge core_clk);
+      staged_ctx = small_block_staged(waiting_ctx);
     end
-    ready_policy = READY_HOLD;
-    repeat (4) @(posedge core_clk);
-    staged_ctx = small_block_staged(waiting_ctx);
     $display("BENCH INFO %s reset with a completion waiting on context %0d and a small block staged on context %0d",
              domain, waiting_ctx, staged_ctx);
 
