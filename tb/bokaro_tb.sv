@@ -1142,8 +1142,8 @@ module bokaro_tb;
   // MAIN
   initial begin : main
     // state at time zero, also for runs that start from random values
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tkeep = '0;
@@ -1215,6 +1215,12 @@ module bokaro_tb;
     endcase
 
     // first reset
+    // Both resets fall just after time zero, ahead of the first clock edge,
+    // so that the synchronizers see an asserting edge whatever their start
+    // value.
+    #0.1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
     resets_applied = 1;
     wait_edges(1'b1, 16);
     release_reset(1'b1);
