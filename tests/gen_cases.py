@@ -453,6 +453,37 @@ def build_block_types(run):
     stream.stored(data[1000:], final=True)
     run.good(4, stream.data(), written=bytes(stream.output))
 
+    # one distance code of each length, both pipelines
+    for context in (1, 5):
+        tokens, distance_lengths = distance_ladder_tokens(rng)
+        stream = dw.DeflateStream()
+        stream.dynamic(tokens, final=True, distance_lengths=distance_lengths)
+        run.good(context, stream.data(), written=bytes(stream.output))
+
+    # every literal coded, long runs of one length
+    for low, short, end_length in ((128, 8, 2), (64, 7, 3)):
+        litlen_lengths = [short] * low + [9] * (256 - low) + [end_length]
+        data = bytes(rng.getrandbits(8) for _ in range(1500))
+        stream = dw.DeflateStream()
+        stream.dynamic(literals(data), final=True, litlen_lengths=litlen_lengths, distance_lengths=[0])
+        run.good(2 if low == 128 else 7, stream.data(), written=bytes(stream.output))
+
+
+def distance_ladder_tokens(rng):
+    """Matches over distance symbols 0 to 15, coded with lengths 1 to 15, each used three times."""
+    ladder = list(range(1, 15)) + [15, 15]
+    rng.shuffle(ladder)
+    distance_lengths = ladder + [0] * 14
+    tokens = [lit(rng.getrandbits(8)) for _ in range(300)]
+    uses = list(range(16)) * 3
+    rng.shuffle(uses)
+    for symbol in uses:
+        base = dw.DIST_BASE[symbol]
+        distance = base + rng.randrange(dw.DIST_BASE[symbol + 1] - base)
+        tokens.append(match(rng.randrange(3, 40), distance))
+        tokens += [lit(rng.getrandbits(8)) for _ in range(2)]
+    return tokens, distance_lengths
+
 
 # ERRORS
 
@@ -616,6 +647,16 @@ def error_cases(run, source):
     stream.fixed(literals(data[4000:4090]) + [match(6, 4000), match(3, 10)], final=True)
     yield stream.data(), model.ERR_OUTPUT_OVERFLOW, data[:4090] + data[90:96]
 
+    # code 3, half-weight codes that are not a single one-bit code
+    lengths = [0] * 286
+    lengths[a] = lengths[256] = 1
+    for litlen_lengths, distance_lengths in ((lengths, [2, 2]), (lengths, [0, 2, 3, 3]), ([0] * 256 + [2, 2], [1])):
+        stream = prefixed_stream(rng, "stored")
+        expected = bytes(stream.output)
+        stream.dynamic([], final=True, end=False, litlen_lengths=litlen_lengths,
+                       distance_lengths=distance_lengths)
+        yield stream.data() + padding(rng), model.ERR_BAD_CODE, expected
+
 
 def build_errors(run):
     source = LogSource(41)
@@ -682,6 +723,12 @@ def build_framing(run):
     run.framed(0, big(), {"late": 2})
     run.config(0, [read(model.REG_BLOCKS), read(model.REG_ERRORS)])
     run.good(0, small())
+
+    # Twelve dropped beats on one context. Each must come off the room count,
+    # or the context never shows room again.
+    for context in (0, 5):
+        run.framed(context, small(), {"late": 12})
+        run.good(context, small())
 
 
 # BACKPRESSURE
