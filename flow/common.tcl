@@ -9,6 +9,22 @@ proc read_libraries {} {
   }
 }
 
+# Slow and fast corners in one session, each with the macros' typical views.
+proc read_corner_libraries {} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc read_timing {} {
   global func_sdc platform dont_use
   read_sdc $func_sdc
@@ -21,6 +37,43 @@ proc open_stage {name} {
   read_libraries
   read_db $results/$name.odb
   read_timing
+}
+
+proc open_stage_corners {name} {
+  global results
+  read_corner_libraries
+  read_db $results/$name.odb
+  read_timing
+}
+
+# Worst slack and total negative slack of each clock, from the setup
+# endpoints that the timer lists.
+proc clock_summary {clock file} {
+  report_checks -path_delay max -path_group $clock -group_path_count 100000 -format end -digits 1 > $file
+  set in [open $file]
+  set worst ""
+  set total 0.0
+  while {[gets $in line] >= 0} {
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  close $in
+  puts [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps" $clock $worst $total]
+}
+
+proc corner_summary {} {
+  foreach corner {slow fast} {
+    foreach {delay check} {max setup min hold} {
+      puts "$check at $corner:"
+      report_checks -path_delay $delay -scene $corner -format slack_only -digits 1
+    }
+  }
 }
 
 proc connect_supplies {} {

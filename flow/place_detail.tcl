@@ -16,27 +16,6 @@ optimize_mirroring
 check_placement -verbose
 
 # REPORTS
-# Worst slack and total negative slack of each clock, from the setup
-# endpoints that the timer lists, and the worst paths in full.
-proc clock_summary {clock file} {
-  report_checks -path_delay max -path_group $clock -group_path_count 100000 -format end -digits 1 > $file
-  set in [open $file]
-  set worst ""
-  set total 0.0
-  while {[gets $in line] >= 0} {
-    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-      }
-    }
-  }
-  close $in
-  puts [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps" $clock $worst $total]
-}
-
 estimate_parasitics -placement
 report_design_area
 foreach clock {core_clk fabric_clk} {

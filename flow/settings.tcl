@@ -17,6 +17,17 @@ foreach vt {RVT LVT SLVT} {
 }
 set macro_libs [lmap name $macro_masters { file join $platform lib NLDM $name.lib }]
 
+# The kit has a second SIMPLE_RVT view at the fast corner, so the other
+# corners name each file's date, as sign-off does.
+foreach {corner tag} {fast FF typical TT} {
+  set ${corner}_libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {SIMPLE 211120.lib.gz INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib} {
+      lappend ${corner}_libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
+    }
+  }
+}
+
 set netlist $::env(SYNTH_NETLIST)
 set func_sdc constraints/func.sdc
 # No scan twin for DFFHQx4 or the negative-edge flops, no latches, clock gates
@@ -50,6 +61,29 @@ set scan_en_fanout 24
 set place_density 0.62
 set place_seed 1
 set setup_margin 0.0
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_driver BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_levels 3
+set hold_margin 10
+
+# ROUTING
+set layer_adjustments {M2 0.3 M3 0.3 M4 0.3}
+set route_hold_margin 5
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set cell_gds [lmap vt {R L SL} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_allow_empty {fake.*}
 
 # SPARES
 set spare_anchor {^u_copy\.(g_ctx\[|u_sched\.)}   ;# per-context issue state and the copy picker
