@@ -76,6 +76,17 @@ proc corner_summary {} {
   }
 }
 
+# Options that only one layout tool has stay with its commands in tools/. A
+# stage calls its hook by name, and without LAYOUT_HOOKS the flow runs plain.
+proc hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+      uplevel 1 [list source $file]
+    }
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

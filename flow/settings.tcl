@@ -81,7 +81,7 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.3}
 set route_hold_margin 5
 
 # FINISH
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set cell_gds [lmap vt {R L SL} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
 set gds_allow_empty {fake.*}
 
