@@ -4,6 +4,7 @@ import shlex
 import subprocess
 import sys
 import time
+from pathlib import Path
 
 import bench_sources as sources
 
@@ -25,7 +26,7 @@ def main():
 
     config = sources.design()
     known = dict(sources.bench_runs(config))
-    label = "netlist" if args.netlist else "rtl"
+    label = Path(args.netlist).stem if args.netlist else "rtl"
     work = ROOT / args.work / label
     try:
         if args.netlist:
@@ -60,8 +61,11 @@ def main():
         lines = result.stdout.splitlines()
         verdicts = [line for line in lines if line.startswith("XCHECK PASS") or line.startswith("XCHECK FAIL")]
         bench_passed = "BENCH PASS" in (line.strip() for line in lines)
-        for line in [line for line in lines if "XCHECK" in line and "unknown at" in line][:5]:
+        for line in [line for line in lines if "XCHECK" in line and "unknown at" in line][:3]:
             print(f"  {line.strip()}")
+        for line in lines:
+            if line.startswith("XCHECK") and "edges after reset" in line:
+                print(f"  {line.strip()}")
         if result.returncode == 0 and bench_passed and verdicts and verdicts[-1].startswith("XCHECK PASS"):
             print(f"PASS {label} {name}: {verdicts[-1][len('XCHECK PASS '):]}, {seconds:.1f} s")
         else:

@@ -12,6 +12,8 @@ module bokaro_xcheck;
   int core_checked;
   int fabric_checked;
   int unknown;
+  int unknown_by_name [string];
+  int last_edge [string];
 
   initial begin
     core_edges = -1;
@@ -23,6 +25,8 @@ module bokaro_xcheck;
 
   task automatic report(input string name, input string clock, input int edges);
     unknown++;
+    unknown_by_name[name]++;
+    last_edge[name] = edges;
     if (unknown <= 10) begin
       $error("XCHECK %s unknown at %s edge %0d after reset, %0.3f ns", name, clock, edges, $realtime);
     end
@@ -64,6 +68,10 @@ module bokaro_xcheck;
   end
 
   final begin
+    foreach (unknown_by_name[name]) begin
+      $display("XCHECK %s unknown at %0d edges, the last %0d edges after reset", name, unknown_by_name[name],
+               last_edge[name]);
+    end
     if (core_checked == 0 || fabric_checked == 0) begin
       $display("XCHECK FAIL no edge checked (%0d core, %0d fabric)", core_checked, fabric_checked);
     end else if (unknown != 0) begin
