@@ -79,6 +79,7 @@ set hold_margin 10
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.3}
 set route_hold_margin 5
+set decap_cells [concat {*}[lmap vt {R L SL} { lmap size {10 6 4 2 1} { string cat DECAPx${size}_ASAP7_75t_ $vt } }]]
 
 # FINISH
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
