@@ -79,9 +79,9 @@ set hold_margin 10
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.3 M4 0.3}
 set route_hold_margin 5
-set decap_cells [concat {*}[lmap vt {R L SL} { lmap size {10 6 4 2 1} { string cat DECAPx${size}_ASAP7_75t_ $vt } }]]
 
 # FINISH
+set decap_cells [concat {*}[lmap vt {R L SL} { lmap size {10 6 4 2 1} { string cat DECAPx${size}_ASAP7_75t_ $vt } }]]
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set cell_gds [lmap vt {R L SL} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
 set gds_allow_empty {fake.*}
