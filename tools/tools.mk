@@ -3,6 +3,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 
 # LAYOUT
 LAYOUT = laypnr -exit
+export LAYOUT_HOOKS := tools/hooks
 
 # EQUIVALENCE
 # The reference is the RTL as read, and the candidate the placed and stitched
