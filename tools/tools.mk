@@ -5,6 +5,12 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 export LAYOUT_HOOKS := tools/hooks
 
+# SIMULATION
+# Four-state runs of the scan shift, the unknown-output check and the port
+# traces. Specify blocks are off, and the seed fixes the testbench's random
+# choices, which the port traces depend on.
+SIMULATE = poppy sim --threads 2 --build-threads 2 --seed 1 -nospecify
+
 # EQUIVALENCE
 # The reference is the RTL as read, and the candidate the placed and stitched
 # netlist of the CI flow, compared in functional mode with scan_en low. The prover wants
