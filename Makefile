@@ -17,8 +17,8 @@ EQUIV_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture check check-pin-access check-floorplan check-scan check-slvt \
-  check-constraints ci ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
+.PHONY: all synth floorplan place route final gds views signoff picture check check-pin-access check-floorplan check-scan check-slvt \
+  check-constraints check-clock-tree ci ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
 
 all: place picture check
 
@@ -52,6 +52,18 @@ $(SIG)/3_2_scan_stitch.sig: $(SIG)/3_1_place_global.sig FORCE
 	$(call signature,$< flow/scan_stitch.tcl $(FLOW_COMMON))
 $(SIG)/3_3_place_detail.sig: $(SIG)/3_2_scan_stitch.sig FORCE
 	$(call signature,$< flow/place_detail.tcl $(FLOW_COMMON))
+$(SIG)/4_1_cts.sig: $(SIG)/3_3_place_detail.sig FORCE
+	$(call signature,$< flow/cts.tcl $(wildcard $(LAYOUT_HOOKS)/cts.tcl) $(FLOW_COMMON))
+$(SIG)/5_1_route_global.sig: $(SIG)/4_1_cts.sig FORCE
+	$(call signature,$< flow/route_global.tcl $(FLOW_COMMON))
+$(SIG)/5_2_route_detail.sig: $(SIG)/5_1_route_global.sig FORCE
+	$(call signature,$< flow/route_detail.tcl $(FLOW_COMMON))
+$(SIG)/6_final.sig: $(SIG)/5_2_route_detail.sig FORCE
+	$(call signature,$< flow/finish.tcl $(FLOW_COMMON))
+$(SIG)/gds.sig: $(SIG)/6_final.sig FORCE
+	$(call signature,$< flow/gds.tcl flow/gds.py flow/settings.tcl)
+$(SIG)/views.sig: $(SIG)/6_final.sig FORCE
+	$(call signature,$< flow/views_timing.tcl flow/views_mode.tcl constraints/shift.sdc $(FLOW_COMMON))
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(SIG)/synth.sig
@@ -68,7 +80,8 @@ $(MACRO_LEF_DIR)/%.lef: $(SIG)/lef.sig
 	tclsh flow/macro_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@
 
 # LAYOUT STAGES
-STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_place_global 3_2_scan_stitch 3_3_place_detail
+STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_place_global 3_2_scan_stitch 3_3_place_detail \
+  4_1_cts 5_1_route_global 5_2_route_detail
 space := $(subst ,, )
 stage_script = flow/$(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1)))).tcl
 
@@ -78,6 +91,9 @@ $(RESULTS_DIR)/2_3_pdn.odb: $(SIG)/2_3_pdn.sig | $(RESULTS_DIR)/2_2_scan_swap.od
 $(RESULTS_DIR)/3_1_place_global.odb: $(SIG)/3_1_place_global.sig | $(RESULTS_DIR)/2_3_pdn.odb
 $(RESULTS_DIR)/3_2_scan_stitch.odb: $(SIG)/3_2_scan_stitch.sig | $(RESULTS_DIR)/3_1_place_global.odb
 $(RESULTS_DIR)/3_3_place_detail.odb: $(SIG)/3_3_place_detail.sig | $(RESULTS_DIR)/3_2_scan_stitch.odb
+$(RESULTS_DIR)/4_1_cts.odb: $(SIG)/4_1_cts.sig | $(RESULTS_DIR)/3_3_place_detail.odb
+$(RESULTS_DIR)/5_1_route_global.odb: $(SIG)/5_1_route_global.sig | $(RESULTS_DIR)/4_1_cts.odb
+$(RESULTS_DIR)/5_2_route_detail.odb: $(SIG)/5_2_route_detail.sig | $(RESULTS_DIR)/5_1_route_global.odb
 
 $(foreach stage,$(STAGES),$(RESULTS_DIR)/$(stage).odb):
 	@mkdir -p $(@D)
@@ -88,14 +104,63 @@ $(foreach stage,$(STAGES),$(RESULTS_DIR)/$(stage).v): %.v: %.odb
 
 floorplan: $(RESULTS_DIR)/2_3_pdn.odb
 place: $(RESULTS_DIR)/3_3_place_detail.odb
+route: $(RESULTS_DIR)/5_2_route_detail.odb
+final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
+
+# FINISH
+# Fillers and supplies on the routed design, then the GDS merge.
+$(RESULTS_DIR)/6_final.odb: $(SIG)/6_final.sig | $(RESULTS_DIR)/5_2_route_detail.odb
+	$(LAYOUT) flow/finish.tcl > $(RESULTS_DIR)/6_final.log 2>&1 || { tail -30 $(RESULTS_DIR)/6_final.log; exit 1; }
+
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
+
+$(RESULTS_DIR)/6_final.gds: $(SIG)/gds.sig | $(RESULTS_DIR)/6_final.odb
+	tclsh flow/gds.tcl > $(RESULTS_DIR)/6_final_gds.log 2>&1 || { tail -20 $(RESULTS_DIR)/6_final_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Liberty and SPEF in one session per corner, SDC in one session per mode.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bokaro_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bokaro_$(mode).sdc)
+export VIEWS_DIR
+
+views: $(VIEWS) $(VIEWS_DIR)/bokaro.gds
+
+$(VIEWS_DIR)/bokaro_%.lib: $(SIG)/views.sig | $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(LAYOUT) flow/views_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
+$(VIEWS_DIR)/bokaro_%.sdc: $(SIG)/views.sig | $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	VIEW_MODE=$* $(LAYOUT) flow/views_mode.tcl > $(@D)/mode_$*.log 2>&1 || { tail -20 $(@D)/mode_$*.log; exit 1; }
+
+$(VIEWS_DIR)/bokaro.gds: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SIGN-OFF
+# Every level from its sources to GDS and views, sign-off's whole run on
+# each, and the project's own checks.
+SIGNOFF_LEVELS := bokaro
+
+signoff: gds views
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check PLACED=6_final || status=1; \
+	exit $$status
 
 # PICTURE
 # The full picture is cut to 1200 pixels and 32 colours for doc/layout.png.
 picture: $(BUILD)/picture/layout_doc.png
 
-$(BUILD)/picture/layout.png: $(RESULTS_DIR)/3_3_place_detail.odb flow/picture.tcl
+$(BUILD)/picture/layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(RESULTS_DIR)/3_3_place_detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 $(BUILD)/picture/layout_doc.png: $(BUILD)/picture/layout.png
@@ -105,7 +170,7 @@ $(BUILD)/picture/layout_doc.png: $(BUILD)/picture/layout.png
 CHECK_LOG := $(BUILD)/check
 PLACED ?= 3_3_place_detail
 
-check: check-pin-access check-floorplan check-scan check-slvt check-constraints
+check: check-pin-access check-floorplan check-scan check-slvt check-constraints check-clock-tree
 
 check-pin-access: $(RESULTS_DIR)/2_3_pdn.odb
 	@mkdir -p $(CHECK_LOG)
@@ -127,6 +192,20 @@ check-scan: $(RESULTS_DIR)/$(PLACED).odb
 
 check-slvt: $(RESULTS_DIR)/$(PLACED).odb
 	tclsh scripts/check_slvt.tcl $(RESULTS_DIR)/$(PLACED).def 28
+
+# Skew and insertion delay of both clocks over every sink, macros included,
+# on the extracted routed layout. The bars are derived in doc/plan.rst.
+MAX_SKEW := 50
+MAX_INSERTION := 400
+
+check-clock-tree: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(CHECK_LOG)
+	@for corner in slow fast; do \
+	  CHECK_STAGE=6_final CHECK_CORNER=$$corner MAX_SKEW=$(MAX_SKEW) MAX_INSERTION=$(MAX_INSERTION) \
+	    $(LAYOUT) scripts/check_clock_tree.tcl > $(CHECK_LOG)/clock_tree_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|^(core|fabric)_clk' $(CHECK_LOG)/clock_tree_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 check-constraints: $(RESULTS_DIR)/$(PLACED).odb
 	@mkdir -p $(CHECK_LOG)
