@@ -18,7 +18,7 @@ EQUIV_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place route final gds views signoff picture check check-pin-access check-floorplan check-scan check-slvt \
-  check-constraints check-clock-tree ci ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
+  check-constraints check-clock-tree scan-sim xcheck trace-record trace-compare ci ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
 
 all: place picture check
 
@@ -170,7 +170,8 @@ $(BUILD)/picture/layout_doc.png: $(BUILD)/picture/layout.png
 CHECK_LOG := $(BUILD)/check
 PLACED ?= 3_3_place_detail
 
-check: check-pin-access check-floorplan check-scan check-slvt check-constraints check-clock-tree
+check: check-pin-access check-floorplan check-scan check-slvt check-constraints check-clock-tree \
+  scan-sim xcheck
 
 check-pin-access: $(RESULTS_DIR)/2_3_pdn.odb
 	@mkdir -p $(CHECK_LOG)
@@ -214,6 +215,32 @@ check-constraints: $(RESULTS_DIR)/$(PLACED).odb
 	  status=$$?; echo "$$sdc:"; grep -E '^(PASS|FAIL)' $(CHECK_LOG)/constraints.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# SIMULATION CHECKS
+# The scan shift and the four-state check run on the routed netlist, which
+# holds the clock tree and every buffer of the layout. The four-state check
+# also runs on the RTL and the synthesized netlist, all three even when one
+# fails.
+SIM_NETLIST ?= $(RESULTS_DIR)/6_final.v
+
+scan-sim: $(SIM_NETLIST)
+	python3 scripts/scan_sim.py --simulate "$(SIMULATE)" --netlist $(SIM_NETLIST)
+
+xcheck: $(SYNTH_NETLIST) $(SIM_NETLIST)
+	@status=0; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" || status=1; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist $(SYNTH_NETLIST) || status=1; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist $(SIM_NETLIST) || status=1; \
+	exit $$status
+
+# PORT TRACES
+# Recorded at RTL freeze into tests/freeze, and compared after every later
+# change of the RTL.
+trace-record:
+	python3 scripts/port_trace.py record --simulate "$(SIMULATE)"
+
+trace-compare:
+	python3 scripts/port_trace.py compare --simulate "$(SIMULATE)"
 
 
 # CI
