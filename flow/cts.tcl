@@ -42,13 +42,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # The outer banks and the tables have their clock pins at the ends of the die,
-# up to 100 um from any register, and that wire alone costs about 60 ps and a
-# slew of 200 ps at the slow corner. Each macro clock pin therefore gets a
-# pair of buffers: a strong one that drives the long wire and a small one at
-# the pin. The pair is tapped from the input of the nearest ungated leaf
-# buffer or from one of the two levels above it, with the strong buffer
-# beside the tree cell that the tap already drives. The tap that brings the
-# macro's latency nearest the mean latency of the clock's registers is kept.
+# up to 100 um from any register. A single wire of that length costs about
+# 60 ps at every corner, while the register tree is made of cells and is
+# twice as fast at the fast corner, so a macro matched at one corner would
+# be 40 ps late at the other. Each macro clock pin therefore gets a chain of
+# buffers, one every macro_clock_span um, ending in a small one at the pin.
+# The chain is tapped from the input of the nearest ungated leaf buffer or
+# from one of the two levels above it, beside the tree cell that the tap
+# already drives. The tap kept is the one that brings the macro nearest the
+# mean register latency at both corners: late at the slow corner and early
+# at the fast one.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -76,21 +79,19 @@ proc ancestors {net} {
   return $found
 }
 
-proc sta_pin {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc late_arrival {iterm} {
-  get_property [sta_pin $iterm] arrival_max_rise
+# Late arrival at the slow corner and early arrival at the fast one
+proc arrivals {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
 }
 
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Late latency of every register clock pin, by clock
+# Mean latency of the register clock pins, by clock
 proc register_latency {} {
-  set latency {}
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -98,13 +99,18 @@ proc register_latency {} {
     }
     set chain [ancestors [$clock_pin getNet]]
     if {[llength $chain] > 0} {
-      dict lappend latency [[lindex [[lindex $chain end] getBTerms] 0] getName] [late_arrival $clock_pin]
+      dict lappend found [[lindex [[lindex $chain end] getBTerms] 0] getName] [arrivals $clock_pin]
     }
   }
-  dict for {clock values} $latency {
-    puts [format "%s register latency %.1f to %.1f ps, mean %.1f ps" $clock [tcl::mathfunc::min {*}$values] \
-      [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
-    dict set latency $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set latency {}
+  dict for {clock pairs} $found {
+    set late [lmap pair $pairs { lindex $pair 0 }]
+    set early [lmap pair $pairs { lindex $pair 1 }]
+    set mean [list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+    puts [format "%s register latency: late at slow %.1f to %.1f ps (mean %.1f), early at fast %.1f to %.1f ps (mean %.1f)" \
+      $clock [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [lindex $mean 0] \
+      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] [lindex $mean 1]]
+    dict set latency $clock $mean
   }
   return $latency
 }
@@ -127,7 +133,44 @@ foreach inst [$block getInsts] {
   if {[llength $chain] > 1} {
     set leaf [[driver_of $net] getInst]
     set clock [[lindex [[lindex $chain end] getBTerms] 0] getName]
-    dict set leaves [$net getName] [concat [list $clock $leaf [lrange $chain 1 end]] [centre [$leaf getBBox]]]
+    dict set leaves [$net getName] [concat [list $clock $leaf [lrange $chain 1 end-1]] [centre [$leaf getBBox]]]
+  }
+}
+
+# A chain of buffers from the tap to the pin, starting beside a tree cell
+proc lay_chain {name tap start iterm} {
+  global macro_clock_span macro_clock_driver macro_clock_buffer
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$start getLocation] sx sy
+  lassign [centre [$iterm getBBox]] x y
+  set length [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / $macro_clock_span)))}]
+  set net $tap
+  set cells {}
+  for {set k 0} {$k < $stages} {incr k} {
+    set master [expr {$k == $stages - 1 ? $macro_clock_buffer : $macro_clock_driver}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_$k]
+    set share [expr {double($k) / $stages}]
+    $buffer setLocation [expr {round($sx + $share * ($x - $sx))}] [expr {round($sy + $share * ($y - $sy))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend cells $buffer
+  }
+  $iterm connect $net
+  list $cells $length
+}
+
+proc remove_chain {cells iterm} {
+  $iterm disconnect
+  foreach buffer $cells {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
 }
 
@@ -148,41 +191,26 @@ foreach entry $macro_clocks {
     }
   }
   lassign $best clock leaf taps
+  lassign [dict get $target $clock] late_target early_target
 
-  set far [odb::dbInst_create $block [$db findMaster $macro_clock_driver] clock_macro_${number}_far]
-  set near [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clock_macro_${number}_near]
-  set wire [odb::dbNet_create $block clock_macro_${number}_wire]
-  set pin_net [odb::dbNet_create $block clock_macro_$number]
-  $wire setSigType CLOCK
-  $pin_net setSigType CLOCK
-  [$far findITerm Y] connect $wire
-  [$near findITerm A] connect $wire
-  [$near findITerm Y] connect $pin_net
-  $iterm connect $pin_net
-  $near setLocation $x $y
-  foreach buffer [list $far $near] {
-    $buffer setPlacementStatus PLACED
-  }
   set chosen ""
   set beside $leaf
-  foreach tap [lrange $taps 0 $macro_clock_levels-1] {
-    [$far findITerm A] disconnect
-    [$far findITerm A] connect $tap
-    $far setLocation {*}[$beside getLocation]
-    set beside [[driver_of $tap] getInst]
+  foreach tap $taps {
+    lassign [lay_chain clock_macro_$number $tap $beside $iterm] cells length
     estimate_parasitics -placement
-    set gap [expr {abs([late_arrival $iterm] - [dict get $target $clock])}]
+    lassign [arrivals $iterm] late early
+    remove_chain $cells $iterm
+    set gap [expr {max(abs($late - $late_target), abs($early - $early_target))}]
     if {$chosen eq "" || $gap < $chosen_gap} {
-      set chosen $tap
+      set chosen [list $tap $beside]
       set chosen_gap $gap
-      set chosen_place [$far getLocation]
+      set chosen_text [format "%s through %d buffers over %.1f um, %+.1f ps late at slow, %+.1f ps early at fast" \
+        [$tap getName] [llength $cells] $length [expr {$late - $late_target}] [expr {$early - $early_target}]]
     }
+    set beside [[driver_of $tap] getInst]
   }
-  [$far findITerm A] disconnect
-  [$far findITerm A] connect $chosen
-  $far setLocation {*}$chosen_place
-  puts [format "%s/%s from %s, %.1f um from the leaf, %.1f ps off the mean" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$chosen getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $chosen_gap]
+  lay_chain clock_macro_$number {*}$chosen $iterm
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $chosen_text"
   incr number
 }
 detailed_placement
