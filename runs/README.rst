@@ -74,3 +74,19 @@ measured.
      - not run
      - not run
      - not measured
+   * - `Mutants <mutants.rst>`_
+     - RTL, mutants judged
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - `Scan shift and four-state runs <scan_and_xcheck.rst>`_
+     - routed, scan shift and four-state runs
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - not measured
