@@ -260,7 +260,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-bench:
-	signoff run signoff/bokaro.toml --only lock,design,bench
+	signoff run signoff/bokaro.toml --only lock,design,bench,mutants
 
 ci-flow: $(RESULTS_DIR)/$(CI_STAGE).odb
 
