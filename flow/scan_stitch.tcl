@@ -140,7 +140,9 @@ while {[llength [$scan_en getITerms]] > $scan_en_fanout} {
   foreach group [split_groups $loads $scan_en_fanout] {
     set name scan_en_tree_${level}_$group_number
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net named like its driver loses its load pins' parasitics when the
+    # timer reads SPEF, so the two names differ.
+    set net [odb::dbNet_create $block ${name}_net]
     foreach load $group {
       [lindex $load 0] disconnect
       [lindex $load 0] connect $net
