@@ -156,7 +156,9 @@ proc lay_chain {name tap start iterm} {
     $buffer setLocation [expr {round($sx + $share * ($x - $sx))}] [expr {round($sy + $share * ($y - $sy))}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$k]
+    # The net's name differs from its driver's, or the timer drops the
+    # parasitics of its load pins when it reads SPEF.
+    set net [odb::dbNet_create $block ${name}_net_$k]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend cells $buffer
