@@ -27,7 +27,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Cells | about 50,000 (ceiling 100,000) | 88,743 after synthesis | `runs/first_placement.rst` |
 | Line and branch coverage | at least 90% | 99.5% lines, 98.4% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passed | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 in control | sign-off `mutants`, `runs/mutants.rst` |
 
 The design is not signed off. Clock trees, routing, GDS and the whole
 sign-off run are the next steps.
