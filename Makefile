@@ -18,7 +18,7 @@ EQUIV_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place route final gds views signoff picture check check-pin-access check-floorplan check-scan check-slvt \
-  check-constraints check-clock-tree scan-sim xcheck trace-record trace-compare ci ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
+  check-constraints check-clock-tree scan-sim xcheck trace-record trace-compare ci ci-bench ci-trace ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
 
 all: place picture check
 
@@ -247,7 +247,7 @@ trace-compare:
 # The flow goes through detailed placement, so that the checks, the proof and
 # the early sign-off see the legal, stitched netlist. Each step below counts
 # once in the summary.
-CI_STEPS := ci-bench ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-bench ci-trace ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -260,7 +260,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-bench:
-	signoff run signoff/bokaro.toml --only lock,design,bench,mutants
+	signoff run signoff/bokaro.toml --only lock,design,bench,coverage,mutants
+
+ci-trace: trace-compare
 
 ci-flow: $(RESULTS_DIR)/$(CI_STAGE).odb
 
