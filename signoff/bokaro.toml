@@ -96,3 +96,9 @@ sources.VSS = [
   ["M9", 27.76, 64.0], ["M9", 70.96, 64.0], ["M9", 114.16, 64.0], ["M9", 157.36, 64.0], ["M9", 200.56, 64.0], ["M9", 243.76, 64.0], ["M9", 286.96, 64.0], ["M9", 330.16, 64.0], ["M9", 373.36, 64.0], ["M9", 416.56, 64.0], ["M9", 459.76, 64.0],
   ["M9", 27.76, 106.0], ["M9", 70.96, 106.0], ["M9", 114.16, 106.0], ["M9", 157.36, 106.0], ["M9", 200.56, 106.0], ["M9", 243.76, 106.0], ["M9", 286.96, 106.0], ["M9", 330.16, 106.0], ["M9", 373.36, 106.0], ["M9", 416.56, 106.0], ["M9", 459.76, 106.0],
 ]
+
+# The outline frozen with the RTL: 489.0 x 122.0 um of core, sized from the
+# frozen netlist at 54% starting utilization (doc/plan.rst, Floorplan).
+[[goal]]
+figure = "core_area_um2"
+max = 59700

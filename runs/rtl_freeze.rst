@@ -1,0 +1,41 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``acaa749``, the last change to ``rtl/``.
+After it, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and in a run record.
+
+At the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Bench runs
+     - 12 of 12 pass
+     - sign-off ``design,bench``
+   * - Workload throughput
+     - 4.57 bytes per cycle
+     - bench ``workload``
+   * - Line and branch coverage
+     - 99.5% and 98.4%
+     - sign-off ``coverage``
+   * - Mutants
+     - 27 of 30, 17 of 20 in control logic
+     - sign-off ``mutants`` (see ``mutants.rst``)
+   * - Cells after synthesis
+     - 88,743
+     - ``first_placement.rst``
+   * - Core outline
+     - 489.0 x 122.0 um, 54% starting utilization
+     - ``first_placement.rst``
+
+The port traces of the twelve bench runs were recorded from this RTL into
+``tests/freeze/`` (commit ``4a04dab``). ``make trace-compare`` reruns them
+and names the first differing window of 1,000 edges. It passed on the
+frozen RTL (12 of 12 runs, 17 s) and runs in CI, together with coverage.
+
+The core outline joins the sign-off goals as ``core_area_um2`` at most
+59,700 um2.
