@@ -43,9 +43,12 @@ proc first_stage {inst clock} {
 }
 
 # The scan input or port that a net reaches, through buffers and inverters
-# that repair may have put in the chain.
+# that repair may have put in the chain. A scan input wins over a port,
+# since a flop that drives an output port also feeds the next flop's SI, and
+# after routing both sit behind buffers of their own.
 proc next_on_chain {net} {
   set nets [list $net]
+  set port {}
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -55,8 +58,8 @@ proc next_on_chain {net} {
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        return [list port [$bterm getName]]
+      if {[$bterm getIoType] eq "OUTPUT" && $port eq ""} {
+        set port [list port [$bterm getName]]
       }
     }
     foreach iterm [$net getITerms] {
@@ -66,7 +69,7 @@ proc next_on_chain {net} {
       }
     }
   }
-  return {}
+  return $port
 }
 
 set on_chain {}
