@@ -46,7 +46,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # 60 ps at every corner, while the register tree is made of cells and is
 # twice as fast at the fast corner, so a macro matched at one corner would
 # be 40 ps late at the other. Each macro clock pin therefore gets a chain of
-# buffers, one every macro_clock_span um, ending in a small one at the pin.
+# buffers, one every macro_clock_span um. The first and last are small, so
+# that the tap takes little load and the pin sees a sharp edge.
 # The chain is tapped from the input of the nearest ungated leaf buffer or
 # from one of the two levels above it, beside the tree cell that the tap
 # already drives. The tap kept is the one that brings the macro nearest the
@@ -150,7 +151,7 @@ proc lay_chain {name tap start iterm} {
   set net $tap
   set cells {}
   for {set k 0} {$k < $stages} {incr k} {
-    set master [expr {$k == $stages - 1 ? $macro_clock_buffer : $macro_clock_driver}]
+    set master [expr {$k == 0 || $k == $stages - 1 ? $macro_clock_buffer : $macro_clock_driver}]
     set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_$k]
     set share [expr {double($k) / $stages}]
     $buffer setLocation [expr {round($sx + $share * ($x - $sx))}] [expr {round($sy + $share * ($y - $sy))}]

@@ -72,7 +72,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_driver BUFx12f_ASAP7_75t_L
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_span 60   ;# um of wire per buffer on the way to a macro clock pin
 set hold_margin 10
 
