@@ -144,12 +144,15 @@ $(VIEWS_DIR)/bokaro.gds: $(RESULTS_DIR)/6_final.gds
 # SIGN-OFF
 # Every level from its sources to GDS and views, sign-off's whole run on
 # each, and the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_LEVELS := bokaro
+SIGNOFF_ARGS ?=
 
 signoff: gds views
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check PLACED=6_final || status=1; \
 	exit $$status
