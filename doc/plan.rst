@@ -210,6 +210,67 @@ The two flops of each reset synchronizer are the only unscanned flops, and
 ``test_mode`` bypasses them. Clock gates are ICGx1 cells behind
 ``bk_clock_gate`` with their test enable on ``scan_en``.
 
+Clock tree
+----------
+
+Each clock is rooted where its pin enters: ``core_clk`` at the north
+centre and ``fabric_clk`` at the south centre. A BUFx24 at each root drives
+the trunks east and west, and the tree below is built from BUFx4, BUFx8 and
+BUFx12f.
+
+- Every clock cell is LVT. It gives a shorter tree than RVT, so the 5%
+  derates take less where launch and capture branches part, and it does not
+  count against the 28% SLVT share. SLVT would save a few tens of
+  picoseconds of insertion at several times the leakage of 1,200 buffers.
+- Clock wires are estimated at M5's resistance (19 ohm/um), where the tree
+  is routed, rather than at the platform's average clock wire (51 ohm/um),
+  which would overbuild the tree.
+- A leaf drives at most 24 sinks within 30 um and aims at 60 ps of slew at
+  the slow corner, which keeps the typical-corner slew under sign-off's
+  60 ps limit.
+- The tree builder is held to 30 ps of skew. It then built ``core_clk`` at
+  239 to 266 ps of insertion through 5 to 7 levels (27 ps of skew), and
+  ``fabric_clk`` at 182 to 187 ps through 4 levels.
+
+The macro clock pins are taken off the clock nets before the tree is built
+and put back on the register tree afterwards, because a tree builder puts
+macros on a short tree of their own and clocks them well ahead of the
+registers that feed them. The outer banks and the tables have their clock
+pins at the ends of the die, about 100 um from any register, where a single
+wire would cost 60 ps at every corner while the register tree is twice as
+fast at the fast corner. A first layout with one wire per macro, matched at
+the slow corner, left the far banks 40 ps late at the fast corner.
+
+Each macro pin is therefore reached through a chain of buffers, one per
+60 um of wire, BUFx8 at both ends and BUFx12f between them. The small first
+cell keeps the load on the tap low, so the registers below it are not
+delayed. The chain is tapped from the tree level, up to the root, whose
+latency brings the macro nearest the register mean at both corners. The far
+banks and tables are then 3 to 15 ps later than the register mean at the
+slow corner and 22 to 31 ps later at the fast corner, and the near ones
+within 12 ps at both. That lateness is paid for by hold buffers on the
+macro inputs, which need about 50 ps of hold at every corner anyway.
+
+Once the tree is built the constraints are read again, so that the port
+budgets count from the registers' mean arrival, and setup and hold are
+repaired at the slow and fast corners together. Hold is repaired to 10 ps
+of slack on placement estimates and to 5 ps on global routes, beyond the
+8 ps of hold uncertainty in the constraints, because the wires of a
+placement are only estimated.
+
+Our own check (``make check-clock-tree``) measures skew and insertion of
+both clocks over every sink, macro clock pins included, on the extracted
+routed layout. Its bars are derived as follows:
+
+- skew at most 50 ps, 5% of the shorter period, the window that sign-off
+  allows around the mean for port registers
+- insertion at most 400 ps at the slow corner, so that the 10% between the
+  late and early derates costs at most 40 ps on a path with no common clock
+  path, about the setup uncertainty
+
+Flat timing across a hierarchy does not apply, because ``bokaro`` is laid
+out as one flat level with no hardened partition.
+
 Port budgets
 ------------
 
@@ -310,3 +371,35 @@ limit is 3% per rail at the workload's power, with each history bank at
 feeds the grid at points on the M9 straps that stand for the chip grid's
 connections. The chip grid above this block takes its own share of the
 drop, so the 3% here is the block's share alone.
+
+Routing and fill
+----------------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries only the
+cell pins and rails, and M8 and M9 only the supply straps.
+
+The first global route, with the router's full capacity on every layer,
+used 14% of the tracks (24% on M4, the busiest) and had no overflow. Its
+most crowded gcells lay in the bank channels, next to the bank pins, at up
+to 116% of what detailed routing can fill, and 0.6% of the die was over
+100%. We cut the global router's capacity on M2, M3 and M4 by 30%, because
+those layers also carry the cell pins and the turned macros' M4 pins. Long
+wires then move up to M5 to M7, which stay under 20% full, and the share of
+the die over 100% falls to 0.2%. Nothing overflows in the channel mouths,
+so no soft blockage is placed there.
+
+Detailed routing can end with a few minimum-area markers on M4 where wires
+crowd a staging RAM's pins. The stage then removes the wires of the nets
+that a marker names and routes them again, for up to three rounds. In the
+last run one round cleared four such markers.
+
+The rows are filled after routing with decap cells first and then fillers,
+each in all three threshold flavours so that every implant row is matched.
+ASAP7's fillers are one and two sites wide, and alone they would have taken
+about 780,000 instances. With decaps it is about 140,000. The router's own
+check found no violation after the fill.
+
+The GDS is merged in KLayout from the routed DEF and the kit's cell GDS of
+the three flavours. The fakeram and fakeregfile macros have no GDS in the
+kit, so they stay empty cells under their own names and are checked as
+black boxes at their LEF pins.
