@@ -281,3 +281,72 @@ ci-early: $(RESULTS_DIR)/$(CI_STAGE).odb
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan check-scan check-slvt PLACED=$(CI_STAGE)
+
+
+# ECO
+# The distance-check revision is built in a copy of the repository with the
+# patch of eco/ applied, so that the base sources stay as they are. The
+# copy's synthesis is compared with the routed base netlist, the ECO stage
+# copies the difference into the base database, and the revision is signed
+# off in the copy, which holds its RTL, cases and configuration.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/distance_check.patch
+ECO_NETLIST := $(ECO_SRC)/build/synth/bokaro.v
+ECO_RESULTS := $(ECO_SRC)/build/pnr
+ECO_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)
+
+.PHONY: eco eco-src eco-synth eco-gds eco-bench eco-signoff
+
+eco: eco-gds
+
+$(SIG)/eco_src.sig: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD^{tree}; sha256sum $(ECO_PATCH); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/.patched: $(SIG)/eco_src.sig
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git archive HEAD | tar -x -C $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 -s < $(ECO_PATCH)
+	touch $@
+
+eco-src: $(ECO_SRC)/.patched
+
+# Synthesis and macro views of the copy, by the copy's own rules.
+$(ECO_NETLIST): $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory -C $(ECO_SRC) synth $(foreach macro,$(MACROS),build/lef/$(macro).lef) THREADS=$(THREADS)
+
+eco-synth: $(ECO_NETLIST)
+
+# The patch: new registers, the base nets that take a new view and the cones
+# copied from the revised netlist, checked by simulation before it is written.
+$(ECO_DIR)/edits.txt: $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) eco/patch_netlist.py
+	python3 eco/patch_netlist.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) --edits $@ \
+	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+
+$(ECO_RESULTS)/6_eco.odb: $(ECO_DIR)/edits.txt $(RESULTS_DIR)/6_final.odb eco/eco.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	ECO_BASE=$(RESULTS_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_RESULTS=$(ECO_RESULTS) \
+	  $(LAYOUT) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+
+$(ECO_RESULTS)/6_eco.def $(ECO_RESULTS)/6_eco.v: $(ECO_RESULTS)/6_eco.odb
+
+$(ECO_RESULTS)/6_eco.gds: $(ECO_RESULTS)/6_eco.def eco/gds.tcl flow/gds.py
+	ECO_RESULTS=$(ECO_RESULTS) tclsh eco/gds.tcl > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# The frozen check compares the ECO layout with the base's final DEF.
+$(ECO_SRC)/build/base/6_final.def: $(RESULTS_DIR)/6_final.def $(ECO_SRC)/.patched
+	@mkdir -p $(@D)
+	ln -sf $(abspath $<) $@
+
+eco-gds: $(ECO_RESULTS)/6_eco.gds $(ECO_SRC)/build/base/6_final.def
+
+eco-bench: $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && signoff run signoff/bokaro_eco.toml --only design,bench --out build/signoff/bench
+
+eco-signoff: eco-gds
+	cd $(ECO_SRC) && signoff run signoff/bokaro_eco.toml --out build/signoff/bokaro_eco $(SIGNOFF_ARGS)
+
+signoff: eco-signoff
