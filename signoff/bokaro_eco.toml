@@ -1,0 +1,118 @@
+include = "signoff/bokaro.limits.toml"
+name = "bokaro_eco"
+design = "design.json"
+
+# The ECO revision is signed off from the patched copy of the repository
+# (build/eco/src), whose design.json, RTL, bench and cases are the ECO's. Its
+# synthesis is the netlist that the ECO stage copied into the base layout.
+[files]
+synth = "build/synth/bokaro.v"
+def = "build/pnr/6_eco.def"
+gds = "build/pnr/6_eco.gds"
+
+# The ECO edits the routed base database. Its own cells are new, the spare
+# flops that it takes are renamed to the registers that they hold, and the
+# fillers and decap cells give way where the new cells are placed and are
+# put back around them. Every other cell stays where the base put it.
+[frozen]
+start = "build/base/6_final.def"
+keep = ["pins", "outline", "clock_tree", "placement"]
+except = ["eco_*", "u_copy.g_ctx*.fault_q*", "spare_*", "FILLER*"]
+reason = "functional ECO on the routed base: new gates and the spare flops that take the new registers, on existing clock leaves and scan chains, with fill reopened around them"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Turned fakerams are reached only by a V4 from M5, whose M4 enclosure lands in
+# the stock LEF's full M4 obstruction and near the M4 supply rails. The flow
+# uses a copy in which both start 0.1 um in from the pin edge.
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "build/lef/fakeram7_2048x39.lef"
+model = ["rtl/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "build/lef/fakeram_256x128.lef"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/lef/fakeregfile_128x64.lef"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Ports that the functional budgets of the specification leave out. Scan ports
+# carry nothing in functional mode and keep the budget of their chain's
+# interface there, and clocks and resets are driven like every other input.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fabric.wr_gray*", "u_input_core.g_ctx*.rd_gray*"]
+reason = "Gray-coded staging pointers, one bit into each two-flop bk_sync"
+
+# The staging RAM words cross inside the two-clock macros, which the search
+# does not see. The flags beside them are read under the same pointers.
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fabric.entry_last*", "u_input_fabric.entry_err*"]
+reason = "entry flags are read only between the read pointer and the synchronized write pointer"
+
+# ASAP7 has no scan flop with an asynchronous reset, so every flop resets
+# synchronously from bk_reset_sync, whose output asserts at once and releases
+# after two edges. A flop that samples the assertion late settles and is
+# reset at the next edge, because a reset is held for at least two cycles of
+# each clock. Only the release needs a synchronizer, and bk_reset_sync is it.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion into synchronous-reset flops, held two cycles; release synchronized by bk_reset_sync"
+
+# Feed points stand for the chip grid's bumps on the M9 straps: every other
+# strap of each net (43.2 um apart) at three heights 42 um apart, for the
+# frozen outline.
+[power]
+sources.VDD = [
+  ["M9", 8.76, 22.0], ["M9", 51.96, 22.0], ["M9", 95.16, 22.0], ["M9", 138.36, 22.0], ["M9", 181.56, 22.0], ["M9", 224.76, 22.0], ["M9", 267.96, 22.0], ["M9", 311.16, 22.0], ["M9", 354.36, 22.0], ["M9", 397.56, 22.0], ["M9", 440.76, 22.0], ["M9", 483.96, 22.0],
+  ["M9", 8.76, 64.0], ["M9", 51.96, 64.0], ["M9", 95.16, 64.0], ["M9", 138.36, 64.0], ["M9", 181.56, 64.0], ["M9", 224.76, 64.0], ["M9", 267.96, 64.0], ["M9", 311.16, 64.0], ["M9", 354.36, 64.0], ["M9", 397.56, 64.0], ["M9", 440.76, 64.0], ["M9", 483.96, 64.0],
+  ["M9", 8.76, 106.0], ["M9", 51.96, 106.0], ["M9", 95.16, 106.0], ["M9", 138.36, 106.0], ["M9", 181.56, 106.0], ["M9", 224.76, 106.0], ["M9", 267.96, 106.0], ["M9", 311.16, 106.0], ["M9", 354.36, 106.0], ["M9", 397.56, 106.0], ["M9", 440.76, 106.0], ["M9", 483.96, 106.0],
+]
+sources.VSS = [
+  ["M9", 27.76, 22.0], ["M9", 70.96, 22.0], ["M9", 114.16, 22.0], ["M9", 157.36, 22.0], ["M9", 200.56, 22.0], ["M9", 243.76, 22.0], ["M9", 286.96, 22.0], ["M9", 330.16, 22.0], ["M9", 373.36, 22.0], ["M9", 416.56, 22.0], ["M9", 459.76, 22.0],
+  ["M9", 27.76, 64.0], ["M9", 70.96, 64.0], ["M9", 114.16, 64.0], ["M9", 157.36, 64.0], ["M9", 200.56, 64.0], ["M9", 243.76, 64.0], ["M9", 286.96, 64.0], ["M9", 330.16, 64.0], ["M9", 373.36, 64.0], ["M9", 416.56, 64.0], ["M9", 459.76, 64.0],
+  ["M9", 27.76, 106.0], ["M9", 70.96, 106.0], ["M9", 114.16, 106.0], ["M9", 157.36, 106.0], ["M9", 200.56, 106.0], ["M9", 243.76, 106.0], ["M9", 286.96, 106.0], ["M9", 330.16, 106.0], ["M9", 373.36, 106.0], ["M9", 416.56, 106.0], ["M9", 459.76, 106.0],
+]
+
+# The outline frozen with the RTL: 489.0 x 122.0 um of core, sized from the
+# frozen netlist at 54% starting utilization (doc/plan.rst, Floorplan).
+[[goal]]
+figure = "core_area_um2"
+max = 59700
