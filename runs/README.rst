@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow at the revision of its record. Slacks are
-at the SS corner with scan flops, clock gates, 5% OCV and the uncertainties in,
-on placement-estimated wires with ideal clocks. Global routing and
-detailed routing have not run yet, so overflow and DRC count are not
-measured.
+at the SS corner with scan flops, clock gates, 5% OCV and the uncertainties in.
+Up to the crossing search they are on placement-estimated wires with ideal
+clocks. The routed rows are on extracted wires with propagated clocks. They
+give the router's own setup slack of core_clk and fabric_clk, then
+sign-off's worst setup slack at SS and its worst hold slack. Overflow is
+that of global routing, and the DRC count that of the detailed router's
+check and of the DRC deck.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +93,27 @@ measured.
      - not measured
      - not measured
      - not measured
+   * - `One wire per macro clock <first_signoff.rst>`_
+     - GDS, sign-off slack and electrical
+     - +80.3 / +117.4 (router), +94.1 (sign-off)
+     - 0
+     - -5.7 at FF
+     - 0
+     - 0
+     - 33,618 (56%)
+   * - `Macro clock chains, first whole sign-off <first_signoff.rst>`_
+     - GDS, whole sign-off, FAIL in 9 checks
+     - +135.5 / +147.6 (router), +146.2 (sign-off)
+     - 0
+     - +7.3 at FF
+     - 0
+     - 0, and 0 in the deck
+     - 33,683 (56%)
+   * - `Nets named apart, second whole sign-off <first_signoff.rst>`_
+     - GDS, whole sign-off, FAIL in ir only
+     - +99.0 / +169.2 (router), +119.8 (sign-off)
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0, and 0 in the deck
+     - 33,612 (56%)
