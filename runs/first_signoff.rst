@@ -119,7 +119,13 @@ Results
 In the second run sign-off measured 32.4 ps of clock skew, 6.6 ps of port
 skew and 40.5 ps of clock slew at the typical corner. Our clock tree check
 measured 43.8 ps of skew and up to 275.8 ps of insertion on ``core_clk`` at
-the slow corner, and 10.8 ps and 180.0 ps on ``fabric_clk``.
+the slow corner, and 10.8 ps and 180.0 ps on ``fabric_clk``. Run with its
+skew bar set below the measured figure, on the first chained layout, the
+check failed as it should:
+
+::
+
+   FAIL core_clk_skew_slow: 36.9 ps over the bar of 30 ps
 
 The flow from synthesis to GDS takes about 7 minutes on 8 threads, of which
 detailed routing takes under a minute and the GDS merge 3. The hand-off
