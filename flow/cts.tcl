@@ -47,12 +47,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # twice as fast at the fast corner, so a macro matched at one corner would
 # be 40 ps late at the other. Each macro clock pin therefore gets a chain of
 # buffers, one every macro_clock_span um. The first and last are small, so
-# that the tap takes little load and the pin sees a sharp edge.
-# The chain is tapped from the input of the nearest ungated leaf buffer or
-# from one of the two levels above it, beside the tree cell that the tap
-# already drives. The tap kept is the one that brings the macro nearest the
-# mean register latency at both corners: late at the slow corner and early
-# at the fast one.
+# that the tap takes little load and the pin sees a sharp edge. The chain is
+# tapped from the input of the nearest ungated leaf buffer or from any level
+# above it up to the root, beside the tree cell that the tap already drives.
+# The tap kept is the one that brings the macro nearest the mean register
+# latency at both corners, late at the slow corner and early at the fast one.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
