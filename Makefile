@@ -305,9 +305,11 @@ $(SIG)/eco_src.sig: FORCE
 	@{ git rev-parse HEAD^{tree}; sha256sum $(ECO_PATCH); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The copy keeps its build folder, whose stages follow content signatures, so
+# that a commit that leaves the revision alone rebuilds nothing there.
 $(ECO_SRC)/.patched: $(SIG)/eco_src.sig
-	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git archive HEAD | tar -x -C $(ECO_SRC)
 	patch -d $(ECO_SRC) -p1 -s < $(ECO_PATCH)
 	touch $@
