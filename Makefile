@@ -40,6 +40,8 @@ $(SIG)/synth.sig: FORCE
 	$(call signature,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) design.json)
 $(SIG)/lef.sig: FORCE
 	$(call signature,flow/macro_lef.tcl)
+$(SIG)/lib.sig: FORCE
+	$(call signature,flow/macro_lib.tcl)
 $(SIG)/2_1_floorplan.sig: $(SIG)/synth.sig $(SIG)/lef.sig FORCE
 	$(call signature,$(SIG)/synth.sig $(SIG)/lef.sig flow/floorplan.tcl $(FLOW_COMMON))
 $(SIG)/2_2_scan_swap.sig: $(SIG)/2_1_floorplan.sig FORCE
@@ -78,6 +80,13 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
 $(MACRO_LEF_DIR)/%.lef: $(SIG)/lef.sig
 	@mkdir -p $(@D)
 	tclsh flow/macro_lef.tcl $(PLATFORM_DIR)/lef/$*.lef $@
+
+MACRO_LIB_DIR := $(BUILD)/lib
+MACRO_LIBS := $(foreach macro,$(MACROS),$(MACRO_LIB_DIR)/$(macro).lib)
+
+$(MACRO_LIB_DIR)/%.lib: $(SIG)/lib.sig
+	@mkdir -p $(@D)
+	tclsh flow/macro_lib.tcl $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
 
 # LAYOUT STAGES
 STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_place_global 3_2_scan_stitch 3_3_place_detail \
@@ -149,7 +158,7 @@ $(VIEWS_DIR)/bokaro.gds: $(RESULTS_DIR)/6_final.gds
 SIGNOFF_LEVELS := bokaro
 SIGNOFF_ARGS ?=
 
-signoff: gds views
+signoff: gds views $(MACRO_LIBS)
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
@@ -276,7 +285,7 @@ ci-pin-access: check-pin-access
 
 ci-equivalence: $(EQUIV_DIR)/equiv.pass
 
-ci-early: $(RESULTS_DIR)/$(CI_STAGE).odb
+ci-early: $(RESULTS_DIR)/$(CI_STAGE).odb $(MACRO_LIBS)
 	signoff run signoff/bokaro.toml --early $(RESULTS_DIR)/$(CI_STAGE).def
 
 ci-floorplan:
