@@ -169,7 +169,12 @@ foreach name $registers {
   if {$spare eq ""} {
     error "no spare flop left for $name"
   }
-  dict set nets ${name}_qn [[$spare findITerm QN] getNet]
+  foreach connection $connections {
+    lassign $connection owner pin net_name
+    if {$owner eq $name && $pin eq "QN"} {
+      dict set nets $net_name [[$spare findITerm QN] getNet]
+    }
+  }
   $spare rename [string map {[ \\[ ] \\]} $name]
   dict set instances $name $spare
   dict set fixed $name [$spare getLocation]
