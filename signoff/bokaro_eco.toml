@@ -10,15 +10,15 @@ synth = "build/synth/bokaro.v"
 def = "build/pnr/6_eco.def"
 gds = "build/pnr/6_eco.gds"
 
-# The ECO edits the routed base database. Its own cells are new, the spare
-# flops that it takes are renamed to the registers that they hold, and the
-# fillers and decap cells give way where the new cells are placed and are
-# put back around them. Every other cell stays where the base put it.
+# The ECO edits the routed base database and moves no base cell. The spare
+# flops that it takes keep their places, clock leaves and scan chains and are
+# renamed to the registers that they hold, which the clock tree and the
+# placement see as one cell gone and one come.
 [frozen]
 start = "build/base/6_final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
-except = ["eco_*", "u_copy.g_ctx*.fault_q*", "spare_*", "FILLER*"]
-reason = "functional ECO on the routed base: new gates and the spare flops that take the new registers, on existing clock leaves and scan chains, with fill reopened around them"
+except = ["u_copy.g_ctx*.fault_q*", "spare_SDFHx1_*"]
+reason = "the spare flops taken by the new registers are renamed in place"
 
 [[mode]]
 name = "func"
