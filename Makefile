@@ -344,7 +344,7 @@ $(ECO_RESULTS)/6_eco.odb: $(ECO_DIR)/edits.txt $(RESULTS_DIR)/6_final.odb eco/ec
 
 $(ECO_RESULTS)/6_eco.def $(ECO_RESULTS)/6_eco.v: $(ECO_RESULTS)/6_eco.odb
 
-$(ECO_RESULTS)/6_eco.gds: $(ECO_RESULTS)/6_eco.def eco/gds.tcl flow/gds.py
+$(ECO_RESULTS)/6_eco.gds: $(ECO_RESULTS)/6_eco.odb eco/gds.tcl flow/gds.py
 	ECO_RESULTS=$(ECO_RESULTS) tclsh eco/gds.tcl > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
 # The frozen check compares the ECO layout with the base's final DEF.
