@@ -117,3 +117,11 @@ check and of the DRC deck.
      - 0
      - 0, and 0 in the deck
      - 33,612 (56%)
+   * - `Macros at the specified power <ir_macro_power.rst>`_
+     - GDS, power, ir, slack, sdc and macros on the same layout
+     - +119.8 (sign-off, unchanged)
+     - 0
+     - unchanged
+     - 0
+     - unchanged
+     - 33,612 (56%)
