@@ -39,3 +39,17 @@ frozen RTL (12 of 12 runs, 17 s) and runs in CI, together with coverage.
 
 The core outline joins the sign-off goals as ``core_area_um2`` at most
 59,700 um2.
+
+Size and copy width
+-------------------
+
+Synthesis gives 88,731 cells against a planned 50,000. The copy width was
+meant to bring the count near the plan, but the copy engine is about 26,600
+cells with its macros, and most of them are its queues, combiners, kept rows
+and write buffers, which do not shrink with the width. The decode pipelines
+(about 17,600 cells each) and the builder (about 13,800) hold most of the
+rest. We kept the planned 16 bytes for the throughput margin. An 8-byte
+engine was not built, so its saving was not measured.
+
+The frozen outline is a die of 493.344 x 126.360 um with a core of
+489.024 x 122.040 um (4.0:1), from ``build/pnr/6_final.def``.
