@@ -45,11 +45,12 @@ Size and copy width
 
 Synthesis gives 88,731 cells against a planned 50,000. The copy width was
 meant to bring the count near the plan, but the copy engine is about 26,600
-cells with its macros, and most of them are its queues, combiners, kept rows
-and write buffers, which do not shrink with the width. The decode pipelines
+cells with its macros and 6,205 registers, many of them in its queues,
+combiners, kept rows and write buffers, which would not shrink with the
+width. This is an estimate from the unit's own synthesis, not a measured
+8-byte build. The decode pipelines
 (about 17,600 cells each) and the builder (about 13,800) hold most of the
-rest. We kept the planned 16 bytes for the throughput margin. An 8-byte
-engine was not built, so its saving was not measured.
+rest. We kept the planned 16 bytes for the throughput margin.
 
 The frozen outline is a die of 493.344 x 126.360 um with a core of
 489.024 x 122.040 um (4.0:1), from ``build/pnr/6_final.def``.
