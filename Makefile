@@ -325,9 +325,10 @@ $(ECO_SRC)/.patched: $(SIG)/eco_src.sig
 
 eco-src: $(ECO_SRC)/.patched
 
-# Synthesis and macro views of the copy, by the copy's own rules.
+# Synthesis and the macro views of the copy, by the copy's own rules.
 $(ECO_NETLIST): $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(ECO_SRC) synth $(foreach macro,$(MACROS),build/lef/$(macro).lef) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) synth $(foreach macro,$(MACROS),build/lef/$(macro).lef build/lib/$(macro).lib) \
+	  THREADS=$(THREADS)
 
 eco-synth: $(ECO_NETLIST)
 
