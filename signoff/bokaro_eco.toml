@@ -28,22 +28,28 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The Liberty copies drop the kit views' placeholder internal and leakage
+# power, so that each macro counts in power and IR with exactly the power
+# that the specification assumes for it (macro_mw), and keep every arc.
 # Turned fakerams are reached only by a V4 from M5, whose M4 enclosure lands in
 # the stock LEF's full M4 obstruction and near the M4 supply rails. The flow
 # uses a copy in which both start 0.1 um in from the pin edge.
 [[macro]]
 name = "fakeram7_2048x39"
 lef = "build/lef/fakeram7_2048x39.lef"
+lib = { typical = "build/lib/fakeram7_2048x39.lib" }
 model = ["rtl/macros/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
 lef = "build/lef/fakeram_256x128.lef"
+lib = { typical = "build/lib/fakeram_256x128.lib" }
 model = ["rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # Ports that the functional budgets of the specification leave out. Scan ports
