@@ -125,3 +125,11 @@ check and of the DRC deck.
      - 0
      - unchanged
      - 33,612 (56%)
+   * - `Distance-check ECO <eco.rst>`_
+     - ECO on the routed base, GDS, partial sign-off in the patched copy
+     - +16.7 / +169.1 (router)
+     - 0
+     - +8.4 (router)
+     - not measured
+     - 0
+     - not measured
