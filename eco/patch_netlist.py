@@ -377,6 +377,7 @@ class Patch:
         self.registers = {}          # new register key to its instance
         self.readers = defaultdict(set)
         self.zero = np.zeros(WORDS, np.uint64)
+        self.seed = None
         self.counter = 0
 
     # EDITS
@@ -435,7 +436,7 @@ class Patch:
                 if self.direction(master, pin) == "input":
                     self.readers[net].add((instance, pin))
         randoms = Randoms(seed)
-        if getattr(self, "seed", None) != seed:
+        if self.seed != seed:
             reset = Randoms(seed, {f"reg:{key}": self.zero for key in self.registers})
             self.revised_signatures = self.revised.simulate(randoms, self.functions)
             self.reset_signatures = self.revised.simulate(reset, self.functions)
