@@ -2,6 +2,7 @@
 import argparse
 import gzip
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -209,8 +210,10 @@ class Design:
         self.sinks = {}                  # sink key to net
         self.registers = {}              # register name to instance
         self.gates = []
+        self.aliases = {}
         for alias_left, alias_right in netlist.aliases:
             self.gates.append(("=", alias_left, alias_right))
+            self.aliases[alias_left] = alias_right
         for name, master in netlist.cells.items():
             self.classify(name, master)
         for bit in netlist.inputs:
@@ -362,6 +365,144 @@ def constant(signature):
     return min(ones, 64 * WORDS - ones) < 64 * WORDS // 128
 
 
+# PROOF
+# A signature match is only a hint: two nets can agree on every pattern and
+# still differ where many inputs meet rare values (small distances and
+# positions, say). Each match is proved with an SMT solver before it is used.
+
+def smt_function(function, arguments):
+    """An SMT-LIB term for a Liberty function, with its pins replaced."""
+    items = re.findall(r"[A-Za-z_]\w*|[!*+^()]|[01]", function)
+    position = 0
+
+    def expression():
+        nonlocal position
+        terms = [conjunction()]
+        while position < len(items) and items[position] == "+":
+            position += 1
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    def conjunction():
+        nonlocal position
+        factors = [exclusive()]
+        while position < len(items) and items[position] == "*":
+            position += 1
+            factors.append(exclusive())
+        return factors[0] if len(factors) == 1 else f"(and {' '.join(factors)})"
+
+    def exclusive():
+        nonlocal position
+        left = factor()
+        while position < len(items) and items[position] == "^":
+            position += 1
+            left = f"(xor {left} {factor()})"
+        return left
+
+    def factor():
+        nonlocal position
+        item = items[position]
+        position += 1
+        if item == "!":
+            return f"(not {factor()})"
+        if item == "(":
+            inner = expression()
+            position += 1
+            return inner
+        if item in ("0", "1"):
+            return "true" if item == "1" else "false"
+        return arguments[item]
+
+    return expression()
+
+
+class Prover:
+    """One solver session over the sources that both netlists share."""
+
+    def __init__(self, library):
+        self.library = library
+        self.process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                        text=True, bufsize=1)
+        self.names = {}
+        self.sources = {}
+        self.send("(set-option :print-success false)")
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+
+    def close(self):
+        self.process.stdin.close()
+        self.process.wait()
+
+    def term(self, design, tag, net):
+        """Name of a defined term for a net of a design, defining its cone first."""
+        key = (tag, net)
+        if key in self.names:
+            return self.names[key]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.names:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'b1") or current is None:
+                self.names[(tag, current)] = "true" if current == "1'b1" else "false"
+                stack.pop()
+                continue
+            source = design.sources.get(current)
+            if source is not None:
+                variable = self.variable(source[0])
+                self.names[(tag, current)] = f"(not {variable})" if source[1] else variable
+                stack.pop()
+                continue
+            driver = design.driver.get(current)
+            alias = design.aliases.get(current)
+            if alias is not None:
+                inputs = [alias]
+            elif driver is None:
+                self.names[(tag, current)] = "false"
+                stack.pop()
+                continue
+            else:
+                instance, pin = driver
+                master = design.netlist.cells[instance]
+                pins = design.netlist.pins[instance]
+                inputs = [pins.get(name) for name, (direction, _) in self.library[master].items()
+                          if direction == "input"]
+            missing = [item for item in inputs if (tag, item) not in self.names]
+            if missing:
+                stack += missing
+                continue
+            stack.pop()
+            if alias is not None:
+                body = self.names[(tag, alias)]
+            else:
+                arguments = {name: self.names[(tag, pins.get(name))]
+                             for name, (direction, _) in self.library[master].items() if direction == "input"}
+                body = smt_function(self.library[master][pin][1], arguments)
+            name = f"{tag}{len(self.names)}"
+            self.send(f"(define-fun {name} () Bool {body})")
+            self.names[(tag, current)] = name
+        return self.names[key]
+
+    def variable(self, key):
+        if key not in self.sources:
+            self.sources[key] = f"s{len(self.sources)}"
+            self.send(f"(declare-const {self.sources[key]} Bool)")
+        return self.sources[key]
+
+    def equal(self, first, first_net, second, second_net, inverted):
+        left = self.term(first, "r", first_net)
+        right = self.term(second, "b", second_net)
+        right = f"(not {right})" if inverted else right
+        self.send(f"(push)(assert (not (= {left} {right})))(check-sat)(pop)")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat"):
+            raise RuntimeError(f"the solver answered {answer}")
+        return answer == "unsat"
+
+
 # PATCH
 
 class Patch:
@@ -378,6 +519,8 @@ class Patch:
         self.readers = defaultdict(set)
         self.zero = np.zeros(WORDS, np.uint64)
         self.seed = None
+        self.prover = None
+        self.unproved = 0
         self.counter = 0
 
     # EDITS
@@ -444,6 +587,9 @@ class Patch:
         self.signatures = self.base.simulate(randoms, self.functions)
         self.table = signature_table(self.base, self.signatures)
         self.mapped = {}
+        if self.prover is not None:
+            self.prover.close()
+        self.prover = Prover(self.library)
         self.sink_of = {}
         for key, net in self.base.sinks.items():
             if key.startswith("port:"):
@@ -624,10 +770,12 @@ class Patch:
             return net
         signature = self.revised_signatures.get(net)
         found = None if signature is None or constant(signature) else self.lookup(signature)
-        if found is not None:
+        if found is not None and self.prover.equal(self.revised, net, self.base, found[0], found[1]):
             base_net, inverted = found
             self.mapped[net] = self.inverter(base_net) if inverted else base_net
             return self.mapped[net]
+        if found is not None:
+            self.unproved += 1
         source = self.revised.sources.get(net)
         if source is not None:
             key, inverted = source
@@ -784,8 +932,10 @@ def main():
             print(f"  gave {count} readers of {candidate[1]} its revised view")
     changed = patch.simulate(1)
     print(f"copying the cones of {len(changed)} sinks: " + " ".join(changed[:12]))
-    for key in changed:
+    rebuilt = list(changed)
+    for key in rebuilt:
         patch.rebuild_sink(key)
+    print(f"{patch.unproved} signature matches failed the proof and were copied instead")
 
     # SWEEP AND CHECK
     dead = patch.sweep()
@@ -796,6 +946,11 @@ def main():
         if changed:
             verdict = 1
             print("  " + " ".join(changed[:12]))
+    failed = [key for key in rebuilt if not patch.prover.equal(
+        revised, revised.sinks[key], patch.base, patch.netlist_sink(key), False)]
+    print(f"proof of the {len(rebuilt)} copied cones: {len(failed)} differ " + " ".join(failed[:12]))
+    verdict = verdict or bool(failed)
+    patch.prover.close()
     counts = defaultdict(int)
     for master in patch.added.values():
         counts[cell_class(master)] += 1
