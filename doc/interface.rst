@@ -228,12 +228,21 @@ Flow control
 
 ``s_axis_room[c]`` is registered and is high while context c has room for
 at least four more beats, counting beats in flight in the input unit. A
-source that interleaves contexts must send a beat of context c only while
-bit c is high, and may then send at most four beats of c after the bit
-falls. ``s_axis_tready`` is registered from a skid buffer and stays high
-outside reset for such a source. A source that ignores ``s_axis_room`` is
-still served correctly, but a beat for a full context waits in the skid
-buffer and holds ``s_axis_tready`` low until its context has room.
+source interleaves packets when it sends a beat of one context while a
+packet of another context is open, that is, after its descriptor and before
+its TLAST beat. Such a source must follow ``s_axis_room``. It sends a beat
+of context c only while bit c is high, and at most four beats of c after
+the bit falls. ``s_axis_tready`` is registered from a skid buffer and stays
+high outside reset for such a source.
+
+Only a source that sends every packet whole, with no beat of another
+context between its descriptor and its TLAST beat, may ignore
+``s_axis_room``. A beat for a full context then waits in the skid buffer
+and holds ``s_axis_tready`` low until its context has room. An interleaving
+source must not do this, because one table builder serves every context.
+If context 0 fills its staging and the skid buffer while it waits for the
+builder, and the builder waits for the rest of context 1's dynamic header,
+that rest sits behind context 0's beats and the block hangs for good.
 
 Output beats
 ------------

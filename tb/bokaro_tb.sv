@@ -85,6 +85,7 @@ module bokaro_tb;
   // RUN SELECTION
   string test_name;
   bit follow_room;                          // every run but whole_packets
+  bit interleave_anyway;                    // +interleave: whole_packets opens each packet early, a bad source
   bit reset_run;                            // core_reset, fabric_reset, pointer_sweep
   bit failed;
 
@@ -121,6 +122,7 @@ module bokaro_tb;
   int offer_ctx;
   int last_ctx;
   int whole_ctx;
+  bit whole_open;                           // packet of whole_ctx chosen and not yet sent whole
   bit source_pause;
   int beats_after_room [NUM_CTX];
   int open_packets [NUM_CTX];               // sent and neither completed nor lost
@@ -510,6 +512,8 @@ module bokaro_tb;
     if (src_beat[c] == packet_beats[c][k]) begin
       src_packet[c]++;
       src_beat[c] = 0;
+      if (c == whole_ctx)
+        whole_open = 1'b0;
       if (packet_units[c][k] == 0)
         close_packet(c, k, 1'b0);
     end
@@ -518,6 +522,14 @@ module bokaro_tb;
       beats_after_room[c]++;
     if (follow_room && beats_after_room[c] > 4)
       fail($sformatf("source sent a fifth beat of context %0d after s_axis_room fell", c));
+
+    // Only a source that sends each packet whole may ignore s_axis_room
+    for (int other = 0; other < NUM_CTX; other++)
+      if (other != c && src_beat[other] != 0 && beats_after_room[c] > 4) begin
+        fail($sformatf("source sent a fifth beat of context %0d after s_axis_room fell, with a packet of context %0d open",
+                       c, other));
+        return;
+      end
   endtask
 
   // While a reset is low the source drops every packet that it has started and offers the next
@@ -540,6 +552,7 @@ module bokaro_tb;
         offer_ctx = c;
         last_ctx = c;
         whole_ctx = c;
+        whole_open = 1'b1;
         return;
       end
     end
@@ -551,21 +564,36 @@ module bokaro_tb;
 
     // whole packets in turn
     if (!follow_room) begin
-      if (src_beat[whole_ctx] != 0) begin
-        offer_valid = 1'b1;
-        offer_ctx = whole_ctx;
-        return;
-      end
-      for (int step = 1; step <= NUM_CTX; step++) begin
-        int c;
-        c = (whole_ctx + step) % NUM_CTX;
-        if (has_packet(c)) begin
-          offer_valid = 1'b1;
-          offer_ctx = c;
-          whole_ctx = c;
-          return;
+      if (!whole_open) begin
+        for (int step = 1; step <= NUM_CTX && !whole_open; step++) begin
+          int c;
+          c = (whole_ctx + step) % NUM_CTX;
+          if (has_packet(c)) begin
+            whole_ctx = c;
+            whole_open = 1'b1;
+          end
         end
+        if (!whole_open)
+          return;
       end
+
+      // +interleave opens the next context's packet with two beats before this one is sent
+      if (interleave_anyway && src_beat[whole_ctx] == 0)
+        for (int step = 1; step < NUM_CTX; step++) begin
+          int c;
+          c = (whole_ctx + step) % NUM_CTX;
+          if (has_packet(c)) begin
+            if (src_beat[c] < 2 && packet_beats[c][src_packet[c]] > 2) begin
+              offer_valid = 1'b1;
+              offer_ctx = c;
+              return;
+            end
+            break;
+          end
+        end
+
+      offer_valid = 1'b1;
+      offer_ctx = whole_ctx;
       return;
     end
 
@@ -1156,6 +1184,7 @@ module bokaro_tb;
     offer_ctx = 0;
     last_ctx = NUM_CTX - 1;
     whole_ctx = NUM_CTX - 1;
+    whole_open = 1'b0;
     source_pause = 1'b0;
     fabric_edge = 0;
     fabric_reset_edges = 0;
@@ -1204,6 +1233,7 @@ module bokaro_tb;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     follow_room = test_name != "whole_packets";
+    interleave_anyway = $test$plusargs("interleave");
     reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep";
     if (!failed)
       load_cases();
