@@ -14,6 +14,13 @@ module bokaro_tb;
   localparam int MATCH_DISTANCE_MAX = 128;
   localparam int MATCH_STALL_CYCLES = 50;
   localparam int SWEEP_RESETS = 24;
+  localparam int MID_PACKET_BEATS = 50;      // beats of a long block taken before a reset in mid-packet
+  localparam int LONG_BLOCK_BEATS = 80;
+  localparam int PARSE_CYCLES = 40;
+  localparam int LOOKALIKE_LENGTH = 1595;    // stored bytes, 100 payload beats
+  localparam int LOOKALIKE_BEAT = MID_PACKET_BEATS - 1;   // payload beat read as a descriptor after the reset
+  localparam logic [31:0] LOOKALIKE_LIMIT = 32'd16;
+  localparam int SMALL_STORED_LENGTH = 40;
   localparam real QUIET_NS = 0.08;          // keep reset edges this far from any clock edge
 
   // RECORD TYPES
@@ -124,6 +131,8 @@ module bokaro_tb;
   int whole_ctx;
   bit whole_open;                           // packet of whole_ctx chosen and not yet sent whole
   bit source_pause;
+  int stop_ctx;                             // context held after stop_beat beats of its packet, or -1
+  int stop_beat;
   int beats_after_room [NUM_CTX];
   int open_packets [NUM_CTX];               // sent and neither completed nor lost
   int open_limit;
@@ -532,8 +541,10 @@ module bokaro_tb;
       end
   endtask
 
-  // While a reset is low the source drops every packet that it has started and offers the next
-  // descriptor, which then waits on the port until the design takes it after the reset.
+  // The source shares fabric_rst_n. While it is low the source drops every packet that it has
+  // started and offers the next descriptor, which then waits on the port until the design takes it
+  // after the reset. A core reset alone does not reach the source, which holds its offered beat
+  // and finishes its open packets afterwards.
   task automatic choose_in_reset();
     for (int c = 0; c < NUM_CTX; c++)
       if (src_beat[c] != 0) begin
@@ -601,7 +612,7 @@ module bokaro_tb;
     for (int step = 1; step <= NUM_CTX; step++) begin
       int c;
       c = (last_ctx + step) % NUM_CTX;
-      if (has_packet(c) && s_axis_room[c] &&
+      if (has_packet(c) && s_axis_room[c] && !(c == stop_ctx && src_beat[c] == stop_beat) &&
           (src_beat[c] != 0 || (!source_pause && open_packets[c] < open_limit))) begin
         offer_valid = 1'b1;
         offer_ctx = c;
@@ -613,9 +624,11 @@ module bokaro_tb;
 
   task automatic fabric_step();
     bit any_reset;
+    bit source_reset;
     logic [147:0] in_beat;
 
     any_reset = !(core_rst_n && fabric_rst_n);
+    source_reset = !fabric_rst_n;
     in_beat = {s_axis_tid, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
 
     // reset and release windows
@@ -645,7 +658,7 @@ module bokaro_tb;
     end
 
     // source stability
-    if (prev_in_held && !any_reset && (!s_axis_tvalid || in_beat != prev_in_beat)) begin
+    if (prev_in_held && !source_reset && (!s_axis_tvalid || in_beat != prev_in_beat)) begin
       fail("source changed a beat that was not taken");
       return;
     end
@@ -658,11 +671,11 @@ module bokaro_tb;
       take_beat();
 
     // next beat
-    if (any_reset)
+    if (source_reset)
       choose_in_reset();
     else
       choose_beat();
-    prev_in_held = offer_valid && !(s_axis_tvalid && s_axis_tready) && s_axis_tvalid && !any_reset;
+    prev_in_held = offer_valid && !(s_axis_tvalid && s_axis_tready) && s_axis_tvalid && !source_reset;
     prev_in_beat = in_beat;
     if (offer_valid) begin
       logic [151:0] word;
@@ -768,7 +781,7 @@ module bokaro_tb;
         out_pos[ctx] = packet_exp_end[ctx][k];
       end
     if (reset_run)
-      for (int p = 0; p < src_packet[ctx]; p++)
+      for (int p = 0; p <= src_packet[ctx] && p < packet_start[ctx].size(); p++)
         if (packet_epoch[ctx][p] >= 0 && packet_epoch[ctx][p] < epoch)
           close_packet(ctx, p, 1'b1);
   endtask
@@ -1042,7 +1055,6 @@ module bokaro_tb;
   task automatic sweep_resets();
     bit idle;
     bit core;
-    int start;
     int step;
     int target;
 
@@ -1071,21 +1083,26 @@ module bokaro_tb;
       assert_reset(core);
       wait_edges(core, $urandom_range(2, 12));
       release_reset(core);
+      wait_aborts();
+    end
+  endtask
 
-      start = core_cycle;
-      while (!failed) begin
-        bit owed;
-        owed = 1'b0;
-        for (int c = 0; c < NUM_CTX; c++)
-          owed |= abort_owed[c];
-        if (!owed)
-          break;
-        if (core_cycle - start > WATCHDOG_CYCLES) begin
-          fail("abort beats missing after a reset");
-          return;
-        end
-        @(posedge core_clk);
+  task automatic wait_aborts();
+    int start;
+
+    start = core_cycle;
+    while (!failed) begin
+      bit owed;
+      owed = 1'b0;
+      for (int c = 0; c < NUM_CTX; c++)
+        owed |= abort_owed[c];
+      if (!owed)
+        break;
+      if (core_cycle - start > WATCHDOG_CYCLES) begin
+        fail("abort beats missing after a reset");
+        return;
       end
+      @(posedge core_clk);
     end
   endtask
 
@@ -1095,10 +1112,19 @@ module bokaro_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic push_input(input int ctx, input bit last, input logic [127:0] data);
+  task automatic push_input(input int ctx, input bit last, input logic [15:0] keep, input logic [127:0] data);
     in_top++;
-    in_mem[in_top] = {3'b000, 1'b0, last, 3'(ctx), 16'hffff, data};
+    in_mem[in_top] = {3'b000, 1'b0, last, 3'(ctx), keep, data};
     in_list[ctx].push_back(in_top);
+  endtask
+
+  task automatic push_expected(input int ctx, input int k, input bit last, input logic [15:0] keep,
+                               input logic [127:0] data);
+    exp_top++;
+    exp_mem[exp_top] = {3'b000, 1'b0, last, 3'(ctx), keep, data};
+    exp_list[ctx].push_back(exp_top);
+    exp_packet[ctx].push_back(k);
+    exp_stall[ctx].push_back(1'b0);
   endtask
 
   // Appends a configuration packet of one optional OUT_LIMIT write and reads of the given
@@ -1118,16 +1144,12 @@ module bokaro_tb;
     packet_done[ctx].push_back(1'b0);
     packet_lost[ctx].push_back(1'b0);
     total_packets++;
-    push_input(ctx, 1'b0, {64'd0, 32'd0, 16'(16 * beats), 16'h0001});
+    push_input(ctx, 1'b0, 16'hffff, {64'd0, 32'd0, 16'(16 * beats), 16'h0001});
     if (write_limit)
-      push_input(ctx, 1'b0, {64'd0, limit, 16'h0000, REG_OUT_LIMIT, 8'h01});
+      push_input(ctx, 1'b0, 16'hffff, {64'd0, limit, 16'h0000, REG_OUT_LIMIT, 8'h01});
     for (int i = 0; i < 4; i++) begin
-      push_input(ctx, i == 3, {64'd0, 32'd0, 16'h0000, address[i], 8'h02});
-      exp_top++;
-      exp_mem[exp_top] = {3'b000, 1'b0, 1'b1, 3'(ctx), 16'hffff, 64'd0, value[i], 8'h00, address[i], 8'h00, 8'h02};
-      exp_list[ctx].push_back(exp_top);
-      exp_packet[ctx].push_back(k);
-      exp_stall[ctx].push_back(1'b0);
+      push_input(ctx, i == 3, 16'hffff, {64'd0, 32'd0, 16'h0000, address[i], 8'h02});
+      push_expected(ctx, k, 1'b1, 16'hffff, {64'd0, value[i], 8'h00, address[i], 8'h00, 8'h02});
     end
     packet_exp_end[ctx].push_back(exp_list[ctx].size());
   endtask
@@ -1167,6 +1189,137 @@ module bokaro_tb;
     wait_all_done();
   endtask
 
+  // RESETS IN MID-PACKET
+  // Appends a block packet that holds one stored DEFLATE block of the given length, with its
+  // expected data beats and completion. With lookalike set, payload beats LOOKALIKE_BEAT to
+  // LOOKALIKE_BEAT + 2 read as a configuration packet that writes OUT_LIMIT and reads it back.
+  task automatic add_stored_block(input int ctx, input int length, input logic [31:0] tag, input bit lookalike,
+                                  output int k);
+    logic [7:0] payload [];
+    logic [127:0] word [3];
+    logic [127:0] data;
+    logic [15:0] keep;
+    int bytes;
+    int beats;
+    int count;
+
+    bytes = length + 5;
+    beats = (bytes + 15) / 16;
+    payload = new[16 * beats];
+    foreach (payload[i])
+      payload[i] = 8'(i * 37 + ctx);
+    payload[0] = 8'h01;
+    {payload[2], payload[1]} = 16'(length);
+    {payload[4], payload[3]} = ~16'(length);
+    if (lookalike) begin
+      word[0] = {64'd0, 32'd0, 16'd32, 16'h0001};
+      word[1] = {64'd0, LOOKALIKE_LIMIT, 16'h0000, REG_OUT_LIMIT, 8'h01};
+      word[2] = {64'd0, 32'd0, 16'h0000, REG_OUT_LIMIT, 8'h02};
+      for (int w = 0; w < 3; w++)
+        for (int i = 0; i < 16; i++)
+          payload[16 * (LOOKALIKE_BEAT + w) + i] = word[w][8 * i +: 8];
+    end
+
+    k = packet_start[ctx].size();
+    packet_start[ctx].push_back(in_list[ctx].size());
+    packet_beats[ctx].push_back(beats + 1);
+    packet_block[ctx].push_back(1'b1);
+    packet_units[ctx].push_back(1);
+    packet_epoch[ctx].push_back(-1);
+    packet_done[ctx].push_back(1'b0);
+    packet_lost[ctx].push_back(1'b0);
+    total_packets++;
+    push_input(ctx, 1'b0, 16'hffff, {64'd0, tag, 16'(bytes), 16'h0000});
+    for (int b = 0; b < beats; b++) begin
+      for (int i = 0; i < 16; i++)
+        data[8 * i +: 8] = payload[16 * b + i];
+      count = b == beats - 1 ? bytes - 16 * b : 16;
+      keep = 16'((32'd1 << count) - 1);
+      push_input(ctx, b == beats - 1, keep, data);
+    end
+
+    // output: the stored bytes, then the completion
+    for (int start = 0; start < length; start += 16) begin
+      data = '0;
+      count = length - start < 16 ? length - start : 16;
+      for (int i = 0; i < count; i++)
+        data[8 * i +: 8] = payload[5 + start + i];
+      push_expected(ctx, k, 1'b0, 16'((32'd1 << count) - 1), data);
+    end
+    push_expected(ctx, k, 1'b1, 16'hffff, {64'd0, tag, 3'b000, 13'(length), 8'h00, 8'h01});
+    packet_exp_end[ctx].push_back(exp_list[ctx].size());
+  endtask
+
+  // Holds the source after MID_PACKET_BEATS beats of packet k of the context, resets the core
+  // with the packet open and lets the source finish the packet after the reset, as a source that
+  // is not itself reset must.
+  task automatic open_packet_reset(input int ctx, input int k);
+    int start;
+
+    stop_ctx = ctx;
+    stop_beat = MID_PACKET_BEATS;
+    start = core_cycle;
+    while (!(src_packet[ctx] == k && src_beat[ctx] == MID_PACKET_BEATS)) begin
+      @(posedge core_clk);
+      if (failed)
+        return;
+      if (core_cycle - start > WATCHDOG_CYCLES) begin
+        fail($sformatf("packet %0d of context %0d did not reach beat %0d", k, ctx, MID_PACKET_BEATS));
+        return;
+      end
+    end
+    repeat (PARSE_CYCLES) @(posedge core_clk);
+    $display("BENCH INFO core reset after %0d of the %0d beats of packet %0d on context %0d", MID_PACKET_BEATS,
+             packet_beats[ctx][k], k, ctx);
+
+    assert_reset(1'b1);
+    wait_edges(1'b1, 10);
+    stop_ctx = -1;
+    release_reset(1'b1);
+    wait_aborts();
+  endtask
+
+  // Two core resets with packets open: one in a long block of the cases, whose next beat would
+  // read as a descriptor, and one in a stored block whose next beats read as a configuration
+  // packet that writes OUT_LIMIT. After the second, a small block and a read of the registers
+  // must come out exact, with OUT_LIMIT at its reset value and only that block counted.
+  task automatic mid_packet_resets();
+    int ctx;
+    int k;
+    logic [7:0] address [4];
+    logic [31:0] value [4];
+
+    ctx = -1;
+    for (int step = 0; step < NUM_CTX && ctx < 0; step++) begin
+      int c;
+      c = (2 + step) % NUM_CTX;
+      for (int p = src_packet[c] + int'(src_beat[c] != 0); p < packet_start[c].size() && ctx < 0; p++)
+        if (packet_block[c][p] && packet_beats[c][p] >= LONG_BLOCK_BEATS) begin
+          ctx = c;
+          k = p;
+        end
+    end
+    if (ctx < 0) begin
+      fail("no long block left to reset in");
+      return;
+    end
+    open_packet_reset(ctx, k);
+    wait_all_done();
+    if (failed)
+      return;
+
+    ctx = 2;
+    add_stored_block(ctx, LOOKALIKE_LENGTH, 32'hB0CA_0001, 1'b1, k);
+    open_packet_reset(ctx, k);
+    if (failed)
+      return;
+    add_stored_block(ctx, SMALL_STORED_LENGTH, 32'hB0CA_0002, 1'b0, k);
+    address = '{REG_OUT_LIMIT, REG_BLOCKS, REG_ERRORS, REG_ID};
+    value = '{32'd4096, 32'(blocks_seen[ctx] + 1), 32'(errors_seen[ctx]), ID_VALUE};
+    add_register_packet(ctx, 1'b0, 32'd0, address, value);
+    wait_all_done();
+  endtask
+
   // MAIN
   initial begin : main
     // state at time zero, also for runs that start from random values
@@ -1186,6 +1339,8 @@ module bokaro_tb;
     whole_ctx = NUM_CTX - 1;
     whole_open = 1'b0;
     source_pause = 1'b0;
+    stop_ctx = -1;
+    stop_beat = 0;
     fabric_edge = 0;
     fabric_reset_edges = 0;
     fabric_release_edges = 0;
@@ -1259,7 +1414,10 @@ module bokaro_tb;
 
     // traffic
     case (test_name)
-      "core_reset": single_reset(1'b1);
+      "core_reset": begin
+        single_reset(1'b1);
+        mid_packet_resets();
+      end
       "fabric_reset": single_reset(1'b0);
       "pointer_sweep": sweep_resets();
       default: ;
