@@ -72,7 +72,8 @@ def main():
             reason = verdicts[-1] if verdicts else "no verdict in the output"
             if not bench_passed:
                 reason += ", and the bench did not pass"
-            print(f"FAIL {label} {name}: {reason} (exit {result.returncode}, log {log.relative_to(ROOT)})")
+            shown = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
+            print(f"FAIL {label} {name}: {reason} (exit {result.returncode}, log {shown})")
             failures += 1
 
     return 0 if failures == 0 else 1
