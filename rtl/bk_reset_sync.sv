@@ -21,4 +21,17 @@ module bk_reset_sync (
   // Test mode takes the reset straight from the port so that scan controls it
   assign rst_out = test_mode ? ~rst_n_in : ~release_n[1];
 
+  // CHECKS
+  // Every other flop takes rst_out on its D pin, so rst_out may change only in
+  // a time step in which clk rises. The first check finds a change while clk
+  // is high, the second one while clk is low. Time zero, where the simulator
+  // sets its start values, is left out.
+  high_phase : assert property (@(rst_out) test_mode || clk !== 1'b1)
+    else $error("reset output changed while its clock was high");
+
+  always @(rst_out) begin
+    low_phase : assert (test_mode || clk !== 1'b0 || $realtime == 0)
+      else $error("reset output changed while its clock was low");
+  end
+
 endmodule
