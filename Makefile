@@ -236,13 +236,13 @@ check-constraints: $(RESULTS_DIR)/$(PLACED).odb
 SIM_NETLIST ?= $(RESULTS_DIR)/6_final.v
 
 scan-sim: $(SIM_NETLIST)
-	python3 scripts/scan_sim.py --simulate "$(SIMULATE)" --netlist $(SIM_NETLIST)
+	python3 scripts/scan_sim.py --simulate "$(SIMULATE)" --netlist $(SIM_NETLIST) --work $(BUILD)/scan_sim
 
 xcheck: $(SYNTH_NETLIST) $(SIM_NETLIST)
 	@status=0; \
-	python3 scripts/xcheck.py --simulate "$(SIMULATE)" || status=1; \
-	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist $(SYNTH_NETLIST) || status=1; \
-	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist $(SIM_NETLIST) || status=1; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --work $(BUILD)/xcheck || status=1; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist $(SYNTH_NETLIST) --work $(BUILD)/xcheck || status=1; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist $(SIM_NETLIST) --work $(BUILD)/xcheck || status=1; \
 	exit $$status
 
 # PORT TRACES
