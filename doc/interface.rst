@@ -405,16 +405,38 @@ OUT_LIMIT is reset by a core reset only.
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and
-released through two-stage synchronizers in their own clock. Each reset
-must be held low for at least two cycles of each clock, with both clocks
-running.
+``core_rst_n`` and ``fabric_rst_n`` may fall at any time. A synchronizer in
+each clock that a reset reaches catches the fall at once, and the reset
+then acts on the logic at clock edges only, both when it falls and when it
+rises. Each reset must be held low for at least two cycles of each clock,
+with both clocks running.
 
-While either reset is low, and until both have been high for three
-``fabric_clk`` edges, ``s_axis_tready`` and ``s_axis_room`` are low. They
-fall at the first ``fabric_clk`` edge after either reset falls. A beat taken
-at that edge is discarded with the staged input. While ``core_rst_n`` is low
-``m_axis_tvalid`` is low, from the first ``core_clk`` edge after it falls.
+The ports follow a reset at these edges, counted from the first edge of the
+named clock after the reset pin changes. A synchronizer can take a change
+that comes close to an edge one edge later, so each figure may be one edge
+later in the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset pin change
+     - Port
+     - Edge
+   * - Either reset falls
+     - ``s_axis_tready`` and ``s_axis_room`` fall
+     - Third ``fabric_clk`` edge
+   * - ``core_rst_n`` falls
+     - ``m_axis_tvalid`` falls
+     - Third ``core_clk`` edge
+   * - The later of the two rises
+     - ``s_axis_tready`` and ``s_axis_room`` may rise
+     - Sixth ``fabric_clk`` edge, not earlier
+
+Beats taken at the edges before ``s_axis_tready`` falls are discarded with
+the staged input. Beats transferred on ``m_axis`` before ``m_axis_tvalid``
+falls are delivered. ``s_axis_tready`` and ``s_axis_room`` stay low while
+either reset is low, and ``m_axis_tvalid`` stays low while ``core_rst_n`` is
+low.
 
 Core reset. Every core unit, the output queue and the registers are
 cleared. The staged input and the fabric side of the input unit are
@@ -429,9 +451,8 @@ After either reset ends, and before any other beat of that context that
 follows the reset, one abort beat is sent on each of the eight contexts,
 context 0 first. An abort beat on context c means that every block packet
 of c accepted before it that has not had its completion beat is lost. Input
-is accepted again only when both resets have ended, and no sooner than
-three ``fabric_clk`` edges after that. History contents are undefined after
-either reset.
+is accepted again only when both resets have ended, and no sooner than the
+edge given above. History contents are undefined after either reset.
 
 Ordering
 --------

@@ -206,7 +206,7 @@ cross through two-flop synchronizers. Crossing paths are bounded with
 The modes are ``func`` and ``shift``. Full scan uses SDFHx* flops, swapped
 in after the floorplan and stitched by location after the first global
 placement, in 8 chains (chain 0 on fabric_clk, chains 1 to 7 on core_clk).
-The two flops of each reset synchronizer are the only unscanned flops, and
+The four flops of each reset synchronizer are the only unscanned flops, and
 ``test_mode`` bypasses them. Clock gates are ICGx1 cells behind
 ``bk_clock_gate`` with their test enable on ``scan_en``.
 

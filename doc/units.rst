@@ -27,9 +27,13 @@ Reset domains
      - ``core_rst_n`` or ``fabric_rst_n``
      - ``bk_input_fabric`` (on ``fabric_clk``)
 
-Each comes from a ``bk_reset_sync``: asserted asynchronously, released after
-two edges of its clock, bypassed by ``test_mode``. The packer sees
-``core_flush`` and queues one abort beat for each context once it falls.
+Each comes from a ``bk_reset_sync``. Two flops with an asynchronous clear
+catch the reset pin, and two plain flops after them drive the output, so
+the output changes only at clock edges. It rises at the second edge after
+the pin falls and falls at the fourth edge after the pin rises, or one edge
+later when the pin changes close to an edge. ``test_mode`` bypasses it. The
+packer sees ``core_flush`` and queues one abort beat for each context once
+it falls.
 
 Staging crossing (``bk_input_fabric`` to ``bk_input_core``)
 ------------------------------------------------------------

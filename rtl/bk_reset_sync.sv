@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once and releases after two clock edges.
+// Reset synchronizer: asserts and releases its output at clock edges only.
 module bk_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -7,9 +7,10 @@ module bk_reset_sync (
 );
 
   logic [1:0] release_n;
+  logic [1:0] settle_n;
 
-  // These two flops keep an asynchronous clear, so they are the only ones
-  // left off the scan chains.
+  // These two flops keep an asynchronous clear, so that a reset of any width
+  // is caught.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       release_n <= 2'b00;
@@ -18,8 +19,16 @@ module bk_reset_sync (
     end
   end
 
+  // The clear moves release_n[1] at any moment, so two plain flops take it
+  // again before it drives the synchronous resets. Assertion then reaches the
+  // D pins two or three edges after the input falls, like the release after
+  // it rises, and never inside a setup window.
+  always_ff @(posedge clk) begin
+    settle_n <= {settle_n[0], release_n[1]};
+  end
+
   // Test mode takes the reset straight from the port so that scan controls it
-  assign rst_out = test_mode ? ~rst_n_in : ~release_n[1];
+  assign rst_out = test_mode ? ~rst_n_in : ~settle_n[1];
 
   // CHECKS
   // Every other flop takes rst_out on its D pin, so rst_out may change only in

@@ -22,6 +22,8 @@ module bokaro_tb;
   localparam logic [31:0] LOOKALIKE_LIMIT = 32'd16;
   localparam int SMALL_STORED_LENGTH = 40;
   localparam real QUIET_NS = 0.08;          // keep reset edges this far from any clock edge
+  localparam int RESET_EDGES = 3;           // edge of each clock, after a reset falls, at which the logic is reset
+  localparam int RELEASE_EDGES = 6;         // fabric edge, after both resets rise, at which input may open
 
   // RECORD TYPES
   localparam logic [3:0] TYPE_COMPLETION = 4'd1;
@@ -636,7 +638,7 @@ module bokaro_tb;
       fabric_reset_edges++;
       fabric_release_edges = 0;
       input_open = 1'b0;
-      if (fabric_reset_edges >= 2 && (s_axis_tready || s_axis_room != 8'h00)) begin
+      if (fabric_reset_edges > RESET_EDGES && (s_axis_tready || s_axis_room != 8'h00)) begin
         fail($sformatf("s_axis_tready %0d s_axis_room %02h during reset", s_axis_tready, s_axis_room));
         return;
       end
@@ -644,7 +646,7 @@ module bokaro_tb;
       fabric_reset_edges = 0;
       if (fabric_release_edges < 1000)
         fabric_release_edges++;
-      if (fabric_release_edges <= 3 && (s_axis_tready || s_axis_room != 8'h00)) begin
+      if (fabric_release_edges <= RELEASE_EDGES && (s_axis_tready || s_axis_room != 8'h00)) begin
         fail($sformatf("s_axis_tready %0d s_axis_room %02h at fabric edge %0d after the reset ended",
                        s_axis_tready, s_axis_room, fabric_release_edges));
         return;
@@ -953,7 +955,7 @@ module bokaro_tb;
                      beat_text(m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata)));
       return;
     end
-    if (core_reset && core_reset_edges >= 2 && m_axis_tvalid) begin
+    if (core_reset && core_reset_edges > RESET_EDGES && m_axis_tvalid) begin
       fail("m_axis_tvalid high during core reset");
       return;
     end
@@ -967,7 +969,7 @@ module bokaro_tb;
     end else if (!source_finished() || !outputs_finished()) begin
       idle_cycles++;
     end
-    if (core_reset && core_reset_edges == 1)
+    if (core_reset && core_reset_edges == RESET_EDGES)
       for (int c = 0; c < NUM_CTX; c++) begin
         core_cleared[c] = 1'b1;
         blocks_seen[c] = 0;
