@@ -440,12 +440,29 @@ low.
 
 Core reset. Every core unit, the output queue and the registers are
 cleared. The staged input and the fabric side of the input unit are
-cleared too. Every open block of every context is lost.
+cleared too, except for one flag per context described below. Every open
+block of every context is lost.
 
 Fabric reset alone. The fabric side of the input unit and the staged input
 are cleared, and every context's decode state is cleared. Beats already in
 the output queue, completions among them, are still delivered, and the
 registers keep their values.
+
+The source shares ``fabric_rst_n`` and is not reset by ``core_rst_n``.
+
+- While ``fabric_rst_n`` is low the source is in reset. It abandons every
+  packet that it has open, and its first beat of each context after the
+  reset is a descriptor.
+- During a core reset alone the source holds a beat that it has offered,
+  as AXI4-Stream requires, and afterwards sends the rest of every packet
+  that it has open, as ``s_axis_tready`` and ``s_axis_room`` allow.
+
+The input unit keeps a flag per context that is set by every beat taken
+with TLAST low and cleared by every beat taken with TLAST high. Only
+``fabric_rst_n`` clears the flags. When a reset ends, each context whose
+flag is set drops its beats up to and including the next one with TLAST,
+and its following beat is taken as a descriptor. These beats belong to a
+packet that was accepted before the abort beat, so the packet is lost.
 
 After either reset ends, and before any other beat of that context that
 follows the reset, one abort beat is sent on each of the eight contexts,

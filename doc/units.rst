@@ -25,7 +25,10 @@ Reset domains
        ``bk_copy_engine`` (scheduler included)
    * - ``fabric_flush``
      - ``core_rst_n`` or ``fabric_rst_n``
-     - ``bk_input_fabric`` (on ``fabric_clk``)
+     - ``bk_input_fabric`` (on ``fabric_clk``), except its open-packet flags
+   * - ``fabric_rst``
+     - ``fabric_rst_n``
+     - Open-packet flags of ``bk_input_fabric`` (on ``fabric_clk``)
 
 Each comes from a ``bk_reset_sync``. Two flops with an asynchronous clear
 catch the reset pin, and two plain flops after them drive the output, so

@@ -441,16 +441,22 @@ class Packet:
 
 
 class Framer:
-    def __init__(self, context):
+    def __init__(self, context, discarding=False):
         self.context = context
         self.packet = None
         self.expected = 0
         self.dropping = False
+        self.discarding = discarding
 
     def idle(self):
-        return self.packet is None
+        return self.packet is None and not self.discarding
 
     def push(self, beat):
+        # The rest of a packet that a core reset left open
+        if self.discarding:
+            self.discarding = not beat.last
+            return None
+
         if self.dropping:
             if not beat.last:
                 return None
@@ -529,7 +535,9 @@ class Context:
         self.ring = [None] * RING_BYTES
 
     def reset(self, core):
-        self.framer = Framer(self.index)
+        # A core reset alone leaves the source running, and the rest of its
+        # open packet is dropped up to the TLAST beat.
+        self.framer = Framer(self.index, discarding=core and not self.framer.idle())
         self.ring = [None] * RING_BYTES
         if core:
             self.out_limit = OUT_LIMIT_RESET

@@ -4,6 +4,7 @@ module bk_input_fabric
 (
   input  logic         fabric_clk,
   input  logic         rst,
+  input  logic         fabric_rst,        // fabric_rst_n alone
 
   // INPUT STREAM
   input  logic         s_axis_tvalid,
@@ -34,7 +35,8 @@ module bk_input_fabric
   typedef enum logic [1:0] {
     MODE_DESCRIPTOR,    // next beat opens a packet
     MODE_PAYLOAD,
-    MODE_DROP           // length reached without TLAST, beats dropped up to TLAST
+    MODE_DROP,          // length reached without TLAST, beats dropped up to TLAST
+    MODE_DISCARD        // packet left open by a core reset, beats dropped up to TLAST
   } mode_t;
 
   // Room is granted only while a context holds ten beats or fewer, staged or
@@ -141,6 +143,23 @@ module bk_input_fabric
 
   assign s_axis_tready = tready_q;
 
+  // OPEN PACKETS
+  // A core reset alone does not reach the source, which then sends the rest
+  // of every packet that it had open. These flags follow each beat taken at
+  // the port, and only fabric_rst_n, which resets the source too, clears
+  // them. The framing state comes out of reset from them.
+  logic [NUM_CTX-1:0] in_packet;
+
+  always_ff @(posedge fabric_clk) begin
+    for (int c = 0; c < NUM_CTX; c++) begin
+      if (fabric_rst) begin
+        in_packet[c] <= 1'b0;
+      end else if (port_take && s_axis_tid == 3'(c)) begin
+        in_packet[c] <= ~s_axis_tlast;
+      end
+    end
+  end
+
   // FRAMING STATE
   mode_t [NUM_CTX-1:0]       mode;
   logic [NUM_CTX-1:0][12:0] beats_left;  // payload beats still to come
@@ -185,7 +204,7 @@ module bk_input_fabric
   end
 
   assign is_descriptor = (ctx_mode == MODE_DESCRIPTOR);
-  assign is_drop = (ctx_mode == MODE_DROP);
+  assign is_drop = (ctx_mode == MODE_DROP) || (ctx_mode == MODE_DISCARD);
   assign reaches_length = is_descriptor ? (desc_length == 16'd0) : (ctx_left == 13'd1);
   assign keep_ok = (reaches_length && !is_descriptor) ? (main_beat.keep == tail_keep) : keep_full;
 
@@ -197,7 +216,7 @@ module bk_input_fabric
 
   always_comb begin
     if (is_drop) begin
-      next_mode = main_beat.last ? MODE_DESCRIPTOR : MODE_DROP;
+      next_mode = main_beat.last ? MODE_DESCRIPTOR : ctx_mode;
     end else if (beat_hold) begin
       next_mode = MODE_DROP;
     end else if (beat_last) begin
@@ -217,12 +236,12 @@ module bk_input_fabric
   assign main_go = main_valid & (is_drop | ~ctx_full);
   assign write = main_valid & ~is_drop & ~ctx_full;
   assign dropped = main_valid & is_drop;
-  assign publish = (write & ~beat_hold) | (dropped & main_beat.last);
+  assign publish = (write & ~beat_hold) | (dropped & main_beat.last & (ctx_mode == MODE_DROP));
 
   always_ff @(posedge fabric_clk) begin
     for (int c = 0; c < NUM_CTX; c++) begin
       if (rst) begin
-        mode[c] <= MODE_DESCRIPTOR;
+        mode[c] <= in_packet[c] ? MODE_DISCARD : MODE_DESCRIPTOR;
         alloc[c] <= 5'd0;
       end else begin
         if (main_go && ctx == 3'(c)) begin

@@ -36,6 +36,7 @@ module bokaro
   logic core_rst;        // core reset alone: packer, registers
   logic core_flush;      // either reset, core side: every other core unit
   logic fabric_flush;    // either reset, fabric side
+  logic fabric_rst;      // fabric reset alone: open-packet flags of the input unit
   logic any_rst_n;
 
   assign any_rst_n = core_rst_n & fabric_rst_n;
@@ -61,6 +62,13 @@ module bokaro
     .rst_out   (fabric_flush)
   );
 
+  bk_reset_sync u_fabric_rst_sync (
+    .clk       (fabric_clk),
+    .rst_n_in  (fabric_rst_n),
+    .test_mode (test_mode),
+    .rst_out   (fabric_rst)
+  );
+
   // STAGING
   logic         stage_we;
   logic [6:0]   stage_waddr;
@@ -76,6 +84,7 @@ module bokaro
   bk_input_fabric u_input_fabric (
     .fabric_clk    (fabric_clk),
     .rst           (fabric_flush),
+    .fabric_rst    (fabric_rst),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
