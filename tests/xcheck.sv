@@ -5,8 +5,9 @@ module bokaro_xcheck;
 
   bokaro_tb tb ();
 
-  // Checking starts at the second edge of a clock after a reset of its
-  // domain has fallen: the first edge clears the registers, the second sees them.
+  // Checking starts at the fourth edge of a clock after a reset of its
+  // domain has fallen. The reset acts at the third edge, and the fourth
+  // samples what it left.
   int core_edges;
   int fabric_edges;
   int core_checked;
@@ -40,7 +41,7 @@ module bokaro_xcheck;
       core_edges = 0;
     end
 
-    if (core_edges >= 2) begin
+    if (core_edges >= 3) begin
       core_checked++;
       if ($isunknown(tb.m_axis_tvalid)) report("m_axis_tvalid", "core_clk", core_edges);
       if ($isunknown(tb.m_axis_tlast)) report("m_axis_tlast", "core_clk", core_edges);
@@ -59,7 +60,7 @@ module bokaro_xcheck;
       fabric_edges = 0;
     end
 
-    if (fabric_edges >= 2) begin
+    if (fabric_edges >= 3) begin
       fabric_checked++;
       if ($isunknown(tb.s_axis_tready)) report("s_axis_tready", "fabric_clk", fabric_edges);
       if ($isunknown(tb.s_axis_room)) report("s_axis_room", "fabric_clk", fabric_edges);
