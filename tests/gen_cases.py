@@ -913,6 +913,112 @@ def stale_tokens(rng, distances, size):
     return tokens
 
 
+def random_bytes(rng, count):
+    return bytes(rng.getrandbits(8) for _ in range(count))
+
+
+def kept_row_pairs(rng):
+    """Blocks whose last match reads row 3, each followed by a block that rewrites row 3 and reads it."""
+    endings = [
+        literals(random_bytes(rng, 80)) + [match(10, 32)],
+        literals(random_bytes(rng, 80)) + [match(16, 32)],
+        literals(random_bytes(rng, 66)) + [match(6, 4)],
+    ]
+    rewrites = [
+        ("literals", literals(random_bytes(rng, 128)) + [match(16, 80), match(20, 77)]
+         + literals(random_bytes(rng, 9))),
+        ("copies", literals(random_bytes(rng, 48)) + [match(80, 48), match(16, 80), match(20, 77)]
+         + literals(random_bytes(rng, 5))),
+        ("stored", random_bytes(rng, 128)),
+        ("flush", literals(random_bytes(rng, 56))),
+    ]
+    return endings, rewrites
+
+
+def rewrite_stream(kind, tokens, rng):
+    stream = dw.DeflateStream()
+    if kind == "stored":
+        stream.stored(tokens)
+        stream.fixed([match(16, 80), match(20, 77)] + literals(random_bytes(rng, 7)), final=True)
+    else:
+        stream.dynamic(tokens, final=True)
+    return stream
+
+
+def behind_literal_tokens(rng, size):
+    """Matches right behind the literal that completes a row, at short and long distances."""
+    tokens = literals(random_bytes(rng, 300))
+    position = 300
+    while True:
+        pad = (-position - 1) % ROW_BYTES
+        distance = rng.choice((1, 3, 15, 16, 17, 31, 32, 33, 48, 100, 250, 1000, position))
+        length = rng.choice((3, 8, 16, 17, 20, 40, 100))
+        if position + pad + 1 + length > size:
+            break
+        tokens += literals(random_bytes(rng, pad + 1))
+        position += pad + 1
+        tokens.append(match(length, min(distance, position)))
+        position += length
+    return tokens
+
+
+def stored_then_match(rng, size):
+    """Stored segments that end on a row, each followed by a match in a fixed block."""
+    stream = dw.DeflateStream()
+    position = 0
+    while position < size - 400:
+        count = rng.randrange(2, 12) * ROW_BYTES - position % ROW_BYTES
+        stream.stored(random_bytes(rng, count))
+        position += count
+        distance = rng.choice((16, 17, 40, 100, position))
+        length = rng.choice((3, 16, 33, 130))
+        stream.fixed([match(length, distance)] + literals(random_bytes(rng, 3)))
+        position += length + 3
+    stream.stored(b"", final=True)
+    return stream
+
+
+def copy_rows(rng, count):
+    """Fixed blocks of long matches that complete a row almost every cycle."""
+    return [encode(long_matches(rng, (17, 100, 33)[index % 3], 12), "fixed") for index in range(count)]
+
+
+def kept_row_blocks(run, rng):
+    """Every pair of blocks runs on one context of each side."""
+    endings, rewrites = kept_row_pairs(rng)
+    pairs = [(ending, kind, tokens) for ending in endings for kind, tokens in rewrites]
+    for index, (ending, kind, tokens) in enumerate(pairs):
+        for context in ((0, 5), (2, 7))[index % 2]:
+            payload, written = encode(ending, "fixed" if context % 2 else "dynamic")
+            run.good(context, payload, written=written)
+            stream = rewrite_stream(kind, tokens, rng)
+            run.good(context, stream.data(), written=bytes(stream.output))
+
+            # the flushed row read from the next block, across the ring
+            if kind == "flush":
+                stream = dw.DeflateStream(run.rings[context])
+                stream.dynamic([match(16, RING_BYTES - 48), match(20, RING_BYTES - 41)]
+                               + literals(random_bytes(rng, 4)), final=True)
+                run.good(context, stream.data(), zdict=True, written=bytes(stream.output))
+
+
+def literal_row_blocks(run, rng):
+    """Stored blocks and matches behind row-completing literals, beside copy-heavy contexts on both sides."""
+    for context in (0, 4):
+        stream = dw.DeflateStream()
+        stream.stored(random_bytes(rng, RING_BYTES), final=True)
+        run.good(context, stream.data(), written=bytes(stream.output))
+    for context in (1, 5):
+        for payload, written in copy_rows(rng, 6):
+            run.good(context, payload, written=written)
+    for context, kind in ((2, "fixed"), (6, "dynamic")):
+        payload, written = encode(behind_literal_tokens(rng, RING_BYTES), kind)
+        run.good(context, payload, written=written)
+    for context in (3, 7):
+        stream = stored_then_match(rng, 2500)
+        run.good(context, stream.data(), written=bytes(stream.output))
+
+
 def build_copy_hazards(run):
     source = LogSource(81)
     rng = run.rng
@@ -946,6 +1052,12 @@ def build_copy_hazards(run):
             stream.dynamic(tokens, final=True)
             run.good(context, stream.data(), zdict=True, written=bytes(stream.output))
 
+    # last kept row against the next block's rows
+    kept_row_blocks(run, rng)
+
+    # literal rows beside copy rows
+    literal_row_blocks(run, rng)
+
 
 # RING
 
@@ -967,6 +1079,26 @@ def ring_reach_tokens(rng, log):
         position += tokens[-1][1]
     tokens += dw.find_matches(log.take(RING_BYTES - position))
     return tokens
+
+
+# Distances from 4095 up, each matched at position 100. Modulo 4096 they read
+# the same address, 1, 4, 100 or 101 bytes back (the last across address 0),
+# or 1 byte ahead. Saturated to 13 bits, every one from 8192 up would read 1
+# byte ahead instead.
+FAR_DISTANCES = (4095, 4096, 4097, 4100, 4196, 4197, 8191, 8192, 8193, 8293, 12288, 12289,
+                 16384, 16385, 24577, 32767, 32768)
+
+
+def far_distance_blocks(run, log):
+    """Every distance runs on one context of each side, once with fixed and once with dynamic codes."""
+    sides = (((1, "dynamic"), (5, "fixed")), ((2, "fixed"), (6, "dynamic")))
+    for index, distance in enumerate(FAR_DISTANCES):
+        for context, kind in sides[index % 2]:
+            tokens = literals(log.take(100)) + [match(20, distance)] + literals(log.take(3))
+            stream = dw.DeflateStream(run.rings[context])
+            getattr(stream, kind)(tokens, final=True)
+            reference, _ = encode(ring_equivalent(tokens), "fixed", run.rings[context])
+            run.good(context, stream.data(), zdict=True, reference=reference, written=bytes(stream.output))
 
 
 def build_ring(run):
@@ -1008,6 +1140,9 @@ def build_ring(run):
         stream.dynamic(tokens, final=True)
         reference, _ = encode(ring_equivalent(tokens), "fixed", run.rings[context])
         run.good(context, stream.data(), zdict=True, reference=reference, written=bytes(stream.output))
+
+    # one match at position 100 for each far distance
+    far_distance_blocks(run, log)
 
 
 # RESETS
