@@ -367,6 +367,12 @@ module bk_copy_engine
       kept_q <= commit_hit ? commit_kept : side_row[SIDE];
     end
 
+    // Every row write of this context also loads the kept register, so a tag
+    // left from an earlier block never names a row that has since changed.
+    // The tag may already name a later chunk's row when one is in flight.
+    kept_write_data : assert property (@(posedge core_clk) disable iff (rst) (write_valid_q[1] && (write_1_q.ctx == 3'(c)) && kept_valid_q && (kept_tag_q == write_1_q.row)) |-> (kept_q == write_1_q.data));
+    kept_write_tag : assert property (@(posedge core_clk) disable iff (rst) (write_valid_q[1] && (write_1_q.ctx == 3'(c)) && !inflight_q[c]) |-> (kept_valid_q && (kept_tag_q == write_1_q.row)));
+
     // EXPORTS
     assign position_all[c] = position_q;
     assign count_all[c] = count_q;
@@ -494,6 +500,7 @@ module bk_copy_engine
     end
 
     one_access : assert property (@(posedge core_clk) disable iff (rst) !(read_sel && write_sel));
+    row_to_bank : assert property (@(posedge core_clk) disable iff (rst) (write_valid_q[1] && (write_1_q.ctx == 3'(c))) |=> (bank_we_q[c] && (bank_addr_q[c] == $past(write_1_q.row)) && (side_wdata[c / 4] == $past(write_1_q.data))));
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_bank_side
