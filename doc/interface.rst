@@ -408,8 +408,11 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` may fall at any time. A synchronizer in
 each clock that a reset reaches catches the fall at once, and the reset
 then acts on the logic at clock edges only, both when it falls and when it
-rises. Each reset must be held low for at least two cycles of each clock,
-with both clocks running.
+rises. Both clocks must run while a reset is low. ``core_rst_n`` must be
+held low for at least two cycles of each clock. ``fabric_rst_n`` must be
+held low for at least two ``core_clk`` cycles and three ``fabric_clk``
+cycles, so that the input unit is reset before the source, which shares
+that reset, can send again.
 
 The ports follow a reset at these edges, counted from the first edge of the
 named clock after the reset pin changes. A synchronizer can take a change
@@ -434,9 +437,9 @@ later in the design.
 
 Beats taken at the edges before ``s_axis_tready`` falls are discarded with
 the staged input. Beats transferred on ``m_axis`` before ``m_axis_tvalid``
-falls are delivered. ``s_axis_tready`` and ``s_axis_room`` stay low while
-either reset is low, and ``m_axis_tvalid`` stays low while ``core_rst_n`` is
-low.
+falls are delivered. Once they have fallen, ``s_axis_tready`` and
+``s_axis_room`` stay low up to the edge at which they may rise, and
+``m_axis_tvalid`` stays low until the core has left reset.
 
 Core reset. Every core unit, the output queue and the registers are
 cleared. The staged input and the fabric side of the input unit are
@@ -450,9 +453,10 @@ registers keep their values.
 
 The source shares ``fabric_rst_n`` and is not reset by ``core_rst_n``.
 
-- While ``fabric_rst_n`` is low the source is in reset. It abandons every
-  packet that it has open, and its first beat of each context after the
-  reset is a descriptor.
+- While ``fabric_rst_n`` is low the source is in reset and keeps
+  ``s_axis_tvalid`` low, as AXI4-Stream requires. It abandons every packet
+  that it has open, and its first beat of each context after the reset is
+  a descriptor.
 - During a core reset alone the source holds a beat that it has offered,
   as AXI4-Stream requires, and afterwards sends the rest of every packet
   that it has open, as ``s_axis_tready`` and ``s_axis_room`` allow.

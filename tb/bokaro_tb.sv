@@ -24,6 +24,7 @@ module bokaro_tb;
   localparam real QUIET_NS = 0.08;          // keep reset edges this far from any clock edge
   localparam int RESET_EDGES = 3;           // edge of each clock, after a reset falls, at which the logic is reset
   localparam int RELEASE_EDGES = 6;         // fabric edge, after both resets rise, at which input may open
+  localparam int FABRIC_RESET_EDGES = 3;    // fewest fabric edges that fabric_rst_n is held low
 
   // RECORD TYPES
   localparam logic [3:0] TYPE_COMPLETION = 4'd1;
@@ -133,6 +134,7 @@ module bokaro_tb;
   int whole_ctx;
   bit whole_open;                           // packet of whole_ctx chosen and not yet sent whole
   bit source_pause;
+  bit source_restart;                       // fabric_rst_n has risen since the last edge
   int stop_ctx;                             // context held after stop_beat beats of its packet, or -1
   int stop_beat;
   int beats_after_room [NUM_CTX];
@@ -453,10 +455,12 @@ module bokaro_tb;
 
   task automatic assert_reset(input bit core);
     quiet_moment();
-    if (core)
+    if (core) begin
       core_rst_n = 1'b0;
-    else
+    end else begin
       fabric_rst_n = 1'b0;
+      s_axis_tvalid = 1'b0;
+    end
     source_pause = 1'b0;
     resets_applied++;
   endtask
@@ -543,20 +547,23 @@ module bokaro_tb;
       end
   endtask
 
-  // The source shares fabric_rst_n. While it is low the source drops every packet that it has
-  // started and offers the next descriptor, which then waits on the port until the design takes it
-  // after the reset. A core reset alone does not reach the source, which holds its offered beat
-  // and finishes its open packets afterwards.
-  task automatic choose_in_reset();
+  // The source shares fabric_rst_n. While it is low the source keeps TVALID low and drops every
+  // packet that it has started. At the first edge after it rises the source offers the next
+  // descriptor, which then waits on the port until the design takes it. A core reset alone does
+  // not reach the source, which holds its offered beat and finishes its open packets afterwards.
+  task automatic reset_source();
     for (int c = 0; c < NUM_CTX; c++)
       if (src_beat[c] != 0) begin
-        if (offer_valid && offer_ctx == c)
-          offer_valid = 1'b0;
         src_packet[c]++;
         src_beat[c] = 0;
       end
-    if (offer_valid)
-      return;
+    offer_valid = 1'b0;
+    whole_open = 1'b0;
+    source_restart = 1'b1;
+  endtask
+
+  task automatic restart_source();
+    source_restart = 1'b0;
     for (int step = 1; step <= NUM_CTX; step++) begin
       int c;
       c = (last_ctx + step) % NUM_CTX;
@@ -634,23 +641,30 @@ module bokaro_tb;
     in_beat = {s_axis_tid, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
 
     // reset and release windows
+    // A short reset can end before it acts, so the edges since it fell are counted on until the
+    // input may open again.
     if (any_reset) begin
       fabric_reset_edges++;
       fabric_release_edges = 0;
+    end else begin
+      if (fabric_release_edges < 1000)
+        fabric_release_edges++;
+      if (fabric_reset_edges != 0 && fabric_release_edges <= RELEASE_EDGES)
+        fabric_reset_edges++;
+      else
+        fabric_reset_edges = 0;
+    end
+    if (fabric_reset_edges != 0) begin
       input_open = 1'b0;
       if (fabric_reset_edges > RESET_EDGES && (s_axis_tready || s_axis_room != 8'h00)) begin
-        fail($sformatf("s_axis_tready %0d s_axis_room %02h during reset", s_axis_tready, s_axis_room));
+        if (any_reset)
+          fail($sformatf("s_axis_tready %0d s_axis_room %02h during reset", s_axis_tready, s_axis_room));
+        else
+          fail($sformatf("s_axis_tready %0d s_axis_room %02h at fabric edge %0d after the reset ended",
+                         s_axis_tready, s_axis_room, fabric_release_edges));
         return;
       end
     end else begin
-      fabric_reset_edges = 0;
-      if (fabric_release_edges < 1000)
-        fabric_release_edges++;
-      if (fabric_release_edges <= RELEASE_EDGES && (s_axis_tready || s_axis_room != 8'h00)) begin
-        fail($sformatf("s_axis_tready %0d s_axis_room %02h at fabric edge %0d after the reset ended",
-                       s_axis_tready, s_axis_room, fabric_release_edges));
-        return;
-      end
       if (follow_room && input_open && !s_axis_tready) begin
         fail("s_axis_tready fell outside reset while the source follows s_axis_room");
         return;
@@ -674,7 +688,9 @@ module bokaro_tb;
 
     // next beat
     if (source_reset)
-      choose_in_reset();
+      reset_source();
+    else if (source_restart)
+      restart_source();
     else
       choose_beat();
     prev_in_held = offer_valid && !(s_axis_tvalid && s_axis_tready) && s_axis_tvalid && !source_reset;
@@ -942,15 +958,19 @@ module bokaro_tb;
 
   task automatic core_step();
     bit core_reset;
+    bit resetting;
     logic [147:0] out_beat;
 
     core_reset = !core_rst_n;
     out_beat = {m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
-    if (core_reset)
+    if (core_reset || (core_reset_edges != 0 && core_reset_edges < RESET_EDGES))
       core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    resetting = core_reset_edges != 0;
 
     // port rules
-    if (out_held && !core_reset && (!m_axis_tvalid || out_beat != out_held_beat)) begin
+    if (out_held && !resetting && (!m_axis_tvalid || out_beat != out_held_beat)) begin
       fail($sformatf("m_axis beat changed while m_axis_tready was low: %s",
                      beat_text(m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata)));
       return;
@@ -969,16 +989,14 @@ module bokaro_tb;
     end else if (!source_finished() || !outputs_finished()) begin
       idle_cycles++;
     end
-    if (core_reset && core_reset_edges == RESET_EDGES)
+    if (core_reset_edges == RESET_EDGES)
       for (int c = 0; c < NUM_CTX; c++) begin
         core_cleared[c] = 1'b1;
         blocks_seen[c] = 0;
         errors_seen[c] = 0;
       end
-    out_held = m_axis_tvalid && !m_axis_tready && !core_reset;
+    out_held = m_axis_tvalid && !m_axis_tready && !resetting;
     out_held_beat = out_beat;
-    if (!core_reset)
-      core_reset_edges = 0;
 
     // watchdog
     if (idle_cycles > WATCHDOG_CYCLES) begin
@@ -1083,7 +1101,7 @@ module bokaro_tb;
         return;
 
       assert_reset(core);
-      wait_edges(core, $urandom_range(2, 12));
+      wait_edges(core, $urandom_range(core ? 2 : FABRIC_RESET_EDGES, 12));
       release_reset(core);
       wait_aborts();
     end
@@ -1341,6 +1359,7 @@ module bokaro_tb;
     whole_ctx = NUM_CTX - 1;
     whole_open = 1'b0;
     source_pause = 1'b0;
+    source_restart = 1'b0;
     stop_ctx = -1;
     stop_beat = 0;
     fabric_edge = 0;
@@ -1404,12 +1423,18 @@ module bokaro_tb;
     // first reset
     // Both resets fall just after time zero, ahead of the first clock edge,
     // so that the synchronizers see an asserting edge whatever their start
-    // value.
+    // value. Their plain flops start unknown in a four-state run and pass the
+    // reset on at the second edge, so the design's assertions stay off until
+    // the edges at which the ports are judged.
+    $assertoff(0, dut);
     #0.1;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     resets_applied = 1;
-    wait_edges(1'b1, 16);
+    wait_edges(1'b1, JUDGE_EDGE);
+    wait (fabric_edge >= JUDGE_EDGE);
+    $asserton(0, dut);
+    wait_edges(1'b1, 16 - JUDGE_EDGE);
     release_reset(1'b1);
     wait_edges(1'b0, 7);
     release_reset(1'b0);
