@@ -78,14 +78,18 @@ from = ["u_input_fabric.entry_last*", "u_input_fabric.entry_err*"]
 reason = "entry flags are read only between the read pointer and the synchronized write pointer"
 
 # ASAP7 has no scan flop with an asynchronous reset, so every flop resets
-# synchronously from bk_reset_sync. The reset pins reach only the clear of
-# its first two flops, and two plain flops take their output again, so both
-# the assertion and the release reach other flops at clock edges.
+# synchronously from bk_reset_sync. A reset pin clears the first two flops of
+# each bk_reset_sync that it reaches, and two plain flops take their output
+# again before any other flop sees it, so a reset arrives at clock edges both
+# when it falls and when it rises. The reset scheme describes this, but
+# synthesis maps the test-mode bypass of core_flush to an OA222 that takes the
+# synchronizer's output on two pins. The search holds test_mode low pin by pin
+# and still finds a path from the reset pins through that cell.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "each reset pin clears the first two flops of a bk_reset_sync in each clock it reaches, and nothing else"
+reason = "each reset pin clears the first two flops of a bk_reset_sync in each clock that it reaches, and two plain flops take their output again before any other flop"
 
 # Feed points stand for the chip grid's bumps on the M9 straps: every other
 # strap of each net (43.2 um apart) at three heights 42 um apart, for the
