@@ -133,3 +133,11 @@ check and of the DRC deck.
      - not measured
      - 0
      - not measured
+   * - `Resets and input framing <reset_cases.rst>`_
+     - RTL bench in Verilator and the simulator, crossing search on an unplaced netlist
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
