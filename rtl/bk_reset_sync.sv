@@ -20,9 +20,9 @@ module bk_reset_sync (
   end
 
   // The clear moves release_n[1] at any moment, so two plain flops take it
-  // again before it drives the synchronous resets. Assertion then reaches the
-  // D pins two or three edges after the input falls, like the release after
-  // it rises, and never inside a setup window.
+  // again before it drives the synchronous resets. The output then rises two
+  // or three edges after the input falls and falls four or five edges after
+  // it rises, never inside a setup window.
   always_ff @(posedge clk) begin
     settle_n <= {settle_n[0], release_n[1]};
   end
