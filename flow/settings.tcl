@@ -52,7 +52,7 @@ set pin_layer_v M5
 
 # SCAN
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set unscanned {^u_core_rst_sync\. ^u_core_flush_sync\. ^u_fabric_flush_sync\.}
+set unscanned {^u_core_rst_sync\. ^u_core_flush_sync\. ^u_fabric_flush_sync\. ^u_fabric_rst_sync\.}
 set core_chains 7
 set scan_en_buffer BUFx4_ASAP7_75t_R
 set scan_en_fanout 24
