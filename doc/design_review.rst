@@ -7,6 +7,13 @@ failing case were kept. Every fix below is in the plan and the interface
 note. The last column names the bench run (``+test=NAME``) or flow step that
 covers the finding.
 
+A second review of the plan, after the RTL freeze, gave R13 to R18. Each
+case was turned into a directed test or an assertion and run on the RTL.
+Three held for the design as built and were fixed in the RTL (R14, R16) or
+in the interface (R15). The other three held for the plan's wording but not
+for the RTL, which already avoided them; their tests stay in
+(``runs/copy_cases.rst``, ``runs/reset_cases.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -122,3 +129,68 @@ covers the finding.
        the block with code 5.
      - ``block_types`` and ``errors``, with the bench watchdog on every
        completion
+   * - R13
+     - A context's kept row kept its tag across blocks. Block A's last
+       match on context 0 read row 3, block B wrote 128 literals and then
+       copied from position 48 at distance 80, and the tag would hit with
+       block A's bytes.
+     - High
+     - None needed in the RTL. Every row write of a context, by a copy,
+       a literal or a block end, loads the kept row and moves its tag.
+       The plan now says so.
+     - ``copy_hazards`` (row 3 rewritten by literals, copies, stored bytes
+       and an end flush, then read), assertions ``kept_write_data`` and
+       ``kept_write_tag`` in ``bk_copy_engine``
+   * - R14
+     - A core reset alone also cleared the input framing. The source, not
+       in reset, sent beat 51 of a 103-beat packet after the reset, and it
+       was parsed as a descriptor. It could write OUT_LIMIT or complete a
+       block with a false tag.
+     - High
+     - One flag per context, set by a beat taken without TLAST and cleared
+       with TLAST, reset by ``fabric_rst_n`` alone. After a reset a context
+       with the flag set drops its beats through TLAST.
+     - ``core_reset`` (a core reset in a long block, and in a stored block
+       whose next beats read as a configuration write)
+   * - R15
+     - A source that interleaved contexts while ignoring ``s_axis_room``
+       left one context's header half sent in the table builder while
+       another context filled its staging and the skid buffer. The block
+       hung.
+     - High
+     - The interface requires a source that interleaves packets of
+       different contexts to follow ``s_axis_room``. Only a source that
+       sends whole packets may ignore it.
+     - Bench check of the rule on every run, seen to fail with
+       ``+interleave`` on ``whole_packets``
+   * - R16
+     - The reset synchronizers asserted at once, into flops that take the
+       reset on D. A reset falling a few picoseconds before an edge could
+       leave ``s_axis_tready``, the room flags and the framing in
+       different states beside a running source.
+     - High
+     - Two plain flops after each synchronizer, so a reset acts only at
+       clock edges, when it falls and when it rises. The ports follow at
+       the third edge.
+     - Assertions ``high_phase`` and ``low_phase`` in ``bk_reset_sync``
+       that a synchronized reset changes only at a rising edge of its
+       clock, in ``core_reset``, ``fabric_reset`` and ``pointer_sweep``
+   * - R17
+     - Rows completed by literals had no booked bank cycle or write-bus
+       slot, so a literal row and a copy row could meet on one side's
+       write bus, and a stored block booked no write at all.
+     - Medium
+     - None needed in the RTL. Every row write goes through one write pipe,
+       one push a cycle, and a literal or block end waits until its context
+       has no chunk in flight. The plan now says so.
+     - ``copy_hazards`` (stored blocks beside length-258 matches, matches
+       right behind a row-completing literal), assertions ``one_push``,
+       ``one_access`` and ``row_to_bank``
+   * - R18
+     - A distance saturated to 13 bits read the wrong ring address. At
+       position 100, distance 8193 read address 101 instead of 99.
+     - Medium
+     - None needed in the RTL. Records carry the distance modulo 4096 and a
+       flag for 4096 and above (R6).
+     - ``ring`` (position 100 at distances from 4095 to 32768, fixed and
+       dynamic codes)
