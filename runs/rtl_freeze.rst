@@ -54,3 +54,30 @@ rest. We kept the planned 16 bytes for the throughput margin.
 
 The frozen outline is a die of 493.344 x 126.360 um with a core of
 489.024 x 122.040 um (4.0:1), from ``build/pnr/6_final.def``.
+
+Changes after the freeze
+------------------------
+
+A second review of the plan (``doc/design_review.rst``, R13 to R18) found
+two faults in the frozen RTL, each shown first by a failing bench run
+(``runs/reset_cases.rst``):
+
+- R16. The reset synchronizers asserted their outputs at once, into flops
+  that take the reset on D. ``bk_reset_sync`` now has two plain flops after
+  its two clearing flops, so a reset acts only at clock edges. The ports
+  follow a reset at the third edge instead of the first, and input reopens
+  at the sixth ``fabric_clk`` edge after release instead of the fourth.
+- R14. A core reset alone cleared the input framing while the source went
+  on with its open packet. ``bk_input_fabric`` now keeps a packet-open flag
+  per context, cleared only through a new ``fabric_rst_n`` synchronizer,
+  and drops the rest of such a packet.
+
+The copy engine gained three assertions and no logic
+(``runs/copy_cases.rst``). The testbench's source now stays live through a
+core reset alone, and ``copy_hazards`` and ``ring`` hold new cases.
+
+Every port trace changes with these, because the reset timing moves every
+run's start. The traces in ``tests/freeze/`` were recorded again from the
+changed RTL (12 of 12 runs, 24 s), and they are the reference for any later
+restructuring. The bench passed 12 of 12 runs on this RTL in sign-off's
+``bench`` check before the recording.
