@@ -11,10 +11,19 @@ Clocks and resets
 - ``core_clk`` at 875 MHz enters on the north edge and ``fabric_clk`` at
   1.0 GHz on the south edge. The two are asynchronous, and the block needs
   no phase relation between them.
-- ``core_rst_n`` and ``fabric_rst_n`` may be asserted at any time,
-  asynchronously. Each is released inside the block through a two-stage
-  synchronizer in its own clock. Both clocks must run while a reset is
-  released.
+- ``core_rst_n`` and ``fabric_rst_n`` may fall at any time. Inside the
+  block each is caught by a synchronizer in every clock that it reaches and
+  acts on the logic only at clock edges, both when it falls and when it
+  rises. ``core_rst_n`` must be held low for at least two cycles of each
+  clock and ``fabric_rst_n`` for at least three ``fabric_clk`` cycles and
+  two ``core_clk`` cycles, with both clocks running.
+- The ports follow a reset at the third edge of their clock, and input
+  reopens no sooner than the sixth ``fabric_clk`` edge after the later
+  reset rises (the interface note, Resets).
+- The input source shares ``fabric_rst_n``. It must abandon its open
+  packets and keep TVALID low while that reset is low. It is not reset by
+  ``core_rst_n``: the block drops the rest of a packet that a core reset
+  interrupted, up to its TLAST beat.
 - After any reset the block sends one abort beat per context. The host
   must treat every block of that context without a completion beat as lost
   and send it again.
@@ -25,8 +34,11 @@ Input source
 - The source should interleave block packets of different contexts beat
   by beat and send a beat for context c only while ``s_axis_room[c]`` is
   high. It may send up to four beats of c after the bit falls. A source
-  that ignores ``s_axis_room`` is served correctly but can stall the whole
-  stream behind one full context, which costs most of the throughput.
+  that interleaves packets must follow ``s_axis_room``, because one full
+  context can otherwise hold the table builder and hang the block. Only a
+  source that sends each packet whole may ignore it, and it then stalls the
+  whole stream behind one full context, which costs most of the
+  throughput.
 - ``s_axis_tready`` and ``s_axis_room`` are registered. Inputs have 400 ps
   of the fabric clock period outside the block.
 

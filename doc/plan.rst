@@ -143,7 +143,10 @@ pick loop, from the ready and bank-busy masks to the grant registers, is one
 cycle. Each pipeline's picker sits beside its pipeline. The copy picker sits
 beside the copy engine and books each bank's read cycle and, for a chunk
 that completes a row, the later write cycle, so that a bank never sees two
-accesses in one cycle.
+accesses in one cycle. Rows completed by literals and block ends use the
+same write pipe, one push per cycle, and need no booking. Their context is
+idle with no chunk in flight, so its next read is picked three cycles after
+the write at the earliest.
 
 Copy engine and history
 -----------------------
@@ -151,8 +154,9 @@ Copy engine and history
 Bank c holds context c's current block at row position / 16 and behaves as
 a 4 KB ring. The copy engine serves one context per cycle and copies up to
 16 bytes of a match, the full copy width of the plan. Each context keeps a
-tagged copy of the last source row it read, so a long match needs one new
-read per cycle. Sources that are still in the context's write combiner or in
+tagged copy of the last row it read or wrote, so a long match needs one new
+read per cycle. Every row write of the context loads it, so its tag never
+names a row that has changed since. Sources that are still in the context's write combiner or in
 the bank's write buffer are forwarded byte by byte, keyed on the wrapped
 source row. The banks of each side share one read bus and one write bus,
 with the selection registered beside each bank. A lone long match on one
@@ -206,6 +210,10 @@ cross through two-flop synchronizers. Crossing paths are bounded with
 The modes are ``func`` and ``shift``. Full scan uses SDFHx* flops, swapped
 in after the floorplan and stitched by location after the first global
 placement, in 8 chains (chain 0 on fabric_clk, chains 1 to 7 on core_clk).
+Every chain ends on a flop that its reset sets, so that ``scan_out`` is
+known after reset in functional mode. The stitch finds these flops by
+constant propagation with both reset ports asserted, and each chain takes
+the one nearest its ``scan_out`` pin.
 The four flops of each reset synchronizer are the only unscanned flops, and
 ``test_mode`` bypasses them. Clock gates are ICGx1 cells behind
 ``bk_clock_gate`` with their test enable on ``scan_en``.
