@@ -92,15 +92,18 @@ from = ["u_input_fabric.entry_last*", "u_input_fabric.entry_err*"]
 reason = "entry flags are read only between the read pointer and the synchronized write pointer"
 
 # ASAP7 has no scan flop with an asynchronous reset, so every flop resets
-# synchronously from bk_reset_sync, whose output asserts at once and releases
-# after two edges. A flop that samples the assertion late settles and is
-# reset at the next edge, because a reset is held for at least two cycles of
-# each clock. Only the release needs a synchronizer, and bk_reset_sync is it.
+# synchronously from bk_reset_sync. A reset pin clears the first two flops of
+# each bk_reset_sync that it reaches, and two plain flops take their output
+# again before any other flop sees it, so a reset arrives at clock edges both
+# when it falls and when it rises. The reset scheme describes this, but
+# synthesis maps the test-mode bypass of core_flush to an OA222 that takes the
+# synchronizer's output on two pins. The search holds test_mode low pin by pin
+# and still finds a path from the reset pins through that cell.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion into synchronous-reset flops, held two cycles; release synchronized by bk_reset_sync"
+reason = "each reset pin clears the first two flops of a bk_reset_sync in each clock that it reaches, and two plain flops take their output again before any other flop"
 
 # Feed points stand for the chip grid's bumps on the M9 straps: every other
 # strap of each net (43.2 um apart) at three heights 42 um apart, for the
