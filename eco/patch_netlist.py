@@ -653,7 +653,8 @@ class Patch:
         return result
 
     def mend(self, candidate):
-        """Gives the changed view of a register to every reader but its own hold path."""
+        """Gives the changed view of a base net to its readers. A register's own
+        hold path keeps the register's output."""
         revised_net, base_net, inverted = candidate
         driver = self.base.driver.get(base_net)
         while driver is not None and self.transparent(driver[0]):
@@ -661,15 +662,17 @@ class Patch:
             base_net = self.netlist.pins[driver[0]][input_pin]
             inverted = inverted != (kind == "inverter")
             driver = self.base.driver.get(base_net)
-        if driver is None or not SEQUENTIAL.match(self.netlist.cells[driver[0]]):
+        if driver is None:
             return 0
-        register = self.sink_of.get((driver[0], "D"))
+        register = None
+        if SEQUENTIAL.match(self.netlist.cells[driver[0]]):
+            register = self.sink_of.get((driver[0], "D"))
         replacement = self.base_net(revised_net)
         if inverted:
             replacement = self.inverter(replacement)
         moved = 0
         for instance, pin, flipped in self.leaves(base_net):
-            if self.reaches_only(instance, register):
+            if register is not None and self.reaches_only(instance, register):
                 continue
             self.move(instance, pin, self.inverter(replacement) if flipped else replacement)
             moved += 1
@@ -759,6 +762,34 @@ class Patch:
                 if direction == "input" and pin in self.revised.netlist.pins[instance]:
                     stack.append(self.revised.netlist.pins[instance][pin])
         return cone
+
+    # PROOF OF THE SINKS
+
+    def reached_sinks(self):
+        """Sinks that read a new register in the revised netlist, or an edit in the
+        patched base. Every other sink computes what it did in the base."""
+        new_nets = {net for net, (key, _) in self.revised.sources.items()
+                    if key.startswith("reg:") and key[4:] in self.registers}
+        keys = forward_sinks(self.revised, new_nets)
+        edited = set()
+        for instance in self.added:
+            edited.update(self.outputs(instance))
+        for (instance, pin), old in self.original.items():
+            if instance in self.netlist.cells and self.netlist.pins[instance][pin] != old:
+                key = self.sink_of.get((instance, pin))
+                if key is not None:
+                    keys.add(key)
+                else:
+                    edited.update(self.outputs(instance))
+        keys |= forward_sinks(self.base, edited)
+        return sorted(key for key in keys if key in self.revised.sinks)
+
+    def outputs(self, instance):
+        master = self.netlist.cells[instance]
+        return [net for pin, net in self.netlist.pins[instance].items() if self.direction(master, pin) == "output"]
+
+    def proves(self, key):
+        return self.prover.equal(self.revised, self.revised.sinks[key], self.base, self.netlist_sink(key), False)
 
     # COPIES
 
@@ -856,6 +887,20 @@ class Patch:
         return sorted(dead)
 
 
+def forward_sinks(design, nets):
+    """Sink keys whose cone holds any of the nets."""
+    marked = set(nets)
+    for gate in design.ordered:
+        if gate[0] == "=":
+            inputs = [gate[2]]
+        else:
+            pins = design.netlist.pins[gate[0]]
+            inputs = [pins.get(pin) for pin in gate[3]]
+        if any(net in marked for net in inputs):
+            marked.update(design.gate_outputs(gate))
+    return {key for key, net in design.sinks.items() if net in marked}
+
+
 def signature_table(design, signatures):
     depth = {}
     for gate in design.ordered:
@@ -924,32 +969,51 @@ def main():
         patch.add_register(key)
 
     # MEND
+    # A mend can bring the next differing net to the top of the cone, so the
+    # candidates are sought again until none is left.
     changed = patch.simulate(1)
     print(f"{len(changed)} sinks differ")
-    for candidate in patch.candidates(changed):
-        count = patch.mend(candidate)
-        if count:
-            print(f"  gave {count} readers of {candidate[1]} its revised view")
-    changed = patch.simulate(1)
-    print(f"copying the cones of {len(changed)} sinks: " + " ".join(changed[:12]))
-    rebuilt = list(changed)
-    for key in rebuilt:
-        patch.rebuild_sink(key)
+    for _ in range(8):
+        mended = 0
+        for candidate in patch.candidates(changed):
+            count = patch.mend(candidate)
+            if count:
+                print(f"  gave {count} readers of {candidate[1]} its revised view")
+                mended += 1
+        if not mended:
+            break
+        changed = patch.simulate(1)
+
+    # COPIES
+    # Random patterns miss a sink that differs only where many inputs meet
+    # rare values, so every sink that the change reaches is proved, and the
+    # cones of those that fail are copied too.
+    rebuilt = []
+    failed = []
+    for _ in range(4):
+        print(f"copying the cones of {len(changed)} sinks: " + " ".join(changed[:12]))
+        for key in changed:
+            patch.rebuild_sink(key)
+        rebuilt += changed
+        dead = patch.sweep()
+        patch.simulate(1)
+        reached = patch.reached_sinks()
+        failed = [key for key in reached if not patch.proves(key)]
+        print(f"proof of the {len(reached)} sinks that the edits or the new registers reach: "
+              f"{len(failed)} differ " + " ".join(failed[:12]))
+        if not failed:
+            break
+        changed = failed
     print(f"{patch.unproved} signature matches failed the proof and were copied instead")
 
-    # SWEEP AND CHECK
-    dead = patch.sweep()
-    verdict = 0
+    # CHECK
+    verdict = 1 if failed else 0
     for seed in (101, 102, 103, 104):
         changed = patch.simulate(seed)
         print(f"check with seed {seed}: {len(changed)} sinks differ")
         if changed:
             verdict = 1
             print("  " + " ".join(changed[:12]))
-    failed = [key for key in rebuilt if not patch.prover.equal(
-        revised, revised.sinks[key], patch.base, patch.netlist_sink(key), False)]
-    print(f"proof of the {len(rebuilt)} copied cones: {len(failed)} differ " + " ".join(failed[:12]))
-    verdict = verdict or bool(failed)
     patch.prover.close()
     counts = defaultdict(int)
     for master in patch.added.values():
