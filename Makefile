@@ -163,7 +163,7 @@ signoff: gds views $(MACRO_LIBS)
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check PLACED=6_final || status=1; \
+	$(MAKE) -k --no-print-directory check PLACED=6_final || status=1; \
 	exit $$status
 
 # PICTURE
