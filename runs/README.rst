@@ -141,3 +141,27 @@ check and of the DRC deck.
      - not run
      - not run
      - not measured
+   * - `Copy-engine cases <copy_cases.rst>`_
+     - RTL bench in Verilator and the simulator, mutants of the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - `Chain ends set by reset <scan_and_xcheck.rst>`_
+     - detailed placement, four-state and scan shift runs
+     - +66.8 / +138.9
+     - 0
+     - +19.6
+     - not run
+     - not run
+     - not measured (55%)
+   * - `Sign-off after the second review <review_signoff.rst>`_
+     - GDS, whole sign-off, PASS; own clock-tree check FAIL
+     - +85.3 / +204.7 (router), +98.7 (sign-off)
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0, and 0 in the deck
+     - 33,524 (56%)
