@@ -21,12 +21,261 @@ because the four contexts of a side can load in the same cycle, and a shared
 compare would need a selector of 25 bits per side, which costs more gates
 than the compare itself.
 
-The copy's synthesis has 89,229 cells and 22,174 registers, against 88,743
-and 22,166 for the base. Synthesis rebuilds the whole netlist, so the
-difference is not the size of the change.
+On the current base the copy's synthesis has 88,958 cells and 22,192
+registers, against 88,874 and 22,184 for the base. On the earlier base they
+were 89,229 and 22,174, against 88,743 and 22,166. Synthesis rebuilds the
+whole netlist, so the difference is not the size of the change.
+
+Rebuild on the current base
+---------------------------
+
+The base changed after the first build of the ECO, in the second review's
+cases R13 to R18:
+
+- Every reset synchronizer drives two plain flops, and the input fabric's
+  reset has a synchronizer of its own (``u_fabric_rst_sync``).
+- The input unit keeps a packet-open flag per context and drops the rest of
+  a packet that a core reset left open.
+- The copy engine has three new assertions (``kept_write_data``,
+  ``kept_write_tag`` and ``row_to_bank``).
+- The testbench keeps the source live through a core reset, and the
+  ``copy_hazards`` and ``ring`` runs have new cases.
+
+The reset crossing entry of ``signoff/bokaro_eco.toml`` now has the base's
+scheme, reason and comment. Nothing else in ``signoff/bokaro.toml`` had
+changed that applies to the revision.
+
+Patch and cases
+~~~~~~~~~~~~~~~
+
+The RTL, model and interface parts of the patch applied to the new base with
+offsets only. The case generator needed two more changes by hand, because
+two new base cases read the ring that the revision's generator no longer
+keeps:
+
+- the kept-row case whose third block reads the flushed row across the ring
+  (distance 4048 at position 0)
+- the far-distance blocks, one match at position 100 for each distance from
+  4095 to 32768, with fixed and dynamic codes
+
+Both reach before the block start, so in the revision they end with code 8
+after the bytes before the match. The revision's own position cases now come
+after the far-distance blocks, so that the base's input beats are the same
+in both revisions. The regenerated cases change ``copy_hazards.exp.hex``,
+``ring.in.hex``, ``ring.exp.hex`` and the summary, as before, and
+``gen_cases.py --check`` passes.
+
+We ran ``signoff run signoff/bokaro_eco.toml --only design,bench`` in a
+scratch copy. All twelve runs pass on the revised RTL, with 4.57 output
+bytes per cycle on the workload. The base RTL with the revision's cases
+fails the two runs that hold code-8 cases:
+
+::
+
+   fail run/test=copy_hazards: BENCH FAIL copy_hazards: beat 257 of context 0: expected
+        ctx 0 tlast 1 tkeep ffff tdata 00000000000000000800000100000801, got ctx 0 tlast 0 ...
+   fail run/test=ring: BENCH FAIL ring: beat 257 of context 0: expected
+        ctx 0 tlast 1 tkeep ffff tdata 00000000000000000900000100000801, got ctx 0 tlast 0 ...
 
 Netlist patch
--------------
+~~~~~~~~~~~~~
+
+The base was built with eight threads and the stage signatures hold the
+thread count, so ``make eco THREADS=4`` would have started the base again
+from synthesis. We ran
+``make -o build/pnr/6_final.odb -o build/pnr/6_final.v -o build/pnr/6_final.def eco THREADS=4``
+instead, which takes the routed base as it stands.
+
+The first patch mended 7 nets, copied the cones of 2,440 sinks and failed
+its own check, with 5,797 gates:
+
+::
+
+   4660 sinks differ
+     gave 3 readers of _001688_ its revised view
+   copying the cones of 2440 sinks: enable:u_copy.g_ctx[0].u_combiner_gate.u_icg ...
+   check with seed 101: 40 sinks differ
+   check with seed 102: 397 sinks differ
+   added 5797 gates and 8 registers, moved 2460 pins of base cells
+
+Cause. There were two faults in the patch script:
+
+- A mend gives the readers of a base net the revised view only where a
+  register drives that net. The new synthesis folded the head kind view of
+  four contexts into larger gates (an ``AND3`` of the view with other
+  terms), whose base counterparts are gates, so those contexts were not
+  mended and their readers' cones were copied instead.
+- The sinks to copy were those that differed on seed 1. Some differ only on
+  a few of the 16,384 patterns (``u_copy.g_ctx[0].count_q[0]`` differs on 4
+  patterns at seed 102 and on none at seed 1), so copies were missing and
+  the later seeds found them.
+
+Fix. A mend now also replaces a net that a gate drives, giving all its
+readers the revised view, and candidates are sought again after each round
+of mends. The script then proves every sink whose cone holds a new register
+in the revised netlist or an edit in the patched base, and copies the cones
+of those that fail. The mends found the views of all eight contexts in two
+rounds (15 nets), and 56 sinks were left to copy, the same set as on the
+earlier base:
+
+::
+
+   copying the cones of 56 sinks: reg:u_copy.g_ctx[0].fault_q reg:u_copy.g_ctx[0].state_q[0] ...
+   proof of the 4777 sinks that the edits or the new registers reach: 0 differ
+   3 signature matches failed the proof and were copied instead
+   check with seed 101: 0 sinks differ
+   added 310 gates and 8 registers, moved 125 pins of base cells, left 88 base gates without readers
+
+To see the proof fail, we ran the new script with mends of register-driven
+nets only. After the seed-1 copies the proof found 1,999 of the 4,777 sinks
+different, where the four check seeds had shown 40 to 397. Copying those
+too made the patch pass, at 10,577 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (current base)
+     - Gates
+   * - Head kind views, eight contexts
+     - 40
+   * - Distance compare and ``fault_q`` set and clear, eight contexts
+     - 206
+   * - ``state_q[0]``, eight contexts
+     - 24
+   * - Code override of the completion beat
+     - 40
+   * - Total, with 8 new registers
+     - 310
+
+The patch is 310 gates, against 248 on the earlier base and the 150 that
+the requirements estimate. The cause is the compare per context. Each
+context's compare and flag take 23 to 30 gates, so the eight contexts come
+to 206 gates, two thirds of the patch. A compare per pipeline would need a
+25-bit selector per side in front of it, as the RTL section says. We have
+not traced which part grew against the earlier base, whose netlists are no
+longer built.
+
+Layout
+~~~~~~
+
+The ECO stage took 8 spare flops for ``fault_q`` and 4 spare gates, and made
+306 cells. Every new register sits on a spare flop's clock leaf and scan
+chain (``u_copy.g_ctx[0].fault_q`` on ``clknet_leaf_347_core_clk``, for
+example). Before repair the placed patch missed by 276 ps, by the repair's
+own estimate:
+
+::
+
+   Iter | ... |    WNS   |    TNS     | Viol Endpts | Worst Endpt
+      0 | ... | -276.368 |   -88361.2 |        1954 | u_copy.g_out_entry\[0\].data_q\[3\]$_DFF_P_/D
+  final | ... |   16.629 |        0.0 |           0 | u_copy.g_ctx\[5\].u_kept_gate.u_icg/ENA
+
+Repair sized the new cells and added 51 buffers (18 for slew and
+capacitance, 33 for setup), and removed one of them. The router started
+from 141 violations on the 849 nets that were routed again and left none.
+The 356 added instances and no moved ones are within the 400 that the
+requirements allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (current base, SS, router's extraction)
+     - Base
+     - ECO
+   * - Worst setup slack, core_clk
+     - +84.7 ps
+     - +18.8 ps
+   * - Worst hold slack (FF)
+     - +7.5 ps
+     - +7.5 ps
+   * - Issue state registers (``state_q``)
+     - +451.4 ps
+     - +127.2 ps
+   * - Copy pick registers
+     - +185.6 ps
+     - +145.4 ps
+   * - Symbol queue heads
+     - +141.9 ps
+     - +89.9 ps
+   * - ``fault_q``
+     -
+     - +112.0 ps
+   * - Instances added, moved
+     -
+     - 356 (306 cells, 50 buffers), 0
+   * - Base cells resized
+     -
+     - 0
+   * - Spares taken
+     -
+     - 12 (8 flops, 4 gates)
+   * - Nets routed again, detailed-route violations
+     -
+     - 849, 0
+
+Sign-off, partial
+~~~~~~~~~~~~~~~~~
+
+We ran two partial sign-off runs in the copy, each with its own output
+folder. Both passed:
+
+::
+
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  routing      5 of 5 items passed
+   SIGNOFF PARTIAL bokaro_eco (not signed off): 9 passed
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   figures: period_ns=1.1428 setup_slack_ns=0.042655 hold_slack_ns=0.005349
+
+Equivalence proves all 22,192 registers' next states and all 158 outputs
+of the routed ECO netlist equal to the copy's synthesis. The frozen check
+finds no change to pins, outline, clock tree or placement beyond the eight
+renamed spare flops. The worst setup path runs from a head kind bit
+(``u_copy.g_queue[3].u_queue.entry_q[0][43]``) through its new view and
+inverter (``eco_cell_46`` and ``eco_cell_48``) and 24 base cells to a
+kept-row clock gate (``u_copy.g_ctx[5].u_kept_gate.u_icg/ENA``). The base column below is from
+the base's own whole sign-off run on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (current base)
+     - Base
+     - ECO
+   * - Setup slack at SS (sign-off)
+     - +98.7 ps
+     - +42.7 ps
+   * - Hold slack at FF (sign-off)
+     - +5.3 ps
+     - +5.3 ps
+   * - Cell area
+     - 14,953 um2
+     - 14,983 um2
+
+Not run on the current base: the other checks of the revision's sign-off
+(coverage, mutants, gate-level simulation, the RTL check, macros, grid,
+antennas, power and IR drop, DRC and LVS, corners, parasitics, clocks, the
+SDC checks, levels, goals, faults and the record), and the comparison of the
+revised RTL's port traces with the freeze traces.
+
+First build, on the earlier base
+--------------------------------
+
+The ECO was first built on the base before the second review's changes.
+Every figure in this part is of that base database and its synthesis, and
+none holds for the current base.
+
+Netlist patch on the earlier base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``eco/patch_netlist.py`` simulates both netlists, cut at registers, macros,
 clock gates and ports, on 16,384 random patterns. At first 4,650 register
@@ -92,8 +341,8 @@ the 150 gates that the requirements estimate for a compare per pipeline.
 The layout tool's own netlist update would bring 269 gates, but stops at the
 spare tie net because it removes the spare cells (``tools/logs/eco.log``).
 
-Layout
-------
+Layout on the earlier base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first ECO layout, on an earlier base database, placed the new cells
 unsized and let gates take spares up to 20 um away. The worst path ran from
@@ -149,8 +398,8 @@ the new cells and added 43 buffers, and the last endpoint that it worked on
 was an output entry's ``keep_count_q``, which the new head kind view reaches
 through the literal path.
 
-Sign-off
---------
+Sign-off on the earlier base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off of the revision, run in the copy on the proved patch,
 passed every check but ``record``, which had no figures of ``bokaro_eco``
