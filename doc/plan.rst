@@ -253,11 +253,18 @@ Each macro pin is therefore reached through a chain of buffers, one per
 60 um of wire, BUFx8 at both ends and BUFx12f between them. The small first
 cell keeps the load on the tap low, so the registers below it are not
 delayed. The chain is tapped from the tree level, up to the root, whose
-latency brings the macro nearest the register mean at both corners. The far
-banks and tables are then 3 to 15 ps later than the register mean at the
-slow corner and 22 to 31 ps later at the fast corner, and the near ones
-within 12 ps at both. That lateness is paid for by hold buffers on the
-macro inputs, which need about 50 ps of hold at every corner anyway.
+latency brings the macro nearest the register mean at both corners.
+
+The taps are tried with the chain wires priced at M6 and M7, where the
+router lays them. The last wire of a chain ends on a macro clock pin, so the
+estimate prices it as a signal wire, at the platform's average of 32 ohm/um
+against 12 ohm/um on M6 and M7. With the 25 fF of the pin, that wire alone
+was estimated 21 to 32 ps slower than routed, and the first routed layout
+had the far banks up to 44 ps ahead of the register mean. The platform's
+values are restored before repair. On the extracted routed layout the far
+banks and tables now arrive between 16 ps early and 7 ps late against the
+register mean at the slow corner and between 2 ps early and 13 ps late at
+the fast corner, and the near ones within 13 ps at both.
 
 Once the tree is built the constraints are read again, so that the port
 budgets count from the registers' mean arrival, and setup and hold are

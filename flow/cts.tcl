@@ -176,6 +176,25 @@ proc remove_chain {cells iterm} {
   }
 }
 
+# CHAIN WIRE ESTIMATE
+# The last wire of a chain ends on a macro clock pin, so the estimate prices
+# it as a signal wire, at the platform's average of 32 ohm/um. The router
+# takes these 45 to 65 um wires to M6 and M7 at 12 ohm/um, and with the
+# 25 fF of the pin that wire alone was estimated 21 to 32 ps slower than
+# routed, which left the far banks up to 44 ps early. Signal wires are
+# therefore priced at the platform's values for those layers while the taps
+# are tried, and set back before repair. They are read from the platform
+# script and given per direction, because values set by layer name were not
+# undone by sourcing that script again.
+set rc_file [open $platform/setRC.tcl]
+set rc_text [read $rc_file]
+close $rc_file
+lassign $macro_clock_layers across up
+regexp "layer $across -resistance (\\S+) -capacitance (\\S+)" $rc_text -> across_resistance across_capacitance
+regexp "layer $up -resistance (\\S+) -capacitance (\\S+)" $rc_text -> up_resistance up_capacitance
+set_wire_rc -signal -h_resistance $across_resistance -h_capacitance $across_capacitance \
+  -v_resistance $up_resistance -v_capacitance $up_capacitance
+
 set number 0
 foreach entry $macro_clocks {
   lassign $entry iterm clock
@@ -215,6 +234,10 @@ foreach entry $macro_clocks {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $chosen_text"
   incr number
 }
+
+# Platform wire values again
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 detailed_placement
 estimate_parasitics -placement
 register_latency
