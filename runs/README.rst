@@ -165,3 +165,11 @@ check and of the DRC deck.
      - 0
      - 0, and 0 in the deck
      - 33,524 (56%)
+   * - `Macro clock chains priced as routed <macro_clock_estimate.rst>`_
+     - routed, clock tree check
+     - +104.8 / +206.7 (router)
+     - 0
+     - +7.4 at FF (router)
+     - 1
+     - 0
+     - 33,634 (56%)
