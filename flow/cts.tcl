@@ -186,6 +186,7 @@ proc remove_chain {cells iterm} {
 # are tried, and set back before repair. They are read from the platform
 # script and given per direction, because values set by layer name were not
 # undone by sourcing that script again.
+set macro_clock_layers {M6 M7}   ;# horizontal and vertical layers of the chain wires once routed
 set rc_file [open $platform/setRC.tcl]
 set rc_text [read $rc_file]
 close $rc_file

@@ -74,7 +74,6 @@ set macro_clock_pins {clk wclk rclk}
 set macro_clock_driver BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_span 60   ;# um of wire per buffer on the way to a macro clock pin
-set macro_clock_layers {M6 M7}   ;# horizontal and vertical layers of the chain wires once routed
 set hold_margin 10
 
 # ROUTING
