@@ -300,7 +300,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Repair can remove a buffer and with it a net collected above, so each net
+# is found again by name.
 dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
