@@ -4,8 +4,15 @@ Sign-off after the second review
 The RTL changes of the second review (``reset_cases.rst``) and the new scan
 chain ends (``scan_and_xcheck.rst``) took the base through the whole flow
 again, on this machine from an empty build folder: ``make gds views`` with
-8 threads, then ``signoff run signoff/bokaro.toml --record``. The run gave
-SIGNOFF PASS, the first for the base:
+8 threads, then ``signoff run signoff/bokaro.toml --record``. The first run
+gave SIGNOFF PASS, the first for the base, but the project's clock-tree
+check failed on the same layout. The macro clock fix that followed
+(``macro_clock_estimate.rst``) took the layout through the tree step,
+routing and a second whole run, which is the base's current sign-off
+(``Second run`` below).
+
+First run
+---------
 
 ::
 
@@ -73,11 +80,10 @@ noise and made no change for it. The margin at SS is 98.7 ps of the
 1,142.8 ps period.
 
 The project's own checks ran after it with ``make check PLACED=6_final``,
-on the routed database and netlist. Their lines are below in
-``Own checks``.
+on the routed database and netlist. Their lines are below.
 
-Own checks
-----------
+Own checks on the first layout
+------------------------------
 
 ::
 
@@ -102,11 +108,81 @@ estimates, but on the extracted routed layout the pin is 44 ps before the
 mean, and the core_clk skew over all sinks is 55.8 ps against the plan's bar
 of 50 ps. Sign-off's own clock check, which judges register sinks, passed
 with 25.1 ps of skew, and every path to and from the bank met setup and
-hold. The miss stands in ``signoff/pending``. The fix is to choose each
-macro's tap with the wire model that routing gives the chain, which needs
-another pass through the tree step, routing and both sign-off runs.
+hold. The miss stood in ``signoff/pending`` until the second run. The fix
+chooses each macro's tap with the wire model that routing gives the chain.
 
 The first ``make check`` stopped at this failure before the scan and
 four-state runs, which were then run with ``make -k scan-sim xcheck``. The
 sign-off target now runs the checks with ``-k``, so that every check runs
 and reports.
+
+Second run
+----------
+
+The tree step now prices the chain wires into the macro clock pins at the
+layers that the router gives them (``macro_clock_estimate.rst``). Only the
+tree step and the stages after it ran again, with 8 threads, and the router
+gave the same figures as the 4-thread trial of the fix: +104.8 / +206.7 ps
+of setup and +7.4 ps of hold at FF, one overflowing track on M2 after global
+routing and 0 violations after detailed routing. The whole run again gave
+SIGNOFF PASS, in 2,900 s:
+
+::
+
+   PASS  slack        39 of 39 items passed, 1064 s
+   setup/func/SS 0.11643 ns, u_table_builder.bld_slot[1] to u_table_builder.bp_consume_valid[0]
+   hold/func/FF 0.006293 ns, scan_in[0] to u_input_fabric.entry_last[66]/SI
+   drop/VDD 1.5454 % (at most 3), drop/VSS 1.2531 %
+   SIGNOFF PASS bokaro: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack at SS (sign-off)
+     - +98.7 ps
+     - +116.4 ps
+   * - Hold slack at FF (sign-off)
+     - +5.3 ps
+     - +6.3 ps
+   * - IR drop, VDD / VSS
+     - 1.54% / 1.26%
+     - 1.55% / 1.25%
+   * - Power, workload at TT
+     - 49.4 mW
+     - 49.4 mW
+   * - Clock skew and port skew (sign-off, registers)
+     - 25.1 ps, 6.1 ps
+     - 26.3 ps, 7.1 ps
+   * - core_clk skew over all sinks at slow (own check)
+     - 55.8 ps, FAIL
+     - 29.1 ps
+   * - DRC deck markers in rules that stock blocks also break
+     - 86,719
+     - 86,845, no other marker
+   * - Mutants, coverage
+     - 26 of 30, 18 of 20; 99.5%, 98.4%
+     - the same
+
+``runs/signoff.csv`` holds the second run's figures.
+
+Own checks on the second layout
+-------------------------------
+
+``make -k check PLACED=6_final`` passed every check:
+
+::
+
+   PASS chains_complete, chains_balanced, chain_0 to chain_7
+   SLVT 5652 of 105425 cells, 5.4% (limit 28%)
+   core_clk at slow: 21082 sinks, insertion 236.9 to 265.9 ps (mean 253.0), skew 29.1 ps
+   core_clk at fast: 21082 sinks, insertion 135.4 to 161.2 ps (mean 148.3), skew 25.7 ps
+   fabric_clk at slow: 1124 sinks, insertion 180.3 to 195.6 ps (mean 183.3), skew 15.3 ps
+   PASS scan shift through 8 chains, 22176 flops, 16 s
+   PASS 6_final core_reset: 14136 core and 16155 fabric edges, 8.8 s
+   PASS 6_final fabric_reset: 19021 core and 21738 fabric edges, 18.0 s
+
+With the sign-off command's PASS, the base is signed off on this layout.
+The pending list is empty.

@@ -9,11 +9,11 @@ bokaro,core_area_um2,59680.5
 bokaro,die_area_um2,62338.9
 bokaro,excepted_endpoints,1310
 bokaro,exceptions,16
-bokaro,hold_slack_ns,0.005349
+bokaro,hold_slack_ns,0.006293
 bokaro,max_delays_ns,1
 bokaro,period_ns,1.1428
-bokaro,power_mw,49.3993
-bokaro,setup_slack_ns,0.098704
+bokaro,power_mw,49.3581
+bokaro,setup_slack_ns,0.116427
 bokaro,synth_cells,88862
 bokaro,timed_endpoints,91847
-bokaro,wire_length_um,820391
+bokaro,wire_length_um,820472
