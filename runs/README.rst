@@ -173,3 +173,11 @@ check and of the DRC deck.
      - 1
      - 0
      - 33,634 (56%)
+   * - `Second sign-off after the second review <review_signoff.rst>`_
+     - GDS, whole sign-off, PASS; own checks PASS
+     - +104.8 / +206.7 (router), +116.4 (sign-off)
+     - 0
+     - +6.3 at FF
+     - 1 track after global routing, 0 after detailed routing
+     - 0, and 0 in the deck
+     - 33,524 (56%)

@@ -12,37 +12,34 @@ ASAP7 at 875 MHz as one flat block with 12 SRAM macros.
 ## Targets and results
 
 Each figure names the run that produced it. Runs are recorded in `runs/`.
-"Whole run" is the whole sign-off run on the routed base after the second
-design review (`runs/review_signoff.rst`), and "own checks" are the
-project's scripts run on the same layout with `make check PLACED=6_final`.
+"Whole run" is the second whole sign-off run on the routed base after the
+second design review (`runs/review_signoff.rst`), and "own checks" are the
+project's scripts run on the same layout with `make -k check PLACED=6_final`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | whole run, bench `workload` |
 | Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | whole run, `bench` and `gatesim` |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +98.7 ps worst, func and shift | whole run, `slack` |
-| Hold at SS and FF | no negative slack | +5.3 ps worst, at FF | whole run, `slack` |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +116.4 ps worst, func and shift | whole run, `slack` |
+| Hold at SS and FF | no negative slack | +6.3 ps worst, at FF | whole run, `slack` |
 | Uncertainty, port budgets, derates | 35/30 ps setup, 8 ps hold, 400/500 ps ports | met | whole run, `sdc` |
 | Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54% at the floorplan, 56.4% routed | whole run, `placement` |
 | Signal layers | M1 to M7 | M7 at most | whole run, `routing` |
-| SLVT share | at most 28% of cells | 5.2% | own checks |
-| Static IR drop | at most 3% per rail | 1.54% VDD, 1.26% VSS | whole run, `ir` |
+| SLVT share | at most 28% of cells | 5.4% | own checks |
+| Static IR drop | at most 3% per rail | 1.55% VDD, 1.25% VSS | whole run, `ir` |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | whole run |
-| Clock skew | at most 50 ps over all sinks (the plan's bar) | 25.1 ps at register sinks (sign-off); 55.8 ps with the macro clock pins, a miss | whole run, `clocks`; own checks |
+| Clock skew | at most 50 ps over all sinks (the plan's bar) | 26.3 ps at register sinks (sign-off); 29.1 ps at SS and 25.7 ps at FF with the macro clock pins | whole run, `clocks`; own checks |
 | Cells | about 50,000 (ceiling 100,000) | 88,862 after synthesis | whole run, `size` |
 | Line and branch coverage | at least 90% | 99.5% lines, 98.4% branches | whole run, `coverage` |
 | Mutants | sign-off's bars: 85%, and 70% in control | 26 of 30, 18 of 20 | whole run, `mutants` |
 | Scan shift through 8 chains | every chain shifts | pass | own checks |
 | No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | own checks |
 
-The base design passed the sign-off command (SIGNOFF PASS), but it is not
-signed off, because one of the project's own checks fails: the clock pin of
-history bank 7 arrives 44 ps before the register mean on the routed layout,
-which takes the core_clk skew over all sinks to 55.8 ps against the plan's
-bar of 50 ps. The miss stands in `signoff/pending` with its cause. The cell
-count is about 1.8 times the estimate (see `doc/plan.rst`, Floorplan). The
-macro timing views are typical only, so every figure through a macro is an
-estimate.
+The base design is signed off: the whole run gave SIGNOFF PASS and the
+project's own checks pass on the same layout, with nothing pending. The
+cell count is about 1.8 times the estimate (see `doc/plan.rst`,
+Floorplan). The macro timing views are typical only, so every figure
+through a macro is an estimate.
 
 The RTL was frozen and changed once after the freeze for two faults that
 the second design review found (`runs/rtl_freeze.rst`). The functional ECO
