@@ -26,8 +26,137 @@ registers, against 88,874 and 22,184 for the base. On the earlier base they
 were 89,229 and 22,174, against 88,743 and 22,166. Synthesis rebuilds the
 whole netlist, so the difference is not the size of the change.
 
-Rebuild on the current base
----------------------------
+Build on the signed-off base
+----------------------------
+
+The base was routed once more after the macro clock fix, which changed only
+the tree step and the stages after it, and signed off
+(``review_signoff.rst``). ``make eco`` then rebuilt the revision on that
+database with 8 threads, from the same patch.
+
+The patch script gave the same patch as on the base before the fix: 310
+gates and 8 registers, every one of the 4,777 reached sinks proved, 3
+signature matches copied after their proof failed, 125 base pins moved and
+88 base gates left without readers.
+
+The ECO stage first stopped after repair:
+
+::
+
+   instances added: 353, moved: 0, resized: 0, spares taken: 12
+   Error: eco.tcl, 308 dbNet_getWire: the object was destroyed.
+
+Repair had removed one buffer, and with it a net that the stage had already
+collected for rerouting. The stage now finds each collected net again by
+name and skips one that is gone. It then placed the patch, with 12 spares
+taken (8 flops for ``fault_q`` and 4 gates) and no base cell moved or
+resized. Before repair the patch missed by 265.7 ps at an output entry's
+data register. Repair added 20 buffers for slew and capacitance and 31 for
+setup, removed one, and sized 300 of the new cells. The router rerouted
+848 nets and ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signed-off base, SS, router's extraction)
+     - Base
+     - ECO
+   * - Worst setup slack, core_clk
+     - +104.4 ps
+     - +29.8 ps
+   * - Worst hold slack (FF)
+     - +7.5 ps
+     - +7.5 ps
+   * - Issue state registers (``state_q``)
+     - +455.0 ps
+     - +101.1 ps
+   * - Copy pick registers
+     - +179.4 ps
+     - +138.2 ps
+   * - Symbol queue heads
+     - +170.2 ps
+     - +78.5 ps
+   * - ``fault_q``
+     -
+     - +75.8 ps
+   * - Instances added, moved (ECO stage)
+     -
+     - 353, 0
+
+The whole sign-off of the revision, ``signoff run signoff/bokaro_eco.toml
+--record`` in the copy, passed:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 1145 s
+   frozen: cells_added 361, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 949
+   setup/func/SS 0.057139 ns, u_copy.g_queue[3].u_queue.entry_q[0][43] to u_copy.g_out_entry[1].data_q[3]
+   hold/func/FF 0.006293 ns, scan_in[0] to u_input_fabric.entry_last[66]/SI
+   SIGNOFF PASS bokaro_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check counts the 8 spare flops that take the new registers as
+removed and added again, so its 361 added cells are the stage's 353 and
+those 8, within the 400 that the requirements allow. ``lock`` had nothing
+to compare in the copy, which holds no locked limits of its own. The
+revision's figures stand beside the base's in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (whole sign-off runs)
+     - Base
+     - ECO
+   * - Setup slack at SS
+     - +116.4 ps
+     - +57.1 ps
+   * - Hold slack at FF
+     - +6.3 ps
+     - +6.3 ps
+   * - IR drop, VDD
+     - 1.55%
+     - 1.55%
+   * - Power, workload at TT
+     - 49.4 mW
+     - 49.4 mW
+   * - Cell area
+     - 14,953 um2
+     - 14,982 um2
+   * - Synthesized cells, registers
+     - 88,862, 22,184
+     - 88,946, 22,192
+   * - Coverage, lines and branches
+     - 99.5%, 98.4%
+     - 99.5%, 98.5%
+   * - Mutants, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+
+The project's own checks ran in the copy on the routed ECO netlist: the
+scan shift passed through all 8 chains (22,176 flops), and the four-state
+check passed on the RTL and on ``6_eco.v`` in ``core_reset`` and
+``fabric_reset``. The revised RTL's port traces match the freeze traces in
+10 of 12 runs. ``copy_hazards`` and ``ring`` differ from the window of core
+edges 7,000 to 7,999 on, because the revision ends their far-reaching
+blocks with code 8, as it must:
+
+::
+
+   FAIL copy_hazards: core_clk edges 7000 to 7999 differ first (recorded 39025 edges, now 39017)
+   FAIL ring: core_clk edges 7000 to 7999 differ first (recorded 33485 edges, now 49397)
+   FAIL port traces compare: 10 of 12 runs, 38 s
+
+The patch stays over the 150 gates that the requirements estimate, at 310,
+for the compare per context described under ``Rebuild after the second
+review``. The clock-tree check was not run on the ECO layout, whose tree
+the frozen check found unchanged.
+
+Rebuild after the second review
+-------------------------------
+
+This part is of the base before the macro clock fix
+(``macro_clock_estimate.rst``). Its layout figures do not hold for the
+signed-off base, whose build is in ``Build on the signed-off base`` above.
+
 
 The base changed after the first build of the ECO, in the second review's
 cases R13 to R18:
@@ -134,7 +263,7 @@ too made the patch pass, at 10,577 gates.
 .. list-table::
    :header-rows: 1
 
-   * - Part (current base)
+   * - Part (base before the macro clock fix, the same on the signed-off base)
      - Gates
    * - Head kind views, eight contexts
      - 40
@@ -179,7 +308,7 @@ requirements allow.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (current base, SS, router's extraction)
+   * - Figure (base before the macro clock fix, SS, router's extraction)
      - Base
      - ECO
    * - Worst setup slack, core_clk
@@ -248,7 +377,7 @@ the base's own whole sign-off run on the same database.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (current base)
+   * - Figure (base before the macro clock fix)
      - Base
      - ECO
    * - Setup slack at SS (sign-off)
@@ -261,7 +390,7 @@ the base's own whole sign-off run on the same database.
      - 14,953 um2
      - 14,983 um2
 
-Not run on the current base: the other checks of the revision's sign-off
+Not run on that base: the other checks of the revision's sign-off
 (coverage, mutants, gate-level simulation, the RTL check, macros, grid,
 antennas, power and IR drop, DRC and LVS, corners, parasitics, clocks, the
 SDC checks, levels, goals, faults and the record), and the comparison of the
