@@ -181,3 +181,11 @@ check and of the DRC deck.
      - 1 track after global routing, 0 after detailed routing
      - 0, and 0 in the deck
      - 33,524 (56%)
+   * - `ECO on the signed-off base <eco.rst>`_
+     - ECO on the routed base, GDS, whole sign-off of the revision, PASS
+     - +29.8 / +206.3 (router), +57.1 (sign-off)
+     - 0
+     - +6.3 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,554 (56%)

@@ -45,7 +45,12 @@ The RTL was frozen and changed once after the freeze for two faults that
 the second design review found (`runs/rtl_freeze.rst`). The functional ECO
 (a match that reaches before its block's start reported as error code 8)
 is a patch in `eco/` applied by `make eco` to a copy, with its own sign-off
-configuration `signoff/bokaro_eco.toml` (`runs/eco.rst`).
+configuration `signoff/bokaro_eco.toml` (`runs/eco.rst`). Built on the
+signed-off base, it adds 310 gates and 8 registers (the requirements
+estimate under 150, and the compare is per context rather than per
+pipeline), with 361 cells added and none moved by the frozen check's count.
+Its whole sign-off run gave SIGNOFF PASS with +57.1 ps of setup at SS and
++6.3 ps of hold at FF, and its scan shift and four-state checks pass.
 
 ## Layout of the repository
 
