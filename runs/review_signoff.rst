@@ -184,5 +184,5 @@ Own checks on the second layout
    PASS 6_final core_reset: 14136 core and 16155 fabric edges, 8.8 s
    PASS 6_final fabric_reset: 19021 core and 21738 fabric edges, 18.0 s
 
-With the sign-off command's PASS, the base is signed off on this layout.
-The pending list is empty.
+With the sign-off command's PASS, the base is signed off on this layout,
+and no row of the base stays in ``signoff/pending``.

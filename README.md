@@ -36,7 +36,7 @@ project's scripts run on the same layout with `make -k check PLACED=6_final`.
 | No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | own checks |
 
 The base design is signed off: the whole run gave SIGNOFF PASS and the
-project's own checks pass on the same layout, with nothing pending. The
+project's own checks pass on the same layout. The
 cell count is about 1.8 times the estimate (see `doc/plan.rst`,
 Floorplan). The macro timing views are typical only, so every figure
 through a macro is an estimate.
@@ -50,7 +50,8 @@ signed-off base, it adds 310 gates and 8 registers (the requirements
 estimate under 150, and the compare is per context rather than per
 pipeline), with 361 cells added and none moved by the frozen check's count.
 Its whole sign-off run gave SIGNOFF PASS with +57.1 ps of setup at SS and
-+6.3 ps of hold at FF, and its scan shift and four-state checks pass.
++6.3 ps of hold at FF, and its scan shift and four-state checks pass. The
+gate count over the estimate is the one row in `signoff/pending`.
 
 ## Layout of the repository
 
