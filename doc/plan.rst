@@ -353,13 +353,76 @@ output pins on the north edge.
 Outline. The estimate before synthesis was 7,000 to 7,500 um2 of standard
 cells with scan, which with the 18,572 um2 of macros at 54% starting
 utilization gave a core of (7,250 + 18,572) / 0.54 = 47,800 um2, about
-438 x 109 um. The floorplan script sizes the core from the synthesized
-netlist itself, counting each flop at the area of its scan twin. The
-synthesis recorded in ``runs/`` (88,743 cells, 22,166 registers) has about
-13,650 um2 of standard cells with scan, so the core is
-(13,650 + 18,572) / 0.54 = 59,700 um2, or 489.0 x 122.0 um at 4:1. Two
-tables of 166.6 um take 333 um of the width and leave about 155 um in the
-south centre for the staging RAMs, the input unit and the pins.
+438 x 109 um. The outline was frozen with the RTL and derived from its
+synthesized netlist (88,862 cells, 22,184 registers), with each flop counted
+at the area of its scan twin. The figures below are fixed in the floorplan
+settings.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Standard cells with scan
+     - from the netlist
+     - 13,665.0 um2
+   * - Macros
+     - 12 macros
+     - 18,571.6 um2
+   * - Core area at 54%
+     - (13,665.0 + 18,571.6) / 0.54
+     - 59,697.3 um2
+   * - Core height
+     - sqrt(59,697.3 / 4) = 122.16 um, in whole rows of 0.27 um
+     - 452 rows, 122.040 um
+   * - Core width
+     - 59,697.3 / 122.040 = 489.16 um, in steps of 0.432 um
+     - 1,132 steps, 489.024 um
+   * - Margin
+     - 8 rows of 0.27 um on every side
+     - 2.160 um
+   * - Die
+     - core and two margins
+     - 493.344 x 126.360 um, 62,338.9 um2
+
+The die stays under the die area goal of 62,340 um2, by 1.1 um2. A width
+step of 0.432 um holds a whole number of sites and of M5 tracks. Two tables
+of 166.6 um take 333 um of the width and leave about 155 um in the south
+centre for the staging RAMs, the input unit and the pins.
+
+The floorplan script still measures each netlist in the same way, but it
+only checks it against the frozen core and never resizes it. It stops when
+the width that its snapping gives for the netlist at the frozen height is
+over 489.024 um. The present netlist gets exactly 489.024 um, a starting
+utilization of 54.02%, and about 5 um2 of cells (some 14 scan flops) more
+would stop it. To see the stop, we added 200 unconnected ``DFFHQNx1`` to a
+copy of the synthesized netlist and ran the floorplan stage on it in a
+scratch build folder. The stage stopped with these lines:
+
+::
+
+   cell area 13737.9 um2, macro area 18571.6 um2, core needed at 0.54 utilization 59832.3 um2
+   derived at 0.54 and 4:1: core 489.024 x 122.310 um, die 493.344 x 126.630 um, die area 62472.2 um2
+   the netlist does not fit the frozen core: at 0.54 utilization it needs 59832.3 um2, which is
+   490.320 um of width at the frozen height of 122.040 um, and the core is 489.024 um wide.
+   Derive the outline again from this netlist.
+
+``make check-outline`` prints the outline that the synthesized netlist
+would get at 54% and 4:1 (``OUTLINE_NETLIST`` names another netlist),
+with the settings and the sign-off configuration lines that follow from it.
+It fails when the netlist does not fit the frozen core or when the
+sign-off configuration does not match the frozen figures:
+
+- The core area goal is the core area rounded up to whole 100 um2
+  (59,700 um2).
+- The feed points lie on every other M9 strap of each net. The power grid
+  puts the VSS strap of each pair 4.0 um in from the west core edge and the
+  VDD strap 2.6 um further (1.6 um wide, 1.0 um apart), at a pitch of
+  21.6 um. The VDD points are therefore at 8.76 + 43.2 k um (12 of them)
+  and the VSS points at 27.76 + 43.2 k um (11).
+- The three rows of feed points (22, 64 and 106 um) only need to lie inside
+  the core.
 
 The standard cells came out at about twice the estimate. Most of the extra
 area is registers that the plan requires: the decode parameters (about 630

@@ -18,7 +18,7 @@ proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# CORE SIZE
+# AREA NEED
 # Flops are counted at the area of their scan twins, which replace them after
 # the floorplan, so that the starting utilization holds for the scan netlist.
 set cell_area 0.0
@@ -35,25 +35,148 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set core_needed [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "cell area %.1f um2, macro area %.1f um2, core needed at %.2f utilization %.1f um2" \
+  $cell_area $macro_area $utilization $core_needed]
 
+# OUTLINE FROM THE NETLIST
 # Height in whole rows, width in steps of 0.432 um, which hold a whole number
 # of sites and of M5 tracks.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_h [snap [expr {sqrt($core_area / $aspect)}] 0.27]
-set core_w [snap [expr {$core_area / $core_h}] 0.432]
-set die_w [expr {$core_w + 2 * $core_margin}]
-set die_h [expr {$core_h + 2 * $core_margin}]
-puts [format "cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_w $core_h]
+set row_step 0.27
+set width_step 0.432
+set derived_height [snap [expr {sqrt($core_needed / $aspect)}] $row_step]
+set derived_width [snap [expr {$core_needed / $derived_height}] $width_step]
+set fit_width [snap [expr {$core_needed / $core_height}] $width_step]
+puts [format "derived at %.2f and %.0f:1: core %.3f x %.3f um, die %.3f x %.3f um, die area %.1f um2" \
+  $utilization $aspect $derived_width $derived_height [expr {$derived_width + 2 * $core_margin}] \
+  [expr {$derived_height + 2 * $core_margin}] [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]]
+puts [format "frozen: core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.4f" \
+  $core_width $core_height $die_width $die_height [expr {$core_needed * $utilization / ($core_width * $core_height)}]]
+
+# OUTLINE REPORT
+# On request the script stops here, after printing the sign-off figures that
+# follow from the outline and holding the sign-off configuration to them.
+proc feed_columns {left right} {
+  global m9_strap
+  lassign $m9_strap width spacing pitch offset
+  set columns {}
+  foreach {net first} [list VDD [expr {$left + $offset + $width + $spacing}] VSS [expr {$left + $offset + $pitch}]] {
+    dict set columns $net {}
+    for {set x $first} {$x + $width / 2 <= $right} {set x [expr {$x + 2 * $pitch}]} {
+      dict lappend columns $net [format %.2f $x]
+    }
+  }
+  return $columns
+}
+
+proc config_points {text net} {
+  set start [string first "sources.$net = \[" $text]
+  set block [string range $text $start [string first "\n\]" $text $start]]
+  lmap {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $block] { list [format %.2f $x] [format %.1f $y] }
+}
+
+proc config_goal {file figure} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp "figure = \"$figure\"\\s+max = (\[0-9.\]+)" $text -> value]} {
+    return ""
+  }
+  return $value
+}
+
+if {[info exists ::env(OUTLINE_REPORT)]} {
+  set faults {}
+  if {$fit_width > $core_width + 0.0005} {
+    lappend faults "the netlist needs a core of $fit_width um width at the frozen height"
+  }
+
+  set config signoff/bokaro.toml
+  set in [open $config]
+  set text [read $in]
+  close $in
+  set core_area [expr {$core_width * $core_height}]
+  set die_area [expr {$die_width * $die_height}]
+
+  # Core area goal, rounded up to whole 100 um2
+  set goal [config_goal $config core_area_um2]
+  puts [format "core area %.1f um2, goal in %s: %s" $core_area $config $goal]
+  if {$goal eq "" || $goal < $core_area || $goal >= $core_area + 100} {
+    lappend faults "core_area_um2 goal '$goal' does not round up the core area"
+  }
+  set die_limit [config_goal signoff/bokaro.limits.toml die_area_um2]
+  puts [format "die area %.1f um2, limit %s" $die_area $die_limit]
+  if {$die_limit eq "" || $die_area > $die_limit} {
+    lappend faults "die area over the limit '$die_limit'"
+  }
+  set derived_die_area [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]
+  if {$die_limit ne "" && $derived_die_area > $die_limit} {
+    lappend faults [format "the outline derived from this netlist has a die of %.1f um2, over the limit" $derived_die_area]
+  }
+
+  # Feed points on every other M9 strap of each net. Their heights are kept
+  # from the configuration and must lie inside the core.
+  set y0 $core_margin
+  set y1 [expr {$core_margin + $core_height}]
+  set columns [feed_columns $core_margin [expr {$core_margin + $core_width}]]
+  set rows {}
+  foreach net {VDD VSS} {
+    set points [config_points $text $net]
+    set xs [lsort -real -unique [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -real -unique [lmap point $points { lindex $point 1 }]]
+    if {$xs ne [lsort -real [dict get $columns $net]] || [llength $points] != [llength $xs] * [llength $ys]} {
+      lappend faults "$net feed points are not on every other M9 strap of the frozen core"
+    }
+    foreach y $ys {
+      if {$y <= $y0 || $y >= $y1} {
+        lappend faults "$net feed row at $y um lies outside the core"
+      }
+    }
+    if {$rows ne "" && $ys ne $rows} {
+      lappend faults "VDD and VSS feed rows differ"
+    }
+    set rows $ys
+  }
+
+  puts "\nsettings for the outline derived from this netlist:"
+  puts [format "set core_width %.3f\nset core_height %.3f" $derived_width $derived_height]
+  puts [format "\nsign-off configuration for it (core_area_um2 max %d):" \
+    [expr {int(ceil($derived_width * $derived_height / 100.0) * 100)}]]
+  set columns [feed_columns $core_margin [expr {$core_margin + $derived_width}]]
+  foreach net {VDD VSS} {
+    puts "sources.$net = \["
+    foreach y $rows {
+      puts "  [join [lmap x [dict get $columns $net] { format {["M9", %s, %s]} $x $y }] {, }],"
+    }
+    puts "\]"
+  }
+
+  if {[llength $faults]} {
+    puts "\nFAIL outline: [join $faults {; }]"
+    exit 1
+  }
+  puts "\nPASS outline"
+  exit
+}
+
+# The outline is frozen, so a netlist that has outgrown it stops here instead
+# of getting a larger core. Snapping may leave the core up to half a width
+# step short of the exact need.
+if {$fit_width > $core_width + 0.0005} {
+  error [format "the netlist does not fit the frozen core: at %.2f utilization it needs %.1f um2,\
+ which is %.3f um of width at the frozen height of %.3f um, and the core is %.3f um wide.\
+ Derive the outline again from this netlist." $utilization $core_needed $fit_width $core_height $core_width]
+}
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_w $die_h] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 set x0 $core_margin
 set y0 $core_margin
-set x1 [expr {$core_margin + $core_w}]
-set y1 [expr {$core_margin + $core_h}]
+set x1 [expr {$core_margin + $core_width}]
+set y1 [expr {$core_margin + $core_height}]
 
 # MACROS
 proc find_macro {pattern} {
@@ -130,7 +253,7 @@ set upper_bottom [expr {[tcl::mathfunc::min {*}[lmap bank {0 1 4 5} {
 }]] / double($dbu)}]
 set lower_y [expr {$upper_bottom - $bank_channel - $bank_h}]
 if {$lower_y - $halo < $y0 + [turned_height $table_0] + $halo} {
-  error "a core of $core_h um is too low for the table RAMs and two bank rows"
+  error "a core of $core_height um is too low for the table RAMs and two bank rows"
 }
 foreach {bank x orient} [list \
     2 $x0 MYR90 \
@@ -146,7 +269,7 @@ set stage_1 [find_macro {^u_stage_1\.}]
 set centre [expr {($x0 + $x1) / 2}]
 set stage_w [turned_width $stage_0]
 if {$centre - $stage_gap / 2 - $stage_w - $halo < $x0 + [turned_width $table_0] + $halo} {
-  error "a core of $core_w um is too narrow for the table and staging RAMs"
+  error "a core of $core_width um is too narrow for the table and staging RAMs"
 }
 place $stage_0 [expr {$centre - $stage_gap / 2 - $stage_w}] [expr {$y0 + $stage_inset}] R270
 place $stage_1 [expr {$centre + $stage_gap / 2}] [expr {$y0 + $stage_inset}] R270
@@ -155,11 +278,11 @@ place $stage_1 [expr {$centre + $stage_gap / 2}] [expr {$y0 + $stage_inset}] R27
 # Stream pins take the middle third of their edge, less the stretch that a
 # corner macro covers.
 proc middle_third {left right} {
-  global die_w
-  list [expr {max($die_w / 3.0, $left)}] [expr {min(2.0 * $die_w / 3.0, $right)}]
+  global die_width
+  list [expr {max($die_width / 3.0, $left)}] [expr {min(2.0 * $die_width / 3.0, $right)}]
 }
 
-set die_centre [expr {$die_w / 2}]
+set die_centre [expr {$die_width / 2}]
 lassign [middle_third [expr {[microns [[$table_0 getBBox] xMax]] + $halo}] \
                       [expr {[microns [[$table_1 getBBox] xMin]] - $halo}]] south_lo south_hi
 lassign [middle_third [expr {[microns [[[find_macro {^u_copy\.u_hist_1\.}] getBBox] xMax]] + $halo}] \

@@ -36,9 +36,15 @@ set func_sdc constraints/func.sdc
 set dont_use {*xp33_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # FLOORPLAN
+# The outline was frozen with the RTL. The floorplan keeps these figures and
+# stops on a netlist that no longer fits them at the starting utilization.
 set utilization 0.54
 set aspect 4.0
+set core_width 489.024
+set core_height 122.040
 set core_margin 2.16
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set halo 2.0
 set bank_channel 14.0
 set stage_inset 3.24
