@@ -17,8 +17,9 @@ EQUIV_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place route final gds views signoff picture check check-pin-access check-floorplan check-scan check-slvt \
-  check-constraints check-clock-tree scan-sim xcheck trace-record trace-compare ci ci-bench ci-trace ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
+.PHONY: all synth floorplan place route final gds handoff handoff-base handoff-eco signoff base-signoff picture check \
+  check-outline check-pin-access check-floorplan check-scan check-slvt check-constraints check-clock-tree scan-sim xcheck \
+  trace-record trace-compare ci ci-bench ci-trace ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan FORCE
 
 all: place picture check
 
@@ -64,8 +65,6 @@ $(SIG)/6_final.sig: $(SIG)/5_2_route_detail.sig FORCE
 	$(call signature,$< flow/finish.tcl $(FLOW_COMMON))
 $(SIG)/gds.sig: $(SIG)/6_final.sig FORCE
 	$(call signature,$< flow/gds.tcl flow/gds.py flow/settings.tcl)
-$(SIG)/views.sig: $(SIG)/6_final.sig FORCE
-	$(call signature,$< flow/views_timing.tcl flow/views_mode.tcl constraints/shift.sdc $(FLOW_COMMON))
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(SIG)/synth.sig
@@ -127,45 +126,6 @@ $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 $(RESULTS_DIR)/6_final.gds: $(SIG)/gds.sig | $(RESULTS_DIR)/6_final.odb
 	tclsh flow/gds.tcl > $(RESULTS_DIR)/6_final_gds.log 2>&1 || { tail -20 $(RESULTS_DIR)/6_final_gds.log; exit 1; }
 
-# HAND-OFF VIEWS
-# Liberty and SPEF in one session per corner, SDC in one session per mode.
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-VIEW_MODES := func shift
-VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bokaro_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bokaro_$(mode).sdc)
-export VIEWS_DIR
-
-views: $(VIEWS) $(VIEWS_DIR)/bokaro.gds
-
-$(VIEWS_DIR)/bokaro_%.lib: $(SIG)/views.sig | $(RESULTS_DIR)/6_final.odb
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(LAYOUT) flow/views_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
-
-$(VIEWS_DIR)/bokaro_%.sdc: $(SIG)/views.sig | $(RESULTS_DIR)/6_final.odb
-	@mkdir -p $(@D)
-	VIEW_MODE=$* $(LAYOUT) flow/views_mode.tcl > $(@D)/mode_$*.log 2>&1 || { tail -20 $(@D)/mode_$*.log; exit 1; }
-
-$(VIEWS_DIR)/bokaro.gds: $(RESULTS_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-# SIGN-OFF
-# Every level from its sources to GDS and views, sign-off's whole run on
-# each, and the project's own checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
-SIGNOFF_LEVELS := bokaro
-SIGNOFF_ARGS ?=
-
-signoff: gds views $(MACRO_LIBS)
-	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) -k --no-print-directory check PLACED=6_final || status=1; \
-	exit $$status
-
 # PICTURE
 # The full picture is cut to 1200 pixels and 32 colours for doc/layout.png.
 picture: $(BUILD)/picture/layout_doc.png
@@ -179,29 +139,51 @@ $(BUILD)/picture/layout_doc.png: $(BUILD)/picture/layout.png
 	convert $< -resize 1200x -colors 32 $@
 
 # OWN CHECKS
+# The recipes take the results folder, the stage and the log folder, so that
+# they serve the ECO revision as well.
 CHECK_LOG := $(BUILD)/check
 PLACED ?= 3_3_place_detail
 
-check: check-pin-access check-floorplan check-scan check-slvt check-constraints check-clock-tree \
+check: check-outline check-pin-access check-floorplan check-scan check-slvt check-constraints check-clock-tree \
   scan-sim xcheck
+
+# OUTLINE_NETLIST may name another synthesized netlist, for which the report
+# derives the outline at the starting utilization. The sign-off figures that
+# follow from the frozen outline are held to it as well.
+OUTLINE_NETLIST ?= $(SYNTH_NETLIST)
+
+check-outline: $(OUTLINE_NETLIST) $(MACRO_LEFS)
+	@mkdir -p $(CHECK_LOG)
+	@OUTLINE_REPORT=1 SYNTH_NETLIST=$(OUTLINE_NETLIST) $(LAYOUT) flow/floorplan.tcl > $(CHECK_LOG)/outline.log 2>&1; \
+	  status=$$?; sed -n '/^cell area/,$$p' $(CHECK_LOG)/outline.log; exit $$status
 
 check-pin-access: $(RESULTS_DIR)/2_3_pdn.odb
 	@mkdir -p $(CHECK_LOG)
 	@CHECK_STAGE=2_3_pdn $(LAYOUT) scripts/check_pin_access.tcl > $(CHECK_LOG)/pin_access.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|macro pins' $(CHECK_LOG)/pin_access.log; exit $$status
 
+# $(1) results, $(2) stages, $(3) log folder
+define floorplan_check
+@mkdir -p $(3)
+@for stage in $(2); do \
+  RESULTS_DIR=$(1) CHECK_STAGE=$$stage $(LAYOUT) scripts/check_floorplan.tcl > $(3)/floorplan_$$stage.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)|^utilization' $(3)/floorplan_$$stage.log; \
+  [ $$status -eq 0 ] || exit 1; \
+done
+endef
+
 check-floorplan: $(RESULTS_DIR)/2_3_pdn.odb $(RESULTS_DIR)/$(PLACED).odb
-	@mkdir -p $(CHECK_LOG)
-	@for stage in 2_3_pdn $(PLACED); do \
-	  CHECK_STAGE=$$stage $(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_LOG)/floorplan_$$stage.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)|^utilization' $(CHECK_LOG)/floorplan_$$stage.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	$(call floorplan_check,$(RESULTS_DIR),2_3_pdn $(PLACED),$(CHECK_LOG))
+
+# $(1) results, $(2) stage, $(3) log folder
+define scan_check
+@mkdir -p $(3)
+@RESULTS_DIR=$(1) CHECK_STAGE=$(2) $(LAYOUT) scripts/check_scan.tcl > $(3)/scan.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)' $(3)/scan.log; exit $$status
+endef
 
 check-scan: $(RESULTS_DIR)/$(PLACED).odb
-	@mkdir -p $(CHECK_LOG)
-	@CHECK_STAGE=$(PLACED) $(LAYOUT) scripts/check_scan.tcl > $(CHECK_LOG)/scan.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_LOG)/scan.log; exit $$status
+	$(call scan_check,$(RESULTS_DIR),$(PLACED),$(CHECK_LOG))
 
 check-slvt: $(RESULTS_DIR)/$(PLACED).odb
 	tclsh scripts/check_slvt.tcl $(RESULTS_DIR)/$(PLACED).def 28
@@ -211,22 +193,33 @@ check-slvt: $(RESULTS_DIR)/$(PLACED).odb
 MAX_SKEW := 50
 MAX_INSERTION := 400
 
+# $(1) results, $(2) stage, $(3) log folder
+define clock_tree_check
+@mkdir -p $(3)
+@for corner in slow fast; do \
+  RESULTS_DIR=$(1) CHECK_STAGE=$(2) CHECK_CORNER=$$corner MAX_SKEW=$(MAX_SKEW) MAX_INSERTION=$(MAX_INSERTION) \
+    $(LAYOUT) scripts/check_clock_tree.tcl > $(3)/clock_tree_$$corner.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)|^(core|fabric)_clk' $(3)/clock_tree_$$corner.log; \
+  [ $$status -eq 0 ] || exit 1; \
+done
+endef
+
 check-clock-tree: $(RESULTS_DIR)/6_final.odb
-	@mkdir -p $(CHECK_LOG)
-	@for corner in slow fast; do \
-	  CHECK_STAGE=6_final CHECK_CORNER=$$corner MAX_SKEW=$(MAX_SKEW) MAX_INSERTION=$(MAX_INSERTION) \
-	    $(LAYOUT) scripts/check_clock_tree.tcl > $(CHECK_LOG)/clock_tree_$$corner.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)|^(core|fabric)_clk' $(CHECK_LOG)/clock_tree_$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	$(call clock_tree_check,$(RESULTS_DIR),6_final,$(CHECK_LOG))
+
+# $(1) results, $(2) stage, $(3) constraints folder, $(4) log folder
+define constraints_check
+@mkdir -p $(4)
+@for mode in func shift; do \
+  CHECK_SDC=$(3)/$$mode.sdc RESULTS_DIR=$(1) CHECK_STAGE=$(2) $(LAYOUT) scripts/check_constraints.tcl \
+    > $(4)/constraints_$$mode.log 2>&1; \
+  status=$$?; echo "$(3)/$$mode.sdc:"; grep -E '^(PASS|FAIL)' $(4)/constraints_$$mode.log; \
+  [ $$status -eq 0 ] || exit 1; \
+done
+endef
 
 check-constraints: $(RESULTS_DIR)/$(PLACED).odb
-	@mkdir -p $(CHECK_LOG)
-	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
-	  CHECK_SDC=$$sdc CHECK_STAGE=$(PLACED) $(LAYOUT) scripts/check_constraints.tcl > $(CHECK_LOG)/constraints.log 2>&1; \
-	  status=$$?; echo "$$sdc:"; grep -E '^(PASS|FAIL)' $(CHECK_LOG)/constraints.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	$(call constraints_check,$(RESULTS_DIR),$(PLACED),constraints,$(CHECK_LOG))
 
 # SIMULATION CHECKS
 # The scan shift and the four-state check run on the routed netlist, which
@@ -289,7 +282,7 @@ ci-early: $(RESULTS_DIR)/$(CI_STAGE).odb $(MACRO_LIBS)
 	signoff run signoff/bokaro.toml --early $(RESULTS_DIR)/$(CI_STAGE).def
 
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan check-scan check-slvt PLACED=$(CI_STAGE)
+	$(MAKE) --no-print-directory check-outline check-floorplan check-scan check-slvt PLACED=$(CI_STAGE)
 
 
 # ECO
@@ -361,4 +354,142 @@ eco-bench: $(ECO_SRC)/.patched
 eco-signoff: eco-gds
 	cd $(ECO_SRC) && signoff run signoff/bokaro_eco.toml --out build/signoff/bokaro_eco $(SIGNOFF_ARGS)
 
-signoff: eco-signoff
+
+# ECO CHECKS
+# The project's checks on the ECO layout. The layout checks read the ECO
+# database with the base scripts, and the simulations of the RTL and the
+# netlists run in the copy, with its RTL and bench. The pin-access check is
+# not run, because it belongs to the floorplan, which the ECO keeps.
+ECO_CHECK_LOG := $(ECO_DIR)/check
+ECO_CHECKS := eco-check-floorplan eco-check-scan eco-check-slvt eco-check-constraints eco-check-clock-tree \
+  eco-scan-sim eco-xcheck
+
+.PHONY: eco-check $(ECO_CHECKS)
+
+eco-check: $(ECO_CHECKS)
+
+eco-check-floorplan: $(ECO_RESULTS)/6_eco.odb
+	$(call floorplan_check,$(ECO_RESULTS),6_eco,$(ECO_CHECK_LOG))
+
+eco-check-scan: $(ECO_RESULTS)/6_eco.odb
+	$(call scan_check,$(ECO_RESULTS),6_eco,$(ECO_CHECK_LOG))
+
+eco-check-slvt: $(ECO_RESULTS)/6_eco.def
+	tclsh scripts/check_slvt.tcl $(ECO_RESULTS)/6_eco.def 28
+
+eco-check-constraints: $(ECO_RESULTS)/6_eco.odb
+	$(call constraints_check,$(ECO_RESULTS),6_eco,$(ECO_SRC)/constraints,$(ECO_CHECK_LOG))
+
+eco-check-clock-tree: $(ECO_RESULTS)/6_eco.odb
+	$(call clock_tree_check,$(ECO_RESULTS),6_eco,$(ECO_CHECK_LOG))
+
+eco-scan-sim: $(ECO_RESULTS)/6_eco.v
+	python3 scripts/scan_sim.py --simulate "$(SIMULATE)" --netlist $(ECO_RESULTS)/6_eco.v --work $(ECO_DIR)/scan_sim
+
+eco-xcheck: $(ECO_NETLIST) $(ECO_RESULTS)/6_eco.v
+	@cd $(ECO_SRC) || exit 1; status=0; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --work build/xcheck || status=1; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist build/synth/bokaro.v --work build/xcheck || status=1; \
+	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist build/pnr/6_eco.v --work build/xcheck || status=1; \
+	exit $$status
+
+
+# HAND-OFF VIEWS
+# Each revision's routed database and views, in a folder of its own: GDS,
+# abstract LEF, netlist, Liberty and SPEF per corner, SDC per mode and the
+# scan chains. Liberty and SPEF are written in one session per corner, SDC
+# in one session per mode.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/views_timing.tcl flow/views_mode.tcl scripts/scan_chains.tcl flow/settings.tcl flow/common.tcl
+
+$(SIG)/handoff_base.sig: FORCE
+	$(call signature,$(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc)
+$(SIG)/handoff_eco.sig: $(ECO_SRC)/.patched FORCE
+	$(call signature,$(VIEW_SCRIPTS) $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc)
+
+# $(1) revision, $(2) view name, $(3) routed database, $(4) GDS, $(5) constraints folder
+define handoff_rules
+$(HANDOFF)/$(1)/$(2).odb: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2).gds: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)_%.lib $(HANDOFF)/$(1)/$(2)_%.spef: $(HANDOFF)/$(1)/$(2).odb $(SIG)/handoff_$(1).sig | $(MACRO_LEFS)
+	@mkdir -p $(HANDOFF)/$(1)/log
+	VIEW_CORNER=$$* VIEW_NAME=$(2) VIEW_DB=$$< VIEW_SDC=$(5)/func.sdc VIEW_DIR=$(HANDOFF)/$(1) VIEW_WORK=$(HANDOFF)/$(1)/log \
+	  $(LAYOUT) flow/views_timing.tcl > $(HANDOFF)/$(1)/log/timing_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/log/timing_$$*.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(2)_shift.sdc: $(HANDOFF)/$(1)/$(2).odb $(SIG)/handoff_$(1).sig | $(MACRO_LEFS)
+	@mkdir -p $(HANDOFF)/$(1)/log
+	VIEW_MODE=shift VIEW_NAME=$(2) VIEW_DB=$$< VIEW_SDC=$(5)/shift.sdc VIEW_DIR=$(HANDOFF)/$(1) \
+	  $(LAYOUT) flow/views_mode.tcl > $(HANDOFF)/$(1)/log/mode_shift.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/log/mode_shift.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(2)_func.sdc $(HANDOFF)/$(1)/$(2).lef $(HANDOFF)/$(1)/$(2).v &: $(HANDOFF)/$(1)/$(2).odb $(SIG)/handoff_$(1).sig | $(MACRO_LEFS)
+	@mkdir -p $(HANDOFF)/$(1)/log
+	VIEW_MODE=func VIEW_NAME=$(2) VIEW_DB=$$< VIEW_SDC=$(5)/func.sdc VIEW_DIR=$(HANDOFF)/$(1) \
+	  $(LAYOUT) flow/views_mode.tcl > $(HANDOFF)/$(1)/log/mode_func.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/log/mode_func.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(2).scan: $(HANDOFF)/$(1)/$(2).odb $(SIG)/handoff_$(1).sig
+	@mkdir -p $(HANDOFF)/$(1)/log
+	SCAN_DB=$$< SCAN_DESCRIPTION=$$@ $(LAYOUT) scripts/scan_chains.tcl > $(HANDOFF)/$(1)/log/scan.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/log/scan.log; exit 1; }
+
+handoff-$(1): $(foreach view,odb gds lef v scan,$(HANDOFF)/$(1)/$(2).$(view)) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(2)_$(mode).sdc)
+
+# The netlist, abstract and Liberty agree on the ports, and the netlist
+# meets setup at the slow corner with the hand-off SDC and SPEF.
+check-views-$(1): handoff-$(1)
+	@VIEW_NAME=$(2) VIEW_DIR=$(HANDOFF)/$(1) $(LAYOUT) scripts/check_views.tcl > $(HANDOFF)/$(1)/log/check_views.log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL)|slack' $(HANDOFF)/$(1)/log/check_views.log; exit $$$$status
+endef
+
+$(eval $(call handoff_rules,base,bokaro,$(RESULTS_DIR)/6_final.odb,$(RESULTS_DIR)/6_final.gds,constraints))
+$(eval $(call handoff_rules,eco,bokaro_eco,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco.gds,$(ECO_SRC)/constraints))
+
+handoff: handoff-base handoff-eco
+
+.PHONY: check-views-base check-views-eco
+
+
+# SIGN-OFF
+# Both revisions from their sources to GDS and hand-off views, sign-off's
+# whole run on each, one at a time, and the project's own checks. Every step
+# runs even when one before it fails, but the steps of a revision whose
+# build failed are only listed, and the ECO needs the base.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
+SIGNOFF_BASE := handoff-base check-views-base base-signoff check-outline check-pin-access check-floorplan check-scan check-slvt \
+  check-constraints check-clock-tree scan-sim xcheck
+SIGNOFF_ECO := handoff-eco check-views-eco eco-signoff $(ECO_CHECKS)
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+
+base-signoff: gds $(MACRO_LIBS)
+	signoff run signoff/bokaro.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bokaro
+
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); : > $(SIGNOFF_SUMMARY); broken=""; \
+	run_steps() { \
+	  for step in "$$@"; do \
+	    if [ -n "$$broken" ]; then echo "FAIL $$step (not run, $$broken failed)" >> $(SIGNOFF_SUMMARY); continue; fi; \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step PLACED=6_final; then echo "PASS $$step" >> $(SIGNOFF_SUMMARY); \
+	    else echo "FAIL $$step" >> $(SIGNOFF_SUMMARY); case $$step in handoff-*) broken=$$step;; esac; fi; \
+	  done; \
+	}; \
+	run_steps $(SIGNOFF_BASE); \
+	run_steps $(SIGNOFF_ECO); \
+	echo "== summary"; cat $(SIGNOFF_SUMMARY); \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)); \
+	echo "$$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) steps passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

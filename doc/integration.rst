@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-Bokaro-INFL is delivered as a hard block with its routed database, GDS,
-LEF, Liberty per corner, netlist, SPEF and one SDC per mode. These notes
-list what the chip around it must provide.
+Bokaro-INFL is delivered as a hard block in two revisions, the base
+(``bokaro``) and the distance-check ECO (``bokaro_eco``). Each comes with its
+routed database, GDS, abstract LEF, netlist, Liberty and SPEF per corner,
+one SDC per mode and a description of its scan chains. These notes list
+what the chip around it must provide and what each view was checked with.
 
 Clocks and resets
 -----------------
@@ -61,7 +63,8 @@ Test
 - There are 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 is
   clocked by ``fabric_clk`` and chains 1 to 7 by ``core_clk``. The flops of
   ASAP7's scan cells have only an inverted output, so a chain may invert.
-  The chain lengths and inversions are given with the scan views.
+  The chain lengths and inversions are given in the scan chain file of
+  each revision (Views below).
 
 Power
 -----
@@ -71,3 +74,146 @@ must connect to them at the pitch given in the sign-off configuration's
 supply sources. The static IR drop inside the block is at most 3% of the
 supply at the workload's power. The chip grid's own drop comes on top of
 this, so the chip budget must share the total between the levels.
+
+Views
+-----
+
+The two revisions have the same cell name (``bokaro``), ports, outline,
+pins, power grid and clock tree, so the views of either can stand in the
+same place in the chip. The ECO revision adds the distance compare and
+error code 8 and keeps every base cell where it is. ``make handoff`` writes
+each revision's views into a folder of its own in the build folder. The
+routed databases are copies of the routing results and are named by
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base, ``build/handoff/base/``
+     - ECO, ``build/handoff/eco/``
+   * - Routed database
+     - ``bokaro.odb``
+     - ``bokaro_eco.odb``
+   * - GDS
+     - ``bokaro.gds``
+     - ``bokaro_eco.gds``
+   * - Abstract
+     - ``bokaro.lef``
+     - ``bokaro_eco.lef``
+   * - Netlist
+     - ``bokaro.v``
+     - ``bokaro_eco.v``
+   * - Liberty, SS, TT and FF
+     - ``bokaro_slow.lib``, ``bokaro_typical.lib``, ``bokaro_fast.lib``
+     - ``bokaro_eco_slow.lib``, ``bokaro_eco_typical.lib``,
+       ``bokaro_eco_fast.lib``
+   * - SPEF per corner
+     - ``bokaro_slow.spef``, ``bokaro_typical.spef``, ``bokaro_fast.spef``
+     - ``bokaro_eco_slow.spef``, ``bokaro_eco_typical.spef``,
+       ``bokaro_eco_fast.spef``
+   * - SDC, functional and shift
+     - ``bokaro_func.sdc``, ``bokaro_shift.sdc``
+     - ``bokaro_eco_func.sdc``, ``bokaro_eco_shift.sdc``
+   * - Scan chains
+     - ``bokaro.scan``
+     - ``bokaro_eco.scan``
+
+Each Liberty model and its SPEF are written in a session of one corner,
+from the functional constraints without their port drivers and with the
+clocks propagated. The SDC files are the constraints of each mode as the
+timer reads them behind the clock tree. The Liberty models hold no path
+exception with ``-through`` or ``-to``, so they can be slightly
+pessimistic.
+
+Scan chain file
+~~~~~~~~~~~~~~~
+
+The file is written from the routed database by walking each chain from
+``scan_in[i]`` through buffers, inverters and scan flops to
+``scan_out[i]``. It lists the chains in order, each as below:
+
+::
+
+   chain 1 clock core_clk length 3008 inverting 0
+   input scan_in[1] inverting 0
+   flop 1 <instance> SDFHx1_ASAP7_75t_R inverting 1
+   ...
+   flop 3008 <instance> SDFHx1_ASAP7_75t_R inverting 1
+   output scan_out[1]
+
+The flops are listed in shift order from ``scan_in``. The flag of a flop
+line says whether a bit is inverted between that flop's scan input and the
+next scan input (or ``scan_out``), and the flag of the input line says the
+same from ``scan_in`` to the first flop. The chain line gives the sum of
+them all: a bit shifted in at ``scan_in`` leaves ``scan_out`` after
+``length`` shift clocks, inverted when the flag is 1. The file is not
+written when a chain is open, loops, reaches two scan inputs or mixes
+clocks, or when a scan flop is on no chain.
+
+.. list-table:: Chains of both revisions
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverting
+   * - 0
+     - ``fabric_clk``
+     - 1,114
+     - no
+   * - 1
+     - ``core_clk``
+     - 3,008
+     - no
+   * - 2 to 7
+     - ``core_clk``
+     - 3,009 each
+     - yes
+
+The ECO takes eight spare flops for its new registers, which keep their
+places on the chains, so the chains are the same in both revisions.
+
+Checks
+~~~~~~
+
+``make signoff`` builds both revisions and their views and then runs the
+checks below on each. The views that are copies of the routing results are
+checked where sign-off and our own checks read those results. The view
+check is ``make check-views-base`` or ``make check-views-eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked with
+   * - Routed database and GDS
+     - Sign-off's whole run, with DRC and LVS on the GDS, on the DEF and
+       GDS written from the same database. The ECO's run also holds it to
+       the base (frozen pins, outline, clock tree and placement).
+   * - Netlist
+     - It is the routed netlist that the scan shift simulation and the
+       four-state check run on and that sign-off proves equal to the
+       synthesized netlist.
+   * - Abstract
+     - Its size against the frozen die and its pins against the netlist's
+       ports (view check).
+   * - Liberty
+     - Each corner is loaded into a timing session and its pins are held
+       to the netlist's ports (view check).
+   * - SPEF and SDC
+     - The slow SPEF and the functional SDC are read with the netlist at
+       the slow corner, which must meet setup (view check). The
+       constraints that the SDC files are written from match every object
+       they query in the layout (``check-constraints``).
+   * - Scan chains
+     - The chains are walked on the routed database. The scan shift
+       simulation of the routed netlist finds the same lengths and
+       inversions.
+
+On the databases at hand (the base of its second whole sign-off and the
+ECO of its first, both SIGNOFF PASS), ``make handoff`` and the view checks
+ran for both revisions. They found the ports in agreement and setup met at
+the slow corner by 104.4 ps (base) and 29.8 ps (ECO). The ECO's own checks
+also ran on its layout and passed. ``make signoff`` as a whole has not been
+run on them yet. The sign-off figures are in ``runs/``.

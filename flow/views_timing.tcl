@@ -2,7 +2,8 @@ source flow/settings.tcl
 source flow/common.tcl
 
 set corner $::env(VIEW_CORNER)
-set views $::env(VIEWS_DIR)
+set name $::env(VIEW_NAME)
+set views $::env(VIEW_DIR)
 
 # ONE CORNER
 # Each corner is written in a session of its own. With several corners
@@ -15,13 +16,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat [set ${corner}_libs] $macro_libs] {
   read_liberty $lib
 }
-read_db $results/6_final.odb
+read_db $::env(VIEW_DB)
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The model would otherwise count the driving cell of the clock ports into
 # every arc.
-set in [open $func_sdc]
-set out [open $views/model_func.sdc w]
+set model_sdc [file join $::env(VIEW_WORK) model_func_$corner.sdc]
+set in [open $::env(VIEW_SDC)]
+set out [open $model_sdc w]
 while {[gets $in line] >= 0} {
   if {![string match set_driving_cell* $line]} {
     puts $out $line
@@ -30,13 +32,13 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 set ::clock_tree_built 1
-read_sdc $views/model_func.sdc
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/bokaro_$corner.spef
-read_spef $views/bokaro_$corner.spef
+write_spef $views/${name}_$corner.spef
+read_spef $views/${name}_$corner.spef
 
-write_timing_model -library_name bokaro_$corner $views/bokaro_$corner.lib
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
