@@ -221,6 +221,23 @@ endef
 check-constraints: $(RESULTS_DIR)/$(PLACED).odb
 	$(call constraints_check,$(RESULTS_DIR),$(PLACED),constraints,$(CHECK_LOG))
 
+# LOOP PATHS
+# Worst setup path of each decode stage and pick at the SS corner, on the
+# placed database and on the routed one with sign-off's extracted parasitics.
+# The rule reads the databases as they stand and rebuilds nothing.
+LOOP_SPEF ?= $(BUILD)/signoff/bokaro/parasitics/SS.spef
+
+loop-paths:
+	@mkdir -p $(CHECK_LOG)
+	@echo "placement:"; LOOP_STAGE=3_3_place_detail LOOP_PATHS=$(CHECK_LOG)/loops_place.rpt \
+	  $(LAYOUT) scripts/loop_paths.tcl > $(CHECK_LOG)/loops_place.log 2>&1; \
+	  status=$$?; grep -E '^(LOOP|FAIL)|^Error' $(CHECK_LOG)/loops_place.log; [ $$status -eq 0 ] || exit 1
+	@echo "routed, sign-off parasitics:"; LOOP_STAGE=6_final LOOP_SPEF=$(LOOP_SPEF) LOOP_PATHS=$(CHECK_LOG)/loops_routed.rpt \
+	  $(LAYOUT) scripts/loop_paths.tcl > $(CHECK_LOG)/loops_routed.log 2>&1; \
+	  status=$$?; grep -E '^(LOOP|FAIL)|^Error' $(CHECK_LOG)/loops_routed.log; [ $$status -eq 0 ] || exit 1
+
+.PHONY: loop-paths
+
 # SIMULATION CHECKS
 # The scan shift and the four-state check run on the routed netlist, which
 # holds the clock tree and every buffer of the layout. The four-state check
