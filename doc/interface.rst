@@ -481,6 +481,12 @@ Ordering
 - Packets of one context are processed in order, blocks and configuration
   packets alike.
 - The order of beats of different contexts on ``m_axis`` is free.
+- Contexts 0 to 3 share one decode pipeline and contexts 4 to 7 the other.
+  All eight share the copy engine, and each of the two groups shares one
+  path for rows of literals and block ends. The order in which waiting
+  contexts are served at each of these is free, also in the first cycles
+  after a reset, and shows at the ports only as the order of beats of
+  different contexts.
 - A configuration read of BLOCKS or ERRORS counts every completion of the
   context that precedes it in that context's packet order.
 - When ``m_axis_tready`` is held low, no beat is lost and no context
@@ -488,3 +494,33 @@ Ordering
 - Throughput: with the sustained workload, all eight contexts busy and
   the source following ``s_axis_room``, the block delivers at least four
   output bytes per ``core_clk`` cycle.
+
+Copy rate
+---------
+
+Matches are copied W bytes at a time, where W is the copy width of the
+design. This revision has W = 16, and W = 8 is allowed. A match of distance
+d at output position p has an aligned source when d is at least 16 and
+p - d is a multiple of 16, so that its source starts on a history row.
+
+An aligned match copies at a fixed rate when its block packet runs alone,
+that is, when every packet sent before it has completed, no other packet is
+sent until it completes, and ``m_axis_tready`` stays high. Each data beat
+that the match writes whole then follows the previous one of them by at
+most 32 / W ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Cycles per 16-byte beat
+     - Bytes per cycle
+   * - 16
+     - 2
+     - 8
+   * - 8
+     - 4
+     - 4
+
+No rate is specified for other matches, or while other packets are in
+the design.
