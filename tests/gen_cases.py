@@ -19,6 +19,7 @@ CASES = TESTS / "cases"
 RING_BYTES = 4096
 ROW_BYTES = 16
 FULL_KEEP = 0xFFFF
+MARK_BIT = 149
 DESCRIPTOR_RESERVED = ((1 << 128) - (1 << 64)) | 0xFFFE
 OPERATION_RESERVED = ((1 << 128) - (1 << 64)) | 0xFFFF00FC
 
@@ -157,6 +158,8 @@ class Run:
         self.payload_bytes = 0
         self.output_bytes = 0
         self.checked = 0
+        self.alone = set()
+        self.timed = {}
 
     def tag(self, context):
         tag = (self.number << 24) | (context << 16) | self.sequence[context]
@@ -190,7 +193,7 @@ class Run:
 
     # BLOCKS
 
-    def good(self, context, payload, zdict=False, reference=None, written=None, reserved=0):
+    def good(self, context, payload, zdict=False, reference=None, written=None, reserved=0, timed=None):
         ring = self.rings[context] if zdict else None
         data, complete = reference_inflate(reference or payload, ring)
         if not complete:
@@ -200,7 +203,7 @@ class Run:
         if len(data) > min(self.limits[context], RING_BYTES):
             raise CrossCheckError(f"{self.name}: good block passes OUT_LIMIT")
         self.checked += 1
-        return self.block(context, payload, model.ERR_NONE, data, reserved=reserved)
+        return self.block(context, payload, model.ERR_NONE, data, reserved=reserved, timed=timed)
 
     def failing(self, context, payload, code, data, reserved=0):
         return self.block(context, payload, code, data, reserved=reserved)
@@ -208,8 +211,11 @@ class Run:
     def framed(self, context, payload, faults):
         return self.block(context, payload, model.ERR_FRAMING, b"", loose=True, faults=faults)
 
-    def block(self, context, payload, code, data, loose=False, faults=None, reserved=0):
+    def block(self, context, payload, code, data, loose=False, faults=None, reserved=0, timed=None):
         tag = self.tag(context)
+        if timed is not None:
+            self.alone.add(len(self.beats))
+            self.timed[tag] = timed
         self.send(context, model.PACKET_BLOCK, payload, tag, faults, reserved)
         self.blocks[tag] = Expected(code, bytes(data), loose)
         self.payload_bytes += len(payload)
@@ -290,7 +296,25 @@ class Run:
         missing = (set(self.blocks) | set(self.responses)) - seen
         if missing:
             raise CrossCheckError(f"{self.name}: no result for tags {sorted(missing)[:4]}")
-        return result.beats
+        return result.beats, self.timed_beats(result.beats)
+
+    def timed_beats(self, beats):
+        """Indices of the expected data beats that the timed blocks' aligned matches write whole."""
+        marked = set()
+        pending = [[] for _ in range(model.NUM_CONTEXTS)]
+        for index, beat in enumerate(beats):
+            if not beat.last:
+                pending[beat.tid].append(index)
+                continue
+            tag = (beat.data >> 32) & 0xFFFFFFFF
+            if beat.data & 0xF == model.REC_COMPLETION and tag in self.timed:
+                first, last = self.timed[tag]
+                rows = pending[beat.tid][first:last + 1]
+                if len(rows) != last - first + 1:
+                    raise CrossCheckError(f"{self.name} tag {tag:08x}: timed rows {first} to {last} not in the output")
+                marked.update(rows)
+            pending[beat.tid] = []
+        return marked
 
 
 def first_difference(want, got):
@@ -1058,6 +1082,77 @@ def build_copy_hazards(run):
     # literal rows beside copy rows
     literal_row_blocks(run, rng)
 
+    # matches across chunk and row edges, then aligned matches alone
+    straddle_blocks(run)
+    aligned_blocks(run)
+
+
+# CHUNK STRADDLE
+
+STRADDLE_DISTANCES = (1, 7, 8, 9, 15, 16, 17, 100)
+STRADDLE_LENGTHS = tuple(range(3, 19)) + (258,)
+LONG_DISTANCES = (1, 8, 9, 16, 100)
+
+# Distance of each context's timed match. The match starts 32 bytes past its
+# distance, so its source starts on a row and its destination at the distance
+# modulo 16.
+ALIGNED_DISTANCES = (16, 100, 37, 32, 250, 17, 63, 48)
+
+
+def straddle_tokens(rng, cases):
+    """Blocks of matches, each (distance, length, destination offset in its row) in turn."""
+    blocks = []
+    tokens = []
+    position = 0
+    for distance, length, offset in cases:
+        pad = (offset - position) % ROW_BYTES
+        if position + pad + length > RING_BYTES:
+            blocks.append(tokens)
+            tokens = []
+            position = 0
+            pad = offset
+        while position + pad < distance:
+            pad += ROW_BYTES
+        tokens += literals(random_bytes(rng, pad))
+        tokens.append(match(length, distance))
+        position += pad + length
+    blocks.append(tokens)
+    return blocks
+
+
+def straddle_blocks(run):
+    """Every straddle distance and length at each of the 16 destination offsets, which also gives
+    every source offset, spread over all contexts. Then runs of 258-byte matches on both sides."""
+    rng = random.Random(8101)
+    cases = [(distance, length, offset) for distance in STRADDLE_DISTANCES for length in STRADDLE_LENGTHS
+             for offset in range(ROW_BYTES)]
+    rng.shuffle(cases)
+    for index, tokens in enumerate(straddle_tokens(rng, cases)):
+        payload, written = encode(tokens, "dynamic" if index % 2 else "fixed")
+        run.good(index % model.NUM_CONTEXTS, payload, written=written)
+
+    for index, distance in enumerate(LONG_DISTANCES):
+        lead = distance + rng.randrange(1, ROW_BYTES)
+        tokens = literals(random_bytes(rng, lead))
+        for _ in range(12):
+            tokens += [match(258, distance), lit(rng.getrandbits(8))]
+        payload, written = encode(tokens, "fixed")
+        for context in (index % 4, 4 + (index + 2) % 4):
+            run.good(context, payload, written=written)
+
+
+def aligned_blocks(run):
+    """One 258-byte match per context from a row-aligned source, each block sent alone and the rows
+    that the match writes whole timed."""
+    rng = random.Random(8102)
+    for context, distance in enumerate(ALIGNED_DISTANCES):
+        position = distance + 2 * ROW_BYTES
+        tokens = literals(random_bytes(rng, position)) + [match(258, distance)] + literals(random_bytes(rng, 3))
+        first = -(-position // ROW_BYTES)
+        last = (position + 258) // ROW_BYTES - 1
+        payload, written = encode(tokens, "fixed")
+        run.good(context, payload, written=written, timed=(first, last))
+
 
 # RING
 
@@ -1211,8 +1306,9 @@ def build_all():
     return runs, ratios
 
 
-def hex_text(beats):
-    lines = [f"{len(beats):038x}"] + [f"{beat.word():038x}" for beat in beats]
+def hex_text(beats, marked=()):
+    lines = [f"{len(beats):038x}"]
+    lines += [f"{beat.word() | (int(index in marked) << MARK_BIT):038x}" for index, beat in enumerate(beats)]
     return "\n".join(lines) + "\n"
 
 
@@ -1239,9 +1335,9 @@ def main():
     files = {}
     rows = []
     for run in runs:
-        expected = run.finish()
-        files[f"{run.name}.in.hex"] = hex_text(run.beats)
-        files[f"{run.name}.exp.hex"] = hex_text(expected)
+        expected, timed = run.finish()
+        files[f"{run.name}.in.hex"] = hex_text(run.beats, run.alone)
+        files[f"{run.name}.exp.hex"] = hex_text(expected, timed)
         ratio = run.output_bytes / run.payload_bytes if run.payload_bytes else 0.0
         rows.append((run.name, len(run.beats), len(expected), len(run.blocks), len(run.responses),
                      run.payload_bytes, run.output_bytes, ratio))
