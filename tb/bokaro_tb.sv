@@ -25,6 +25,7 @@ module bokaro_tb;
   localparam int RESET_EDGES = 3;           // edge of each clock, after a reset falls, at which the logic is reset
   localparam int RELEASE_EDGES = 6;         // fabric edge, after both resets rise, at which input may open
   localparam int FABRIC_RESET_EDGES = 3;    // fewest fabric edges that fabric_rst_n is held low
+  localparam int ROW_BYTES = 16;
 
   // RECORD TYPES
   localparam logic [3:0] TYPE_COMPLETION = 4'd1;
@@ -97,10 +98,13 @@ module bokaro_tb;
   bit follow_room;                          // every run but whole_packets
   bit interleave_anyway;                    // +interleave: whole_packets opens each packet early, a bad source
   bit reset_run;                            // core_reset, fabric_reset, pointer_sweep
+  bit paced_run;                            // the cases hold a packet that must run alone
+  int copy_width;                           // bytes, from +copy_width, 16 by default
   bit failed;
 
   // CASE FILES
-  // A word is {3'b000, loose, tlast, tid, tkeep, tdata}, and word 0 holds the count.
+  // A word is {2'b00, mark, loose, tlast, tid, tkeep, tdata}, and word 0 holds the count. The mark
+  // sets a descriptor's packet to run alone, or an expected data beat to be timed as a copy row.
   logic [151:0] in_mem [MAX_BEATS];
   logic [151:0] exp_mem [MAX_BEATS];
   int in_count;
@@ -117,6 +121,7 @@ module bokaro_tb;
   int packet_epoch [NUM_CTX][$];            // epoch when its first beat was taken, -1 before
   bit packet_done [NUM_CTX][$];
   bit packet_lost [NUM_CTX][$];
+  bit packet_alone [NUM_CTX][$];
   int packet_exp_end [NUM_CTX][$];          // exp_list position after its last record beat
   int total_packets;
 
@@ -140,6 +145,8 @@ module bokaro_tb;
   int beats_after_room [NUM_CTX];
   int open_packets [NUM_CTX];               // sent and neither completed nor lost
   int open_limit;
+  int alone_ctx;                            // context of the packet running alone, or -1
+  int alone_packet;
   int fabric_edge;
   int fabric_reset_edges;
   int fabric_release_edges;
@@ -169,6 +176,13 @@ module bokaro_tb;
   int match_stalls;
   bit completion_waiting;
   int waiting_ctx;
+
+  // COPY ROW TIMING
+  int row_cycles;                           // most core cycles from one timed row to the next
+  int timed_rows [NUM_CTX];                 // timed rows so far in the current match
+  int timed_first [NUM_CTX];                // core cycle of its first row
+  int timed_last [NUM_CTX];                 // and of its latest
+  int timed_beats;                          // marked data beats in the expected file
 
   // THROUGHPUT
   bit ctx_started [NUM_CTX];
@@ -203,6 +217,10 @@ module bokaro_tb;
 
   function automatic logic word_loose(input logic [151:0] word);
     return word[148];
+  endfunction
+
+  function automatic logic word_mark(input logic [151:0] word);
+    return word[149];
   endfunction
 
   function automatic logic [127:0] keep_mask(input logic [15:0] keep);
@@ -259,7 +277,9 @@ module bokaro_tb;
           packet_epoch[c].push_back(-1);
           packet_done[c].push_back(1'b0);
           packet_lost[c].push_back(1'b0);
+          packet_alone[c].push_back(word_mark(in_mem[in_list[c][first]]));
           packet_exp_end[c].push_back(0);
+          paced_run |= word_mark(in_mem[in_list[c][first]]);
           total_packets++;
           first = k + 1;
         end
@@ -285,8 +305,12 @@ module bokaro_tb;
       end
     end
 
+    timed_beats = 0;
+    for (int i = 1; i <= exp_count; i++)
+      timed_beats += int'(word_mark(exp_mem[i]) && !word_last(exp_mem[i]));
+
     // tie expected record beats to their packets
-    if (reset_run) begin
+    if (reset_run || paced_run) begin
       for (int c = 0; c < NUM_CTX; c++) begin
         position = 0;
         for (int k = 0; k < packet_start[c].size(); k++) begin
@@ -343,6 +367,8 @@ module bokaro_tb;
     else
       packet_done[ctx][k] = 1'b1;
     open_packets[ctx]--;
+    if (ctx == alone_ctx && k == alone_packet)
+      alone_ctx = -1;
   endfunction
 
   // Marks the beat two rows into every stretch of at least 258 bytes that repeats the bytes d
@@ -513,6 +539,14 @@ module bokaro_tb;
     return in_mem[in_list[ctx][packet_start[ctx][src_packet[ctx]] + src_beat[ctx]]];
   endfunction
 
+  // A packet marked to run alone starts once every packet sent before it has completed, and no
+  // other packet starts until it has completed.
+  function automatic bit may_start(input int ctx);
+    if (alone_ctx >= 0)
+      return 1'b0;
+    return !packet_alone[ctx][src_packet[ctx]] || sent_work_finished();
+  endfunction
+
   task automatic take_beat();
     int c;
     int k;
@@ -522,6 +556,10 @@ module bokaro_tb;
     if (src_beat[c] == 0) begin
       packet_epoch[c][k] = epoch;
       open_packets[c]++;
+      if (packet_alone[c][k]) begin
+        alone_ctx = c;
+        alone_packet = k;
+      end
     end
     src_beat[c]++;
     if (src_beat[c] == packet_beats[c][k]) begin
@@ -622,7 +660,7 @@ module bokaro_tb;
       int c;
       c = (last_ctx + step) % NUM_CTX;
       if (has_packet(c) && s_axis_room[c] && !(c == stop_ctx && src_beat[c] == stop_beat) &&
-          (src_beat[c] != 0 || (!source_pause && open_packets[c] < open_limit))) begin
+          (src_beat[c] != 0 || (!source_pause && open_packets[c] < open_limit && may_start(c)))) begin
         offer_valid = 1'b1;
         offer_ctx = c;
         last_ctx = c;
@@ -876,6 +914,9 @@ module bokaro_tb;
 
     if (!m_axis_tlast)
       count_data_bytes(c);
+    time_row(c, !m_axis_tlast && word_mark(word));
+    if (failed)
+      return;
     if (m_axis_tlast && m_axis_tdata[3:0] == TYPE_COMPLETION) begin
       blocks_seen[c]++;
       if (m_axis_tdata[15:8] != 8'd0)
@@ -886,12 +927,33 @@ module bokaro_tb;
       match_stalls++;
     end
     out_pos[c]++;
-    if (reset_run && out_pos[c] == packet_exp_end[c][k])
+    if ((reset_run || paced_run) && out_pos[c] == packet_exp_end[c][k])
       close_packet(c, k, 1'b0);
     if (out_pos[c] == exp_list[c].size() && !window_closed) begin
       window_closed = 1'b1;
       window_end = core_cycle;
       window_end_ns = $realtime;
+    end
+  endtask
+
+  // Each row that an aligned match writes whole, while its block runs alone, must follow the
+  // row before it within row_cycles.
+  task automatic time_row(input int ctx, input bit marked);
+    if (marked && timed_rows[ctx] != 0 && core_cycle - timed_last[ctx] > row_cycles) begin
+      fail($sformatf("row %0d of an aligned match on context %0d came %0d cycles after the row before, more than %0d at a copy width of %0d",
+                     timed_rows[ctx], ctx, core_cycle - timed_last[ctx], row_cycles, copy_width));
+      return;
+    end
+
+    if (marked) begin
+      if (timed_rows[ctx] == 0)
+        timed_first[ctx] = core_cycle;
+      timed_last[ctx] = core_cycle;
+      timed_rows[ctx]++;
+    end else if (timed_rows[ctx] != 0) begin
+      $display("BENCH INFO context %0d sent %0d rows of an aligned match in %0d cycles", ctx, timed_rows[ctx],
+               timed_last[ctx] - timed_first[ctx]);
+      timed_rows[ctx] = 0;
     end
   endtask
 
@@ -1163,6 +1225,7 @@ module bokaro_tb;
     packet_epoch[ctx].push_back(-1);
     packet_done[ctx].push_back(1'b0);
     packet_lost[ctx].push_back(1'b0);
+    packet_alone[ctx].push_back(1'b0);
     total_packets++;
     push_input(ctx, 1'b0, 16'hffff, {64'd0, 32'd0, 16'(16 * beats), 16'h0001});
     if (write_limit)
@@ -1248,6 +1311,7 @@ module bokaro_tb;
     packet_epoch[ctx].push_back(-1);
     packet_done[ctx].push_back(1'b0);
     packet_lost[ctx].push_back(1'b0);
+    packet_alone[ctx].push_back(1'b0);
     total_packets++;
     push_input(ctx, 1'b0, 16'hffff, {64'd0, tag, 16'(bytes), 16'h0000});
     for (int b = 0; b < beats; b++) begin
@@ -1382,6 +1446,10 @@ module bokaro_tb;
     match_stalls = 0;
     completion_waiting = 1'b0;
     waiting_ctx = 0;
+    alone_ctx = -1;
+    alone_packet = 0;
+    paced_run = 1'b0;
+    timed_beats = 0;
     started_count = 0;
     window_open = 1'b0;
     window_closed = 1'b0;
@@ -1404,11 +1472,18 @@ module bokaro_tb;
       core_cleared[c] = 1'b0;
       out_pos[c] = 0;
       ctx_started[c] = 1'b0;
+      timed_rows[c] = 0;
+      timed_first[c] = 0;
+      timed_last[c] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     follow_room = test_name != "whole_packets";
+    copy_width = 16;
+    if ($value$plusargs("copy_width=%d", copy_width) && copy_width != 8 && copy_width != 16)
+      fail($sformatf("+copy_width=%0d, expected 8 or 16", copy_width));
+    row_cycles = 2 * ROW_BYTES / copy_width;
     interleave_anyway = $test$plusargs("interleave");
     reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep";
     if (!failed)
@@ -1419,6 +1494,10 @@ module bokaro_tb;
       "pointer_sweep": ready_policy = READY_MOSTLY;
       default: ready_policy = READY_HIGH;
     endcase
+    if (test_name == "copy_hazards" && timed_beats == 0)
+      fail("the copy_hazards cases hold no timed rows");
+    if (timed_beats != 0 && (ready_policy != READY_HIGH || reset_run || !follow_room))
+      fail("timed rows need a run without resets that holds m_axis_tready high and follows s_axis_room");
 
     // first reset
     // Both resets fall just after time zero, ahead of the first clock edge,
