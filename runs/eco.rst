@@ -150,6 +150,126 @@ for the compare per context described under ``Rebuild after the second
 review``. The clock-tree check was not run on the ECO layout, whose tree
 the frozen check found unchanged.
 
+Smaller compare, attempts 2 and 3
+---------------------------------
+
+The shipped patch (attempt 1) compares each context's 13-bit distance with
+its position in a ripple of its own, which takes 206 of its 310 gates. We
+tried to take the compare from arithmetic that the base already has.
+
+Attempt 2 takes it from the subtraction that forms each context's source
+address at match load (``position_q[11:0] - load_distance``). Records carry
+the distance modulo 4096 in ``data[11:0]`` and a flag for 4096 and above in
+bit 12. The fault is:
+
+- the flag, for every distance of 4096 and above
+- the borrow of the subtraction, for a distance that is not a short one
+- for a short distance (1 to 15), whose ``load_distance`` is the repeat step
+  of 16 to 30, the borrow only says that the position is below 32, so the
+  low five bits of the position are compared with the distance there
+
+A match is never loaded at position 4096, because the decoder ends such a
+block with code 6 first, so the low 12 bits hold the whole position. The
+fault is taken into ``fault_q`` at load, and ``PREPARE`` then goes back to
+``IDLE`` instead of ``READY``, so that the compare stays off ``state_q``.
+The head kind view, the record drop up to the block end and the code
+override are those of attempt 1. Records after a fault are dropped at one
+every two cycles instead of one a cycle.
+
+Attempt 3 would make one compare after the copy pick, on the granted chunk.
+A granted chunk has already booked its bank read and write slot and entered
+the issue pipeline, so a fault there needs a kill of that chunk up to the
+commit, on the copy-issue path itself. The flag case still needs a fault
+flop per context, and the record drop and code override stay as they are.
+In attempt 1 each context's compare and flag take 23 to 30 gates, about
+what one shared 12-bit compare costs before its kill, so attempt 3 cannot
+come out smaller than the borrow term of attempt 2. We did not build it.
+
+What was run
+~~~~~~~~~~~~
+
+- The bench, ``signoff run signoff/bokaro_eco.toml --only design,bench`` in
+  the patched copy, passed on the first three forms of attempt 2 below
+  (14 of 14 design and 16 of 16 bench items each, 4.57 output bytes per
+  cycle on the workload). It was not run on the fourth.
+- The copy was synthesized for each form (88,925 cells and 22,192 registers
+  for the last two, against 88,958 for attempt 1).
+- ``eco/patch_netlist.py`` gave no patch for any form. Two runs ended on a
+  combinational loop and two were stopped after a wrong mend, so attempt 2
+  has no gate count, was not laid out, and has no slack figures.
+
+The forms and what the patch script did with them:
+
+- Short distances checked in ``PREPARE``, from the existing
+  ``fill < distance_q`` term and ``destination_row == 0``: 142 sinks left to
+  copy, among them ``count_q``, ``full_q`` and ``read_q`` of context 1, and a
+  combinational loop of 27 gates after the copies.
+- Everything at load, with the fault in ``state_q`` as in attempt 1: 2,052
+  sinks left to copy, then a loop of 276 gates.
+- Everything at load, with ``PREPARE`` sent back to ``IDLE`` by ``fault_q``
+  (the form described above): one mend gave a reset net of 145 readers the
+  revised view, which changed the decode pipelines' registers, and 2,262
+  sinks were left to copy. We stopped that run. The same form with the
+  borrow written as ``load_distance > position_q[11:0]`` beside the base's
+  own subtraction synthesized to the same 88,925 cells and gave the same
+  mends, and was stopped too.
+
+The last form's log:
+
+::
+
+   4668 sinks differ
+     gave 145 readers of _034548_ its revised view
+   ...
+   copying the cones of 2262 sinks: enable:u_copy.g_ctx[0].u_combiner_gate.u_icg ...
+     reg:g_pipe[0].u_pipe.distance_slot[0] reg:g_pipe[0].u_pipe.distance_slot[1] ...
+
+The cause is in the patch script. The revised synthesis merges the fault
+term into nets that the base computes without it. Where the new registers
+are zero such a net matches a base net, and a mend then gives every reader
+of that base net the revised view, even readers that have nothing to do
+with the change. Where the mends miss a context's head kind view, thousands
+of cones are left to copy, and a copy can take a base net that the edits
+already reach, which closes a loop. A trial that kept only mends whose
+readers all lead to a differing sink refused the reset net, but also the
+head kind views, and left 3,216 sinks and a loop of 1 gate. That change is
+not kept. A mend should instead be proved against every reader that it
+moves, which was not tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Gates
+     - Flops
+     - Instances added, moved
+     - Issue state slack, base to ECO
+     - Worst setup slack, base to ECO
+   * - 1, compare per context (ripple)
+     - 310
+     - 8
+     - 353, 0
+     - +455.0 to +101.1 ps
+     - +104.4 to +29.8 ps (router), +116.4 to +57.1 ps (sign-off)
+   * - 2, borrow of the source address subtraction
+     - not found, patch failed
+     - 8
+     - not laid out
+     - not run
+     - not run
+   * - 3, one compare after the copy pick
+     - not built
+     -
+     -
+     -
+     -
+
+Attempt 1 ships unchanged in ``eco/distance_check.patch``, with its whole
+sign-off (SIGNOFF PASS) as recorded above, and it stays 160 gates over the
+150 that the requirements estimate. Attempt 2 stays untried in layout until
+the patch script keeps a mend off readers that the change does not reach and
+keeps a copied cone off base nets that the edits reach.
+
 Rebuild after the second review
 -------------------------------
 
