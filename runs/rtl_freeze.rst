@@ -81,3 +81,9 @@ run's start. The traces in ``tests/freeze/`` were recorded again from the
 changed RTL (12 of 12 runs, 24 s), and they are the reference for any later
 restructuring. The bench passed 12 of 12 runs on this RTL in sign-off's
 ``bench`` check before the recording.
+
+The ``copy_hazards`` run later gained the chunk straddle cases and the timed
+aligned blocks of the copy rate check (``runs/mutants.rst``). Its input
+changed, not the RTL, so its trace was recorded again from the same RTL. It
+matches the earlier trace up to core edge 14,000, where the new cases
+begin. The other eleven traces are unchanged.
