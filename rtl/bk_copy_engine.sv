@@ -2,6 +2,7 @@
 module bk_copy_engine
   import bk_pkg::*;
 #(
+  parameter int COPY_WIDTH = 16, // bytes a chunk can copy, 8 or 16
   parameter int SQ_DEPTH = 4,    // symbol queue entries per context, 4 to 7
   parameter int OUT_DEPTH = 4    // completed rows waiting for the packer
 ) (
@@ -29,22 +30,26 @@ module bk_copy_engine
   localparam logic [1:0] READY = 2'd2;
 
   localparam int OUT_AW = $clog2(OUT_DEPTH);
+  localparam int LANE_W = $clog2(COPY_WIDTH);    // slot index within a chunk
+  localparam int COUNT_W = LANE_W + 1;
+  localparam int PARTS = 16 / COPY_WIDTH;        // source segments in a row
+  localparam logic [3:0] SLOT_MASK = 4'(COPY_WIDTH - 1);
 
   typedef logic [15:0][7:0] row_t;
 
   typedef struct packed {
     logic       valid;
     logic [2:0] ctx;
-    logic [4:0] count;        // bytes in the chunk, 1 to 16
-    logic [3:0] fill;         // combiner bytes before the chunk
-    logic [7:0] row;          // destination row
-    logic [7:0] source_row;
-    logic       use_row;      // the source row is needed at all
-    logic       read;         // the source row is not in the kept register
-    logic       full;         // the chunk completes the destination row
-    logic       replicate;    // distance below 16, bytes repeat inside the chunk
-    logic [3:0] distance;
-    logic [3:0] rotation;     // destination lane minus source lane
+    logic [COUNT_W-1:0] count;        // bytes in the chunk, 1 to COPY_WIDTH
+    logic [3:0]         fill;         // combiner bytes before the chunk
+    logic [7:0]         row;          // destination row
+    logic [7:0]         source_row;
+    logic               use_row;      // the source row is needed at all
+    logic               read;         // the source row is not in the kept register
+    logic               full;         // the chunk completes the destination row
+    logic               replicate;    // distance below 16, the source lies in the 16 bytes before the chunk
+    logic [3:0]         distance;
+    logic [3:0]         rotation;     // destination lane minus source lane
   } chunk_t;
 
   typedef struct packed {
@@ -53,9 +58,9 @@ module bk_copy_engine
     row_t       data;
   } write_t;
 
-  // Smallest multiple of a distance below 16 that is at least 16. After the
-  // first chunk, a short-distance match copies from that far back, so no
-  // chunk reads bytes that it writes itself.
+  // Smallest multiple of a distance below 16 that is at least 16. Once a
+  // short-distance match has produced that many bytes less the distance, it
+  // copies from that far back, so no chunk reads bytes that it writes itself.
   function automatic logic [4:0] repeat_step(input logic [3:0] distance);
     logic [4:0] step;
     step = 5'd16;
@@ -67,13 +72,27 @@ module bk_copy_engine
     return step;
   endfunction
 
-  // Source lane of chunk byte t for a distance below 16, relative to the fill.
-  function automatic logic [3:0] repeat_index(input int lane, input logic [3:0] distance);
-    logic [3:0] index;
-    index = 4'd0;
+  // A short-distance match leaves the 16-byte window after its first chunk
+  // when that chunk covers the step less the distance. Otherwise every chunk
+  // of the match is taken from the window.
+  function automatic logic window_done(input logic [3:0] distance);
+    logic done;
+    done = 1'b1;
     for (int e = 1; e < 16; e++) begin
       if (distance == 4'(e)) begin
-        index = 4'((lane % e) - e);
+        done = ((((16 + e - 1) / e) * e) - e) <= COPY_WIDTH;
+      end
+    end
+    return done;
+  endfunction
+
+  // Source slot of chunk byte t for a distance below COPY_WIDTH, relative to the fill.
+  function automatic logic [LANE_W-1:0] repeat_index(input int lane, input logic [3:0] distance);
+    logic [LANE_W-1:0] index;
+    index = '0;
+    for (int e = 1; e < COPY_WIDTH; e++) begin
+      if (distance == 4'(e)) begin
+        index = LANE_W'((lane % e) - e);
       end
     end
     return index;
@@ -85,7 +104,7 @@ module bk_copy_engine
   logic [7:0]       push;
   logic [7:0]       pop;
   logic [12:0]      position_all [8];
-  logic [4:0]       count_all [8];
+  logic [COUNT_W-1:0] count_all [8];
   logic [7:0]       source_row_all [8];
   logic [3:0]       distance_all [8];
   logic [3:0]       rotation_all [8];
@@ -172,13 +191,13 @@ module bk_copy_engine
     logic [3:0]  distance_q;
     logic [3:0]  rotation_q;
     logic        replicate_q;
-    logic [4:0]  count_q;
+    logic [COUNT_W-1:0] count_q;
     logic [7:0]  source_row_q;
     logic        use_row_q;
     logic        read_q;
     logic        full_q;
     logic        last_q;
-    logic        steady_q;            // aligned 16-byte chunk, the next follows by increment
+    logic        steady_q;            // aligned full-width chunk, the next follows by increment
     logic [7:0]  kept_tag_q;          // row in the kept register once issued chunks commit
     logic        kept_valid_q;
     logic        flushed_q;           // last partial row of the block already queued
@@ -211,10 +230,11 @@ module bk_copy_engine
     assign load_distance = load_replicate ? {7'd0, repeat_step(data[3:0])} : data[11:0];
 
     // CHUNK PREPARATION
-    logic [4:0] replicate_count;
-    logic [4:0] room;
-    logic [4:0] plain_count;
-    logic [4:0] prepare_count;
+    // A plain chunk stays inside one aligned segment of its source row.
+    logic [COUNT_W-1:0] replicate_count;
+    logic [COUNT_W-1:0] room;
+    logic [COUNT_W-1:0] plain_count;
+    logic [COUNT_W-1:0] prepare_count;
     logic [7:0] prepare_source_row;
     logic       prepare_use_row;
     logic       prepare_full;
@@ -222,25 +242,36 @@ module bk_copy_engine
     logic       prepare_last;
     logic       prepare_steady;
 
-    assign replicate_count = (remain_q >= 9'd16) ? 5'd16 : remain_q[4:0];
-    assign room = 5'd16 - {1'b0, source_address_q[3:0]};
-    assign plain_count = (remain_q < {4'd0, room}) ? remain_q[4:0] : room;
+    assign replicate_count = (remain_q >= 9'(COPY_WIDTH)) ? COUNT_W'(COPY_WIDTH) : remain_q[COUNT_W-1:0];
+    assign room = COUNT_W'(COPY_WIDTH) - COUNT_W'(source_address_q[LANE_W-1:0]);
+    assign plain_count = (remain_q < 9'(room)) ? remain_q[COUNT_W-1:0] : room;
     assign prepare_count = replicate_q ? replicate_count : plain_count;
     assign prepare_source_row = replicate_q ? (destination_row - 8'd1) : source_address_q[11:4];
     assign prepare_use_row = replicate_q ? (fill < distance_q) : 1'b1;
-    assign prepare_full = (({1'b0, fill} + prepare_count) >= 5'd16);
+    assign prepare_full = ((5'(fill) + 5'(prepare_count)) >= 5'd16);
     assign prepare_read = prepare_use_row && !(kept_valid_q && (kept_tag_q == prepare_source_row));
-    assign prepare_last = (remain_q == {4'd0, prepare_count});
-    assign prepare_steady = !replicate_q && (source_address_q[3:0] == 4'd0) && (remain_q > 9'd16);
+    assign prepare_last = (remain_q == 9'(prepare_count));
+    assign prepare_steady = !replicate_q && (source_address_q[LANE_W-1:0] == '0) && (remain_q > 9'(COPY_WIDTH));
 
     // NEXT ALIGNED CHUNK
-    logic [8:0] next_remain;
-    logic [7:0] next_source_row;
-    logic       tail_full;
+    // A steady chunk is COPY_WIDTH bytes long, so whether it completes its
+    // row, and so what the kept register holds after it, follows from the
+    // fill alone.
+    logic [8:0]         next_remain;
+    logic [11:0]        next_source_address;
+    logic [7:0]         next_source_row;
+    logic [12:0]        next_position;
+    logic [COUNT_W-1:0] next_count;
+    logic               steady_full;
+    logic [7:0]         after_tag;
 
-    assign next_remain = remain_q - 9'd16;
-    assign next_source_row = source_row_q + 8'd1;
-    assign tail_full = (({1'b0, fill} + {1'b0, remain_q[3:0]}) >= 5'd16);
+    assign next_remain = remain_q - 9'(COPY_WIDTH);
+    assign next_source_address = {source_address_q[11:LANE_W] + (12 - LANE_W)'(1), LANE_W'(0)};
+    assign next_source_row = next_source_address[11:4];
+    assign next_position = position_q + 13'(COPY_WIDTH);
+    assign next_count = (next_remain >= 9'(COPY_WIDTH)) ? COUNT_W'(COPY_WIDTH) : next_remain[COUNT_W-1:0];
+    assign steady_full = ((5'(fill) + 5'(COPY_WIDTH)) >= 5'd16);
+    assign after_tag = steady_full ? destination_row : source_row_q;
 
     // LITERALS AND BLOCK END
     logic [2:0] literal_bytes;
@@ -292,23 +323,23 @@ module bk_copy_engine
         kept_valid_q <= kept_valid_q || full_q || use_row_q;
         if (last_q) begin
           state_q <= IDLE;
-          position_q <= position_q + {8'd0, count_q};
+          position_q <= position_q + 13'(count_q);
         end else if (steady_q) begin
-          position_q <= {position_q[12:4] + 9'd1, position_q[3:0]};
-          source_address_q <= {next_source_row, 4'd0};
+          position_q <= next_position;
+          source_address_q <= next_source_address;
           remain_q <= next_remain;
           source_row_q <= next_source_row;
-          count_q <= (next_remain[8:4] != 5'd0) ? 5'd16 : {1'b0, next_remain[3:0]};
-          read_q <= (destination_row != next_source_row);
-          full_q <= (next_remain[8:4] != 5'd0) || tail_full;
-          last_q <= (next_remain <= 9'd16);
-          steady_q <= (next_remain > 9'd16);
+          count_q <= next_count;
+          read_q <= (after_tag != next_source_row);
+          full_q <= ((5'(next_position[3:0]) + 5'(next_count)) >= 5'd16);
+          last_q <= (next_remain <= 9'(COPY_WIDTH));
+          steady_q <= (next_remain > 9'(COPY_WIDTH));
         end else begin
           state_q <= PREPARE;
-          position_q <= position_q + {8'd0, count_q};
-          source_address_q <= source_address_q + {7'd0, count_q};
-          remain_q <= remain_q - {4'd0, count_q};
-          replicate_q <= 1'b0;
+          position_q <= position_q + 13'(count_q);
+          source_address_q <= source_address_q + 12'(count_q);
+          remain_q <= remain_q - 9'(count_q);
+          replicate_q <= replicate_q && !window_done(distance_q);
         end
       end else if (literal_take) begin
         position_q <= position_q + {10'd0, literal_bytes};
@@ -629,19 +660,24 @@ module bk_copy_engine
   // completed one or two cycles ago can only come from the context's newest
   // chunk and is already in the kept register, so only the third write-pipe
   // stage is searched.
-  row_t        bank_row;
-  row_t        fetched_row;
-  logic        hit_3;
-  row_t        fetched_q;
-  row_t        combiner_sample_q;
-  logic [3:0]  pattern [16];
-  logic [3:0]  select [16];
-  logic [3:0]  select_q [16];
-  logic [15:0] in_chunk;
-  logic [15:0] in_chunk_q;
-  logic [15:0] chunk_below_fill;
-  logic [15:0] below_fill_q;
-  logic [15:0] use_combiner_q;
+  row_t                    bank_row;
+  row_t                    fetched_row;
+  logic                    hit_3;
+  row_t                    fetched_q;
+  row_t                    combiner_sample_q;
+  logic                    repeating;
+  logic [3:0]              frame_shift;
+  logic [3:0]              frame_base;
+  logic [LANE_W-1:0]       pattern [COPY_WIDTH];
+  logic [LANE_W-1:0]       select [COPY_WIDTH];
+  logic [LANE_W-1:0]       select_q [COPY_WIDTH];
+  logic [COPY_WIDTH-1:0]   use_combiner;
+  logic [COPY_WIDTH-1:0]   use_combiner_q;
+  logic [15:0]             in_chunk;
+  logic [15:0]             in_chunk_q;
+  logic [15:0]             chunk_below_fill;
+  logic [15:0]             below_fill_q;
+  logic [COPY_WIDTH-1:0][7:0] merged;
 
   assign chunk_below_fill = (16'd1 << chunk_4_q.fill) - 16'd1;
   assign bank_row = chunk_4_q.ctx[2] ? side_rdata[1] : side_rdata[0];
@@ -657,17 +693,62 @@ module bk_copy_engine
     end
   end
 
-  // LANE SELECTS
-  for (genvar t = 0; t < 16; t++) begin : g_pattern
+  // SOURCE FRAME
+  // The frame is COPY_WIDTH row lanes starting at frame_base, and slot k
+  // holds the one that is congruent to k. A plain chunk takes its source
+  // segment. A short-distance chunk takes the bytes that start one distance
+  // before the fill, or COPY_WIDTH bytes before it when the bytes repeat,
+  // with lanes below the fill from the combiner.
+  assign repeating = (5'(chunk_4_q.distance) < 5'(COPY_WIDTH));
+  assign frame_shift = repeating ? 4'(COPY_WIDTH) : chunk_4_q.distance;
+  assign frame_base = chunk_4_q.fill - (chunk_4_q.replicate ? frame_shift : chunk_4_q.rotation);
+
+  for (genvar k = 0; k < COPY_WIDTH; k++) begin : g_slot
+    logic [3:0] part;
+    logic [3:0] lane;
+    logic [7:0] candidate [PARTS];
+
+    assign part = (frame_base >> LANE_W) + 4'(4'(k) < (frame_base & SLOT_MASK));
+    assign lane = 4'(part << LANE_W) | 4'(k);
+    assign use_combiner[k] = (lane < chunk_4_q.fill) && chunk_4_q.replicate;
+
+    assign candidate[0] = use_combiner_q[k] ? combiner_sample_q[k] : fetched_q[k];
+
+    // Parts above the first exist only below a full-row width.
+    for (genvar h = 1; h < PARTS; h++) begin : g_part
+      logic take_q;
+
+      always_ff @(posedge core_clk) begin
+        take_q <= ((part & 4'(PARTS - 1)) == 4'(h));
+      end
+
+      assign candidate[h] = take_q ? (use_combiner_q[k] ? combiner_sample_q[COPY_WIDTH * h + k] : fetched_q[COPY_WIDTH * h + k]) : candidate[h - 1];
+    end
+
+    assign merged[k] = candidate[PARTS - 1];
+  end
+
+  // SLOT SELECTS
+  // A chunk covers at most COPY_WIDTH consecutive lanes, which differ mod
+  // COPY_WIDTH, so one select per residue serves every destination lane.
+  for (genvar t = 0; t < COPY_WIDTH; t++) begin : g_pattern
     assign pattern[t] = repeat_index(t, chunk_4_q.distance);
   end
 
-  for (genvar j = 0; j < 16; j++) begin : g_select
+  for (genvar r = 0; r < COPY_WIDTH; r++) begin : g_select
+    logic [LANE_W-1:0] offset;
+    logic [LANE_W-1:0] short_select;
+
+    assign offset = LANE_W'(r) - chunk_4_q.fill[LANE_W-1:0];
+    assign short_select = repeating ? (chunk_4_q.fill[LANE_W-1:0] + pattern[offset]) : (LANE_W'(r) - chunk_4_q.distance[LANE_W-1:0]);
+    assign select[r] = chunk_4_q.replicate ? short_select : (LANE_W'(r) - chunk_4_q.rotation[LANE_W-1:0]);
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_in_chunk
     logic [3:0] offset;
 
     assign offset = 4'(j) - chunk_4_q.fill;
-    assign in_chunk[j] = ({1'b0, offset} < chunk_4_q.count);
-    assign select[j] = chunk_4_q.replicate ? (chunk_4_q.fill + pattern[offset]) : (4'(j) - chunk_4_q.rotation);
+    assign in_chunk[j] = (5'(offset) < 5'(chunk_4_q.count));
   end
 
   always_ff @(posedge core_clk) begin
@@ -680,16 +761,19 @@ module bk_copy_engine
     select_q <= select;
     in_chunk_q <= in_chunk;
     below_fill_q <= chunk_below_fill;
-    use_combiner_q <= chunk_below_fill & {16{chunk_4_q.replicate}};
+    use_combiner_q <= use_combiner;
   end
 
   // COMMIT
-  row_t merged;
-  row_t copied;
+  logic [COPY_WIDTH-1:0][7:0] copied_slot;
+  row_t                       copied;
+
+  for (genvar r = 0; r < COPY_WIDTH; r++) begin : g_commit_slot
+    assign copied_slot[r] = merged[select_q[r]];
+  end
 
   for (genvar j = 0; j < 16; j++) begin : g_commit_lane
-    assign merged[j] = use_combiner_q[j] ? combiner_sample_q[j] : fetched_q[j];
-    assign copied[j] = merged[select_q[j]];
+    assign copied[j] = copied_slot[j % COPY_WIDTH];
     assign combiner_new[j] = in_chunk_q[j] ? copied[j] : combiner_sample_q[j];
     assign commit_row[j] = below_fill_q[j] ? combiner_sample_q[j] : copied[j];
   end

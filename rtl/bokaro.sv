@@ -1,7 +1,9 @@
 // Bokaro-INFL top: eight-context DEFLATE decompression engine.
 module bokaro
   import bk_pkg::*;
-(
+#(
+  parameter int COPY_WIDTH = 16    // copy engine chunk, 8 or 16 bytes
+) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -305,7 +307,9 @@ module bokaro
   logic [127:0] cp_data;
   logic [15:0]  cp_keep;
 
-  bk_copy_engine u_copy (
+  bk_copy_engine #(
+    .COPY_WIDTH (COPY_WIDTH)
+  ) u_copy (
     .core_clk (core_clk),
     .rst      (core_flush),
     .scan_en  (scan_en),
