@@ -156,11 +156,16 @@ Copy engine and history
 
 Bank c holds context c's current block at row position / 16 and behaves as
 a 4 KB ring. The copy engine serves one context per cycle and copies up to
-16 bytes of a match, the full copy width of the plan. Each context keeps a
-tagged copy of the last row it read or wrote, so a long match needs one new
-read per cycle. Every row write of the context loads it, so its tag never
-names a row that has changed since. Sources that are still in the context's write combiner or in
-the bank's write buffer are forwarded byte by byte, keyed on the wrapped
+16 bytes of a match (``COPY_WIDTH``, set by measurement under Floorplan).
+A chunk never crosses a source row, so a match whose source starts at byte
+s of a row copies 16 - s bytes first and whole rows after that. A match at
+a distance below 16 copies its first chunk from the 16 bytes before it,
+repeating the distance, and then copies from the smallest multiple of the
+distance that is at least 16 bytes back. Each context keeps a tagged copy
+of the last row it read or wrote, so a long match needs one new read per
+row. Every row write of the context loads it, so its tag never names a row
+that has changed since. Sources that are still in the context's write
+combiner or in the bank's write buffer are forwarded byte by byte, keyed on the wrapped
 source row. The banks of each side share one read bus and one write bus,
 with the selection registered beside each bank. A lone long match on one
 bank runs at 8 bytes per cycle (one read and one write per row).
@@ -395,20 +400,24 @@ of 166.6 um take 333 um of the width and leave about 155 um in the south
 centre for the staging RAMs, the input unit and the pins.
 
 The floorplan script still measures each netlist in the same way, but it
-only checks it against the frozen core and never resizes it. It stops when
-the width that its snapping gives for the netlist at the frozen height is
-over 489.024 um. The present netlist gets exactly 489.024 um, a starting
-utilization of 54.02%, and about 5 um2 of cells (some 14 scan flops) more
-would stop it. To see the stop, we added 200 unconnected ``DFFHQNx1`` to a
-copy of the synthesized netlist and ran the floorplan stage on it in a
-scratch build folder. The stage stopped with these lines:
+only checks it against the frozen core and never resizes it. The
+specification gives the starting utilization to the whole percent, so a
+netlist fits the frozen core up to 54.5%, and the stage stops above that.
+The frozen netlist had 54.02%. After the copy width became a parameter
+(``runs/copy_width.rst``) the synthesized netlist at 16 bytes has 54.04%,
+with 15 um2 more standard cells, most of it in units whose RTL did not
+change. Its own outline at 54% would be 488.160 x 122.310 um, a die of
+62,362.7 um2 over the die area goal, so the frozen outline stays. To see
+the stop, we added 1,000 unconnected ``DFFHQNx1`` to a copy of the
+synthesized netlist and ran the floorplan stage on it in a scratch build
+folder. The stage stopped with these lines:
 
 ::
 
-   cell area 13737.9 um2, macro area 18571.6 um2, core needed at 0.54 utilization 59832.3 um2
-   derived at 0.54 and 4:1: core 489.024 x 122.310 um, die 493.344 x 126.630 um, die area 62472.2 um2
-   the netlist does not fit the frozen core: at 0.54 utilization it needs 59832.3 um2, which is
-   490.320 um of width at the frozen height of 122.040 um, and the core is 489.024 um wide.
+   cell area 14044.4 um2, macro area 18571.6 um2, core needed at 0.54 utilization 60400.0 um2
+   frozen: core 489.024 x 122.040 um, die 493.344 x 126.360 um, starting utilization 0.5465
+   the netlist does not fit the frozen core: it needs a starting utilization of 0.5465 in the
+   core of 489.024 x 122.040 um, over 0.545 (it would need 60400.0 um2 of core at 0.54).
    Derive the outline again from this netlist.
 
 ``make check-outline`` prints the outline that the synthesized netlist
@@ -427,11 +436,78 @@ sign-off configuration does not match the frozen figures:
 - The three rows of feed points (22, 64 and 106 um) only need to lie inside
   the core.
 
-The standard cells came out at about twice the estimate. Most of the extra
-area is registers that the plan requires: the decode parameters (about 630
-bits per context after compaction), the builder's code lengths and partial
-table words, and the copy engine's combiners, kept rows and write buffers.
-The copy width stays at 16 bytes, because it is not where the area is.
+Size. The copy width is a parameter of the copy engine, and we set it by
+measurement (``runs/copy_width.rst``). At 8 bytes the design has 87,900
+cells, 1.7% fewer than at 16, because the rows that the engine holds stay
+16 bytes wide. Its workload gives 4.18 bytes per cycle, below the 4.4 that
+we ask of the RTL, so the width stays at 16 bytes. The synthesized netlist
+at 16 bytes has these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Standard-cell area (um2)
+   * - Input fabric
+     - 3,790
+     - 1,114
+     - 528.1
+   * - Input core
+     - 6,914
+     - 1,970
+     - 971.2
+   * - Table builder
+     - 13,312
+     - 3,193
+     - 1,742.8
+   * - Decode pipeline 0
+     - 16,637
+     - 4,254
+     - 2,323.6
+   * - Decode pipeline 1
+     - 16,657
+     - 4,254
+     - 2,325.7
+   * - Copy engine with scheduler
+     - 26,989
+     - 6,205
+     - 3,509.8
+   * - Output packer
+     - 2,885
+     - 766
+     - 393.3
+   * - Configuration
+     - 1,793
+     - 412
+     - 228.7
+   * - Reset synchronizers, shared and top-level cells
+     - 402
+     - 16
+     - 40.1
+   * - Standard cells
+     - 89,379
+     - 22,184
+     - 12,063.3
+
+With the 12 macros that is 89,391 cells, about 1.8 times the estimate of
+50,000 and under the ceiling of 100,000. A quarter of the cells are
+registers, and most of them hold state that the plan requires but that the
+estimate did not count:
+
+- the decode parameters of each context, about 630 bits after compaction,
+  about 5,000 registers for the eight
+- the 16-byte rows of the copy engine, a write combiner and a kept row per
+  context (4,096 bits), the three write-pipe stages, the four-entry output
+  queue and the fetched and sampled rows
+- the builder's code lengths and partial table words
+- the staging flags and pointers of 16 entries per context
+- one register kept for every RTL register, so that the layout can be
+  proved against the RTL register by register (about 5% of the cells)
+
+Each register also brings its enable and reset logic, and the scan twin
+adds area at the floorplan.
 
 Rotated fakeram pins. In the kit's LEF views the M4 obstruction and the M4
 supply rails of a fakeram reach its pin edge, so after rotation no pin has

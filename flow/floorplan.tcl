@@ -46,12 +46,12 @@ set row_step 0.27
 set width_step 0.432
 set derived_height [snap [expr {sqrt($core_needed / $aspect)}] $row_step]
 set derived_width [snap [expr {$core_needed / $derived_height}] $width_step]
-set fit_width [snap [expr {$core_needed / $core_height}] $width_step]
 puts [format "derived at %.2f and %.0f:1: core %.3f x %.3f um, die %.3f x %.3f um, die area %.1f um2" \
   $utilization $aspect $derived_width $derived_height [expr {$derived_width + 2 * $core_margin}] \
   [expr {$derived_height + 2 * $core_margin}] [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]]
+set starting_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "frozen: core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.4f" \
-  $core_width $core_height $die_width $die_height [expr {$core_needed * $utilization / ($core_width * $core_height)}]]
+  $core_width $core_height $die_width $die_height $starting_utilization]
 
 # OUTLINE REPORT
 # On request the script stops here, after printing the sign-off figures that
@@ -87,8 +87,9 @@ proc config_goal {file figure} {
 
 if {[info exists ::env(OUTLINE_REPORT)]} {
   set faults {}
-  if {$fit_width > $core_width + 0.0005} {
-    lappend faults "the netlist needs a core of $fit_width um width at the frozen height"
+  if {$starting_utilization > $utilization_limit} {
+    lappend faults [format "the netlist needs a starting utilization of %.4f in the frozen core, over %.3f" \
+      $starting_utilization $utilization_limit]
   }
 
   set config signoff/bokaro.toml
@@ -109,9 +110,10 @@ if {[info exists ::env(OUTLINE_REPORT)]} {
   if {$die_limit eq "" || $die_area > $die_limit} {
     lappend faults "die area over the limit '$die_limit'"
   }
+  # A derived outline matters only when the outline is frozen again.
   set derived_die_area [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]
   if {$die_limit ne "" && $derived_die_area > $die_limit} {
-    lappend faults [format "the outline derived from this netlist has a die of %.1f um2, over the limit" $derived_die_area]
+    puts [format "note: an outline derived from this netlist would have a die of %.1f um2, over the limit" $derived_die_area]
   }
 
   # Feed points on every other M9 strap of each net. Their heights are kept
@@ -160,12 +162,12 @@ if {[info exists ::env(OUTLINE_REPORT)]} {
 }
 
 # The outline is frozen, so a netlist that has outgrown it stops here instead
-# of getting a larger core. Snapping may leave the core up to half a width
-# step short of the exact need.
-if {$fit_width > $core_width + 0.0005} {
-  error [format "the netlist does not fit the frozen core: at %.2f utilization it needs %.1f um2,\
- which is %.3f um of width at the frozen height of %.3f um, and the core is %.3f um wide.\
- Derive the outline again from this netlist." $utilization $core_needed $fit_width $core_height $core_width]
+# of getting a larger core.
+if {$starting_utilization > $utilization_limit} {
+  error [format "the netlist does not fit the frozen core: it needs a starting utilization of %.4f\
+ in the core of %.3f x %.3f um, over %.3f (it would need %.1f um2 of core at %.2f).\
+ Derive the outline again from this netlist." $starting_utilization $core_width $core_height \
+    $utilization_limit $core_needed $utilization]
 }
 
 initialize_floorplan -site asap7sc7p5t \

@@ -230,3 +230,75 @@ Not run
 - Synthesis more than once per width, so the run-to-run spread is only
   estimated from the unchanged units.
 - The scan shift simulation and the unknown-value check at 8 bytes.
+
+Choice
+------
+
+The width stays at 16 bytes. The 8-byte engine is nearer the estimate of
+50,000 cells, but only by 1,491 cells, and its workload gives 4.179 bytes
+per cycle, under the 4.4 that the plan asks of the RTL. At 8 the engine
+moves at most 8 bytes a cycle and one context at most one chunk in two
+cycles, and the workload's short matches, at any source lane, often take
+two chunks. The placement at 8 met timing, so throughput alone decided.
+
+The RTL at 16 is the parameterized one. Two of its terms are constant at
+16. Every distance below 16 repeats inside the chunk at 16, so the plain
+select of a short chunk (its branch for distances from 8 to 15) is never
+taken, and a short match always leaves the 16-byte window after its first
+chunk. Synthesis removes both at 16.
+
+The synthesized netlist at 16 needs a starting utilization of 54.04% in
+the frozen core, against 54.02% before the parameter. The plan (Floorplan,
+Outline) says why the outline stays.
+
+Review of the 8-byte engine
+---------------------------
+
+Before any decision, the 8-byte engine was reviewed from the requirements,
+the plan and a description of the engine, by working cases through it
+(length-258 matches at distances 1, 8, 9, 16 and 100, sources and fills at
+offsets 0, 3, 7, 8, 9, 13 and 15, bank slots with two chunks per row,
+forwarding at half-row offsets, the kept row, and the load on the engine).
+The review was of that description, not of the RTL. Its findings, and how
+they stand for the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Severity
+     - Case
+     - Outcome
+   * - The description gave three rules for the kept row that disagree
+       when one chunk both fetches and completes a row
+     - High
+     - Distance 16 from lane 8 with another row kept: the completed row
+       is needed two picks later, before it reaches the bank
+     - The RTL has the one rule that the review proposed: the tag takes
+       the completed row, otherwise the fetched row. The straddle cases of
+       ``copy_hazards`` hold these matches and pass at both widths.
+   * - The plan's 16-byte text suggested a chunk could take bytes from two
+       source rows
+     - Medium
+     - Length 7, distance 106, destination lane 9
+     - The plan now says that a chunk never crosses a source row.
+   * - PREPARE cycles were left out of the capacity estimate
+     - Medium
+     - Length 7 from source lane 3: 5 bytes, PREPARE, 2 bytes
+     - PREPARE holds only its own context. The measured 4.179 bytes per
+       cycle includes it.
+   * - A smaller netlist at 8 would leave the frozen core under 54%
+     - Medium
+     - About 60 um2 fewer cells
+     - Not adopted. The outline would have been derived again.
+   * - The freeze traces cannot hold an 8-byte engine
+     - Medium
+     - Length 9, distance 100, lane 7: the row leaves 3 cycles later
+     - Not adopted.
+   * - The source half of a chunk was described ambiguously
+     - Low
+     - Fill 0, distance 17
+     - The RTL takes the half from the source address.
+
+The review estimated the engine's load on the workload at 80% at 8 bytes
+against 46% at 16, and capacity of about 4.0 bytes of match a cycle at 8.
