@@ -560,3 +560,40 @@ The GDS is merged in KLayout from the routed DEF and the kit's cell GDS of
 the three flavours. The fakeram and fakeregfile macros have no GDS in the
 kit, so they stay empty cells under their own names and are checked as
 black boxes at their LEF pins.
+
+Distance-check ECO
+------------------
+
+The ECO revision ``bokaro_eco`` reports a match that reaches before the
+start of its 4 KB block as corrupt. A match of distance d loaded at output
+position p of its block (the bytes already output, below 4096 at any load)
+reaches back when d is greater than p. It copies nothing, the block ends
+with code 8 and output length p, and the records after it up to the block
+end are dropped. A block with such a match ends with code 8 whatever the
+decoder finds after it. A match that would also overflow ends the block
+with code 6, because the decoder stops before it pushes the match. Only the
+end of the 4 KB block clears the fault, since a DEFLATE block that is not
+final ends in a new header, not in an end record. Reset clears it too.
+
+The compare sits in the copy engine, at the load of a match record into
+its context's issue state, beside the subtraction that forms the source
+address. That keeps it out of the copy pick and off the issue stage, which
+is already the engine's critical path. A context that has a fault keeps
+its fault flag until the block end and takes every record as a match that
+it drops, so no chunk of the block issues after the fault. The completion
+record takes code 8 from the flag of the context that sends it.
+
+The change is made on the routed base database (``eco/``), with the
+requirements' frozen rules:
+
+- at most 400 instances added or moved; macros, pins, power grid and clock
+  tree unchanged
+- new flops on existing clock leaves and scan chains
+
+The floorplan places a block of spare cells for this beside the copy
+engine's issue state and picker: 8 each of NAND2, NOR2 and INV, 4 each of
+AOI22, OAI22, XOR2, AND2 and OR2, and 8 scan flops already on the core
+clock tree and in a scan chain, their inputs tied low. The new flags take
+the spare flops, so the tree and chain lengths stay as they are. The
+requirements estimate the change at under 150 gates and a few flops. The
+per-context compare and its alternatives are recorded in ``runs/eco.rst``.
