@@ -268,21 +268,30 @@ trace-compare:
 # CI
 # The flow goes through detailed placement, so that the checks, the proof and
 # the early sign-off see the legal, stitched netlist. Each step below counts
-# once in the summary.
-CI_STEPS := ci-bench ci-trace ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan
+# once in the summary. The bench step, mutants included, runs beside the
+# others, because it needs none of their results and takes as long as all of
+# them together.
+CI_STEPS := ci-trace ci-flow ci-constraints ci-pin-access ci-equivalence ci-early ci-floorplan
+CI_BENCH_LOG := $(BUILD)/ci_bench.log
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD); rm -f $(CI_BENCH_LOG).status; \
+	( $(MAKE) --no-print-directory ci-bench > $(CI_BENCH_LOG) 2>&1; echo $$? > $(CI_BENCH_LOG).status ) & \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
+	wait; \
+	echo "== ci-bench"; cat $(CI_BENCH_LOG); \
+	if [ "$$(cat $(CI_BENCH_LOG).status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "== ci-bench passed"; \
+	else failed=$$((failed + 1)); echo "== ci-bench FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 ci-bench:
-	signoff run signoff/bokaro.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/bokaro.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
 
 ci-trace: trace-compare
 
