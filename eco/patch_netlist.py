@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import heapq
 import re
 import subprocess
 import sys
@@ -518,6 +519,9 @@ class Patch:
         self.registers = {}          # new register key to its instance
         self.readers = defaultdict(set)
         self.zero = np.zeros(WORDS, np.uint64)
+        self.ones = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
+        self.stale = set()
+        self.sink_of = {}
         self.seed = None
         self.prover = None
         self.unproved = 0
@@ -548,6 +552,9 @@ class Patch:
         self.readers[previous].discard((instance, pin))
         self.readers[net].add((instance, pin))
         self.netlist.pins[instance][pin] = net
+        if instance not in self.added and (instance, pin) not in self.sink_of \
+                and not set(self.outputs(instance)) <= self.stale:
+            self.stale |= self.forward_nets({instance})
 
     def direction(self, master, pin):
         cell = self.library.get(master)
@@ -587,6 +594,18 @@ class Patch:
         self.signatures = self.base.simulate(randoms, self.functions)
         self.table = signature_table(self.base, self.signatures)
         self.mapped = {}
+        self.stale = set()
+        self.gate_readers = defaultdict(list)
+        for index, gate in enumerate(self.base.ordered):
+            for net in gate_inputs(self.base, gate):
+                self.gate_readers[net].append(index)
+        self.gate_index = {}
+        for index, gate in enumerate(self.base.ordered):
+            for net in self.base.gate_outputs(gate):
+                self.gate_index[net] = index
+        self.sink_readers = defaultdict(list)
+        for key, net in self.base.sinks.items():
+            self.sink_readers[net].append(key)
         if self.prover is not None:
             self.prover.close()
         self.prover = Prover(self.library)
@@ -653,8 +672,8 @@ class Patch:
         return result
 
     def mend(self, candidate):
-        """Gives the changed view of a base net to its readers. A register's own
-        hold path keeps the register's output."""
+        """Gives the changed view of a base net to those readers that need it. A
+        register's own hold path keeps the register's output."""
         revised_net, base_net, inverted = candidate
         driver = self.base.driver.get(base_net)
         while driver is not None and self.transparent(driver[0]):
@@ -663,20 +682,122 @@ class Patch:
             inverted = inverted != (kind == "inverter")
             driver = self.base.driver.get(base_net)
         if driver is None:
-            return 0
+            return 0, 0
         register = None
         if SEQUENTIAL.match(self.netlist.cells[driver[0]]):
             register = self.sink_of.get((driver[0], "D"))
+
+        # Readers that need the view
+        # A revised net can equal a base net only while the new registers are
+        # zero (a reset merged with the fault term, say). Where giving every
+        # reader the view sets some sink further from the revised netlist, each
+        # reader is judged alone, and keeps the base net if it loses more
+        # patterns than it gains. A sink set wrong by a reader that moves anyway
+        # differs afterwards, so its cone is copied.
+        view = self.revised_signatures[revised_net]
+        view = ~view if inverted else view
+        leaves = [(instance, pin, flipped) for instance, pin, flipped in self.leaves(base_net)
+                  if register is None or not self.reaches_only(instance, register)]
+        override = {(instance, pin): ~view if flipped else view for instance, pin, flipped in leaves}
+        chosen = leaves
+        if self.effect(override)[1]:
+            chosen = []
+            for instance, pin, flipped in leaves:
+                improved, broken = self.effect({(instance, pin): override[(instance, pin)]})
+                if sum(bits for _, bits in broken) <= sum(bits for _, bits in improved):
+                    chosen.append((instance, pin, flipped))
+        kept = len(leaves) - len(chosen)
+        if not chosen:
+            return 0, kept
+
+        # The new view must not read what its own readers drive
+        self.stale |= self.forward_nets({instance for instance, _, _ in chosen})
         replacement = self.base_net(revised_net)
         if inverted:
             replacement = self.inverter(replacement)
-        moved = 0
-        for instance, pin, flipped in self.leaves(base_net):
-            if register is not None and self.reaches_only(instance, register):
-                continue
+        for instance, pin, flipped in chosen:
             self.move(instance, pin, self.inverter(replacement) if flipped else replacement)
-            moved += 1
-        return moved
+        return len(chosen), kept
+
+    def effect(self, override):
+        """Sinks that would come nearer the revised netlist, and those that would
+        move away from it, if the pins read the given signatures, with the
+        patterns gained or lost at each."""
+        improved = []
+        broken = []
+        changed = {}
+        pending = []
+        for (instance, pin), signature in override.items():
+            key = self.sink_of.get((instance, pin))
+            if key is not None:
+                self.judge(key, signature, improved, broken)
+                continue
+            master = self.netlist.cells[instance]
+            for output_pin, net in self.netlist.pins[instance].items():
+                if self.direction(master, output_pin) == "output" and net in self.gate_index:
+                    heapq.heappush(pending, self.gate_index[net])
+        done = set()
+        while pending:
+            index = heapq.heappop(pending)
+            if index in done:
+                continue
+            done.add(index)
+            gate = self.base.ordered[index]
+            value = self.evaluate(gate, changed, override)
+            output = self.base.gate_outputs(gate)[0]
+            if np.array_equal(value, self.signatures.get(output, self.zero)):
+                continue
+            changed[output] = value
+            for key in self.sink_readers.get(output, ()):
+                self.judge(key, value, improved, broken)
+            for follower in self.gate_readers.get(output, ()):
+                heapq.heappush(pending, follower)
+        return improved, broken
+
+    def judge(self, key, signature, improved, broken):
+        if key not in self.revised.sinks:
+            return
+        revised = self.revised_signatures.get(self.revised.sinks[key], self.zero)
+        after = int(np.unpackbits((signature ^ revised).view(np.uint8)).sum())
+        before = self.mismatch.get(key, 0)
+        if after < before:
+            improved.append((key, before - after))
+        elif after > before:
+            broken.append((key, after - before))
+
+    def evaluate(self, gate, changed, override):
+        if gate[0] == "=":
+            return changed.get(gate[2], self.signatures.get(gate[2], self.zero))
+        name, pin, function, inputs = gate
+        pins = self.netlist.pins[name]
+        arguments = []
+        for input_pin in inputs:
+            if (name, input_pin) in override:
+                arguments.append(override[(name, input_pin)])
+                continue
+            net = pins.get(input_pin)
+            arguments.append(changed.get(net, self.signatures.get(net, self.zero)))
+        return self.functions[(self.netlist.cells[name], pin)](self.ones, self.zero, *arguments)
+
+    def forward_nets(self, instances):
+        """Nets that the outputs of the instances reach through gates, in the patched netlist."""
+        nets = set()
+        stack = list(instances)
+        seen = set()
+        while stack:
+            instance = stack.pop()
+            if instance in seen:
+                continue
+            seen.add(instance)
+            master = self.netlist.cells.get(instance)
+            if master is None or master not in self.library or SEQUENTIAL.match(master) or CLOCK_GATE.match(master):
+                continue
+            for pin, net in self.netlist.pins[instance].items():
+                if self.direction(master, pin) != "output" or net in nets:
+                    continue
+                nets.add(net)
+                stack += [reader for reader, _ in self.readers.get(net, ())]
+        return nets
 
     def reaches_only(self, instance, key):
         """True where everything that the instance drives ends at the one sink."""
@@ -735,14 +856,14 @@ class Patch:
                 result.append((instance, pin, flipped))
         return result
 
-    def lookup(self, signature):
-        """A base net with this signature or its complement, as (net, inverted)."""
-        key = digest(signature)
-        if key in self.table:
-            return self.table[key], False
-        key = digest(complement(signature))
-        if key in self.table:
-            return self.table[key], True
+    def lookup(self, signature, fresh=False):
+        """A base net with this signature or its complement, as (net, inverted). With
+        fresh, nets downstream of pins moved since the last simulation are passed
+        over, since they no longer compute their signature."""
+        for key, inverted in ((digest(signature), False), (digest(complement(signature)), True)):
+            for net in self.table.get(key, ()):
+                if not fresh or net not in self.stale:
+                    return net, inverted
         return None
 
     def revised_cone(self, nets):
@@ -795,12 +916,12 @@ class Patch:
 
     def base_net(self, net):
         """A net of the patched base that computes the revised net, copying gates where none does."""
-        if net in self.mapped:
+        if net in self.mapped and self.mapped[net] not in self.stale:
             return self.mapped[net]
         if net in ("1'b0", "1'b1"):
             return net
         signature = self.revised_signatures.get(net)
-        found = None if signature is None or constant(signature) else self.lookup(signature)
+        found = None if signature is None or constant(signature) else self.lookup(signature, fresh=True)
         if found is not None and self.prover.equal(self.revised, net, self.base, found[0], found[1]):
             base_net, inverted = found
             self.mapped[net] = self.inverter(base_net) if inverted else base_net
@@ -887,6 +1008,13 @@ class Patch:
         return sorted(dead)
 
 
+def gate_inputs(design, gate):
+    if gate[0] == "=":
+        return [gate[2]]
+    pins = design.netlist.pins[gate[0]]
+    return [pins.get(pin) for pin in gate[3]]
+
+
 def forward_sinks(design, nets):
     """Sink keys whose cone holds any of the nets."""
     marked = set(nets)
@@ -912,13 +1040,13 @@ def signature_table(design, signatures):
         level = 1 + max((depth.get(net, 0) for net in inputs if net), default=0)
         for net in design.gate_outputs(gate):
             depth[net] = level
-    table = {}
+    table = defaultdict(list)
     for net, signature in signatures.items():
         if net.startswith("1'b") or constant(signature):
             continue
-        key = digest(signature)
-        if key not in table or depth.get(net, 0) < depth.get(table[key], 0):
-            table[key] = net
+        table[digest(signature)].append(net)
+    for nets in table.values():
+        nets.sort(key=lambda net: depth.get(net, 0))
     return table
 
 
@@ -976,10 +1104,13 @@ def main():
     for _ in range(8):
         mended = 0
         for candidate in patch.candidates(changed):
-            count = patch.mend(candidate)
+            count, kept = patch.mend(candidate)
             if count:
-                print(f"  gave {count} readers of {candidate[1]} its revised view")
+                print(f"  gave {count} readers of {candidate[1]} its revised view"
+                      + (f", {kept} kept the base view" if kept else ""))
                 mended += 1
+            elif kept:
+                print(f"  kept {candidate[1]}: none of its {kept} readers gains from the revised view")
         if not mended:
             break
         changed = patch.simulate(1)
