@@ -11,23 +11,216 @@ script, and the ECO stage copies the difference into
 RTL change
 ----------
 
-Each context of the copy engine compares the head match's 13-bit distance
-with its output position when the match loads. A match that reaches back
-does not start, and sets the context's ``fault_q``. While it is set,
-literals are taken for matches, so that the idle context pops every record
-through the load term until the block end, and the block end pushes code 8
-with the position of the failing match as the length. We compare per context
-because the four contexts of a side can load in the same cycle, and a shared
-compare would need a selector of 25 bits per side, which costs more gates
-than the compare itself.
+Each context of the copy engine already forms its source address at match
+load (``position_q[11:0] - load_distance``). The revision takes the fault
+from the borrow of that subtraction. Records carry the distance modulo 4096
+in ``data[11:0]`` and a flag for 4096 and above in bit 12, so a match
+reaches back when:
 
-On the current base the copy's synthesis has 88,958 cells and 22,192
-registers, against 88,874 and 22,184 for the base. On the earlier base they
-were 89,229 and 22,174, against 88,743 and 22,166. Synthesis rebuilds the
-whole netlist, so the difference is not the size of the change.
+- the flag is set
+- the subtraction borrows, for a distance that is not a short one
+- the subtraction borrows and the low five bits of the position are below
+  the distance, for a short distance (1 to 15), whose ``load_distance`` is
+  its repeat step of 16 to 30
+
+A match is never loaded at position 4096, because the decoder ends such a
+block with code 6 first, so the low 12 bits hold the whole position. The
+fault is taken into the context's ``fault_q`` at load, and ``PREPARE`` then
+goes back to ``IDLE`` instead of ``READY``, so no chunk of the failing match
+is granted and the compare stays off ``state_q``. While ``fault_q`` is set,
+literals are taken for matches, so the idle context pops every record
+through the load term, one every two cycles, until the block end. The block
+end pushes code 8 with the position of the failing match as the length.
+
+``fault_q`` is cleared by the copy engine's reset and by the end record that
+completes the block, which are the two events that set ``position_q`` to 0.
+The decoder pushes an end record only for the final DEFLATE block of a
+packet, so a fault in an earlier DEFLATE block holds to the packet's end.
+The interface states both rules, and that the completion carries code 8
+whatever error the decoder finds after the failing match. The ``ring`` run
+has a case for each: a reach in the first of two DEFLATE blocks (contexts 1
+and 6), and a later overflow in a block that has already reached back.
+
+The head kind view (``kind[0] = rec[43] || (fault_q && !rec[44])``) adds one
+gate between the symbol queue head and the load and literal decision, so the
+queue heads lose slack (below).
+
+Attempt 2 on the copy-width base
+--------------------------------
+
+The base was synthesized and routed again after the copy width became a
+parameter of the copy engine (16 bytes, 89,391 cells and 22,184 registers
+in synthesis). The patched copy synthesizes to 89,539 cells and 22,192
+registers. We ran the patch script and the ECO stage by hand on the new
+routed base, with the same commands as ``make eco`` and 4 threads, in a
+scratch folder of our own.
+
+Patch script
+~~~~~~~~~~~~
+
+On this base the script as it stood failed on attempt 2 with a loop, as it
+had on the earlier base:
+
+::
+
+   4687 sinks differ
+     gave 4 readers of _028935_ its revised view
+   ...
+   copying the cones of 84 sinks: reg:u_copy.g_ctx[0].count_q[0] ...
+   RuntimeError: 49 gates sit on a combinational loop
+
+There were two faults:
+
+- A mend gave the revised view to every reader of the base net, also to
+  readers whose sinks already agree with the revised netlist. On the earlier
+  base that was the reset net of 145 readers, whose revised counterpart
+  carries the fault term and equals it only while the new registers are 0.
+- A mend builds its new view from base nets found by signature, and the
+  script took such a net even where it lies downstream of the readers that
+  the mend then moves, or of pins moved earlier in the same round, whose
+  signature is stale. Moving the readers then closed a loop.
+
+Fix. Before a mend moves its readers, the script simulates the effect of the
+move on every sink that the readers reach. Where all readers together set no
+sink further from the revised netlist, they all move, as before. Otherwise
+each reader is judged alone and keeps the base net if it loses more patterns
+than it gains. A sink that still differs afterwards gets its cone copied.
+Nets downstream of moved pins, or of the readers about to move, are marked
+stale until the next simulation, and neither a signature match nor an
+earlier copy may use them. The proof of every reached sink, the check on
+four seeds and the exit status on a failed proof are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch script run (current base)
+     - Before the fix
+     - After the fix
+   * - Attempt 1, gates and registers
+     - 250, 8
+     - 249, 8
+   * - Attempt 1, base pins moved
+     - 88
+     - 82
+   * - Attempt 2, mends, readers left on the base net
+     - 18, 0
+     - 17, 10
+   * - Attempt 2, sinks copied
+     - 84, then a loop of 49 gates
+     - 48
+   * - Attempt 2, gates and registers
+     - none
+     - 230, 8
+   * - Attempt 2, base pins moved, base gates left without readers
+     -
+     - 80, 56
+
+Every one of the 4,777 sinks that the attempt 2 edits or the new registers
+reach was proved, one signature match failed its proof and was copied, and
+no sink differed on the four check seeds. Of the 230 gates, 70 are
+inverters and 8 full adders, and the rest are AOI, OAI, AND and NAND cells.
+To see
+the exit status work, we ran the script once on the same netlists with the
+proof of every ``fault_q`` sink forced to fail. It copied their cones four
+times, still reported them, and exited with status 1:
+
+::
+
+   proof of the 4777 sinks that the edits or the new registers reach: 8 differ reg:u_copy.g_ctx[0].fault_q ...
+
+Layout
+~~~~~~
+
+The ECO stage placed the patch with 16 spares taken (8 flops for
+``fault_q`` and 8 gates) and no base cell moved or resized. Before repair
+the patch missed by 332.7 ps at an output entry's data register, with 2,619
+endpoints failing, against 156.5 ps and 1,282 endpoints for attempt 1.
+Repair added 21 buffers for slew and 182 for setup, removed 17, and sized
+508 of the new cells. The router rerouted 819 nets and ended with 0
+violations.
+
+::
+
+   instances added: 399, moved: 0, resized: 0, spares taken: 16
+   nets rerouted: 819
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, router's extraction)
+     - Base
+     - Attempt 1
+     - Attempt 2
+   * - Worst setup slack, core_clk
+     - +99.4 ps
+     - +36.8 ps
+     - +34.8 ps
+   * - Worst hold slack (FF)
+     - +7.9 ps
+     - +7.9 ps
+     - +7.9 ps
+   * - Issue state registers (``state_q``)
+     - +383.9 ps
+     - +88.2 ps
+     - +200.4 ps
+   * - Copy pick registers
+     - +234.9 ps
+     - +181.0 ps
+     - +210.4 ps
+   * - Symbol queue heads
+     - +182.8 ps
+     - +108.8 ps
+     - +73.5 ps
+   * - ``fault_q``
+     -
+     - +71.1 ps
+     - +43.3 ps
+   * - Instances added, moved (ECO stage)
+     -
+     - 321, 0
+     - 399, 0
+
+The issue state keeps 112 ps more slack than with attempt 1, because
+the compare no longer feeds ``state_q``. The head kind view costs the queue
+heads 109 ps. The patch has 19 fewer gates than attempt 1, but repair needs
+more buffers for it, so it adds 78 more instances.
+
+The frozen check, ``signoff run signoff/bokaro_eco.toml --only frozen`` in
+the patched copy with this layout, passed:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 353 s
+   frozen: cells_added 407, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 901
+
+Its 407 added cells are the stage's 399 and the 8 spare flops renamed in
+place to ``fault_q``. Counted as the stage counts them, attempt 2 leaves one
+instance of the 400 that the requirements allow, against 79 for attempt 1.
+Counted with the renamed flops, as this record did for attempt 1 on the
+earlier base, it is 7 over.
+
+Bench and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch applies to the current main without fuzz, and
+``gen_cases.py --check`` passes in the patched copy. There,
+``signoff run signoff/bokaro_eco.toml --only design,bench`` passed (14 of 14
+design and 16 of 16 bench items, 4.57 output bytes per cycle on the
+workload).
+
+Not run on attempt 2: the rest of the revision's sign-off (equivalence,
+gate-level simulation, slack and electrical with sign-off's extraction,
+DRC, LVS and the others), the scan shift and four-state checks on the ECO
+netlist, and the port trace comparison. The copy was synthesized with 4
+threads and ``make eco`` synthesizes it with 8, which was not tried, so the
+patch that ``make eco`` builds may differ from the one above.
 
 Build on the signed-off base
 ----------------------------
+
+This part and those below are of attempt 1 on the bases before the copy
+width became a parameter.
+
 
 The base was routed once more after the macro clock fix, which changed only
 the tree step and the stages after it, and signed off
@@ -153,28 +346,13 @@ the frozen check found unchanged.
 Smaller compare, attempts 2 and 3
 ---------------------------------
 
-The shipped patch (attempt 1) compares each context's 13-bit distance with
-its position in a ripple of its own, which takes 206 of its 310 gates. We
-tried to take the compare from arithmetic that the base already has.
-
-Attempt 2 takes it from the subtraction that forms each context's source
-address at match load (``position_q[11:0] - load_distance``). Records carry
-the distance modulo 4096 in ``data[11:0]`` and a flag for 4096 and above in
-bit 12. The fault is:
-
-- the flag, for every distance of 4096 and above
-- the borrow of the subtraction, for a distance that is not a short one
-- for a short distance (1 to 15), whose ``load_distance`` is the repeat step
-  of 16 to 30, the borrow only says that the position is below 32, so the
-  low five bits of the position are compared with the distance there
-
-A match is never loaded at position 4096, because the decoder ends such a
-block with code 6 first, so the low 12 bits hold the whole position. The
-fault is taken into ``fault_q`` at load, and ``PREPARE`` then goes back to
-``IDLE`` instead of ``READY``, so that the compare stays off ``state_q``.
-The head kind view, the record drop up to the block end and the code
-override are those of attempt 1. Records after a fault are dropped at one
-every two cycles instead of one a cycle.
+Attempt 1 compared each context's 13-bit distance with its position in a
+ripple of its own, which took 206 of its 310 gates on the earlier base, and
+held the fault in ``state_q`` at load. Attempt 2, described under ``RTL
+change``, takes the compare from the source address subtraction that the
+base already has. Its head kind view, record drop up to the block end and
+code override are those of attempt 1, and records after a fault are dropped
+at one every two cycles instead of one a cycle.
 
 Attempt 3 would make one compare after the copy pick, on the granted chunk.
 A granted chunk has already booked its bank read and write slot and entered
@@ -185,8 +363,8 @@ In attempt 1 each context's compare and flag take 23 to 30 gates, about
 what one shared 12-bit compare costs before its kill, so attempt 3 cannot
 come out smaller than the borrow term of attempt 2. We did not build it.
 
-What was run
-~~~~~~~~~~~~
+First trials of attempt 2, on the earlier base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The bench, ``signoff run signoff/bokaro_eco.toml --only design,bench`` in
   the patched copy, passed on the first three forms of attempt 2 below
@@ -233,30 +411,30 @@ of cones are left to copy, and a copy can take a base net that the edits
 already reach, which closes a loop. A trial that kept only mends whose
 readers all lead to a differing sink refused the reset net, but also the
 head kind views, and left 3,216 sinks and a loop of 1 gate. That change is
-not kept. A mend should instead be proved against every reader that it
-moves, which was not tried.
+not kept. The fix that was kept is described under ``Attempt 2 on the
+copy-width base``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Attempt
+   * - Attempt (current base)
      - Gates
      - Flops
      - Instances added, moved
      - Issue state slack, base to ECO
      - Worst setup slack, base to ECO
    * - 1, compare per context (ripple)
-     - 310
+     - 249
      - 8
-     - 353, 0
-     - +455.0 to +101.1 ps
-     - +104.4 to +29.8 ps (router), +116.4 to +57.1 ps (sign-off)
+     - 321, 0
+     - +383.9 to +88.2 ps
+     - +99.4 to +36.8 ps
    * - 2, borrow of the source address subtraction
-     - not found, patch failed
+     - 230
      - 8
-     - not laid out
-     - not run
-     - not run
+     - 399, 0
+     - +383.9 to +200.4 ps
+     - +99.4 to +34.8 ps
    * - 3, one compare after the copy pick
      - not built
      -
@@ -264,11 +442,15 @@ moves, which was not tried.
      -
      -
 
-Attempt 1 ships unchanged in ``eco/distance_check.patch``, with its whole
-sign-off (SIGNOFF PASS) as recorded above, and it stays 160 gates over the
-150 that the requirements estimate. Attempt 2 stays untried in layout until
-the patch script keeps a mend off readers that the change does not reach and
-keeps a copied cone off base nets that the edits reach.
+Attempt 1's layout figures are from its ECO stage with the patch of the
+script before the fix (250 gates).
+
+Attempt 2 ships in ``eco/distance_check.patch``, since it has 19 fewer gates
+than attempt 1 and keeps 112 ps more slack at the issue state. It stays 80
+gates over the 150 that the requirements estimate, because the flag, the
+short-distance compare, the fault flag, the ``PREPARE`` exit and the head
+kind view are made in each of the eight contexts. Its instance count has no
+margin left, as described under ``Layout``.
 
 Rebuild after the second review
 -------------------------------
