@@ -8,11 +8,58 @@ the repository in ``build/eco/src``, the copy is synthesized with the base's
 script, and the ECO stage copies the difference into
 ``build/pnr/6_final.odb``.
 
-RTL change
-----------
+Attempts and the shipped patch
+------------------------------
+
+Three compares were tried on the base with the parameterized copy engine.
+Gates and flops are those of the patch script, instances those of the ECO
+stage and of sign-off's frozen check, which also counts the 8 spare flops
+that are renamed in place to ``fault_q``. Slacks are the router's, at SS,
+after the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Gates, flops
+     - Instances added (stage, frozen check), moved
+     - ``state_q`` slack, base +383.9 ps
+     - Worst setup slack, base +99.4 ps
+   * - 1, ripple compare in each context
+     - 249, 8
+     - 321, 329, 0
+     - +88.2 ps
+     - +36.8 ps
+   * - 2, borrow of each context's source address subtraction
+     - 230, 8
+     - 399, 407, 0
+     - +200.4 ps
+     - +34.8 ps
+   * - 3, one compare after the copy pick
+     - not built
+     -
+     -
+     -
+
+Attempt 1 ships. Attempt 2 has 19 fewer gates, but repair needs 78 more
+instances for it, and by the frozen check's count it adds 407 instances,
+over the 400 that the requirements allow. The shipped patch holds attempt
+1's RTL with the interface text and cases written for attempt 2, whose
+behaviour is the same. It passed the revision's bench (``signoff run
+signoff/bokaro_eco.toml --only design,bench``, 16 of 16 items, 4.57 bytes per
+cycle). Attempt 3 was not built, for the reason given under "Smaller
+compare, attempts 2 and 3". Every attempt misses the estimate of under 150
+gates, so ``eco_gates`` stays in ``signoff/pending``.
+
+Attempt 1's figures on this base come from ``make eco`` with 8 threads
+(250 gates with the patch script before its fix below, 249 after it). Its
+whole sign-off is part of the release run (``runs/release.rst``).
+
+Attempt 2: compare from the subtraction
+---------------------------------------
 
 Each context of the copy engine already forms its source address at match
-load (``position_q[11:0] - load_distance``). The revision takes the fault
+load (``position_q[11:0] - load_distance``). Attempt 2 takes the fault
 from the borrow of that subtraction. Records carry the distance modulo 4096
 in ``data[11:0]`` and a flag for 4096 and above in bit 12, so a match
 reaches back when:
@@ -46,7 +93,7 @@ gate between the symbol queue head and the load and literal decision, so the
 queue heads lose slack (below).
 
 Attempt 2 on the copy-width base
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The base was synthesized and routed again after the copy width became a
 parameter of the copy engine (16 bytes, 89,391 cells and 22,184 registers
