@@ -194,3 +194,73 @@ for the RTL, which already avoided them; their tests stay in
        flag for 4096 and above (R6).
      - ``ring`` (position 100 at distances from 4095 to 32768, fixed and
        dynamic codes)
+
+The distance-check ECO was reviewed in the same way, from the requirements
+and a description of the borrow form of its compare. Its findings are E1 to
+E7. A review of an 8-byte copy engine, which was measured and not adopted,
+is kept with the measurement (``runs/copy_width.rst``). Its one finding
+that holds at 16 bytes, on the plan's wording, is R19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The plan let a 16-byte chunk take bytes from two source rows, the
+       kept row and one new read. Length 7 at distance 106 to lane 9 would
+       then take one chunk, where the engine takes two (1 byte, then 6).
+     - Medium
+     - The plan says that a chunk never crosses a source row and how a
+       short distance is copied.
+     - ``copy_hazards`` straddle cases (every distance of 1, 7, 8, 9, 15,
+       16, 17 and 100 at all 16 destination offsets)
+   * - E1
+     - A fault flag cleared only by the block end would survive a core
+       reset and fail the next block.
+     - High
+     - None needed. The flag is cleared by the copy engine's reset as well.
+     - ``core_reset`` and the four-state check on the revision
+   * - E2
+     - If the end of a DEFLATE block that is not final cleared the flag, a
+       reach in the first of two DEFLATE blocks would be lost.
+     - High
+     - None needed. Only the end of the 4 KB block gives an end record.
+       The interface says so.
+     - ``ring`` (a reach in the first of two DEFLATE blocks)
+   * - E3
+     - The description gave no gate count against the estimate of under
+       150 gates.
+     - High
+     - Three attempts were measured (``runs/eco.rst``). All miss 150.
+     - ``eco_gates`` in ``signoff/pending``
+   * - E4
+     - The plan named no spare cells, so new flops had no place on the
+       clock tree and the scan chains.
+     - Medium
+     - The plan's ECO section lists the spare cells that the floorplan
+       places, flops included.
+     - Sign-off's frozen check of the revision
+   * - E5
+     - The head kind view adds a gate between the queue head and the load
+       decision.
+     - Low
+     - Stated, with the queue heads' slack before and after.
+     - ``runs/eco.rst``
+   * - E6
+     - The description did not say which code wins when an overflow
+       follows a fault.
+     - Low
+     - The interface states one rule: a block with a fault completes with
+       code 8.
+     - ``ring`` (a later overflow in a block that has reached back)
+   * - E7
+     - The plan had no ECO section for a testbench to check code 8 against.
+     - Medium
+     - The plan has an ECO section, and the revision's interface gives
+       code 8.
+     - The revision's bench
