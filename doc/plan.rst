@@ -134,8 +134,8 @@ and setup come out of stages 1 and 4. The tables lie 167 um along the south
 edge, so stage 4's address wires and stage 1's read data cross up to 167 um
 of the macro edge. No placement constraint holds the stage registers along
 that edge. The placer puts both pipelines' stage registers in the centre of
-the die, so stage 4 of pipeline 0 drives its address about 256 um to table
-0, which is still the loop's worst path at placement (``runs/loops.rst``).
+the die, so stage 4 drives its address up to about 345 um to its table
+(``runs/loops.rst``).
 
 Scheduler
 ---------

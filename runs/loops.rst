@@ -165,43 +165,43 @@ count and the distance between start and end pin.
      - Worst path at sign-off
      - Slack (ps)
    * - 1 Read
-     - ``read_slot[1]`` to ``symbol_stored_more``, pipeline 0, 23 cells,
+     - ``read_slot[1]`` to ``symbol_stored_more``, pipeline 1, 22 cells,
        30 um
-     - +185.6
-     - ``read_slot[1]`` to ``symbol_stream[46]``, pipeline 0, 16 cells,
-       11 um
-     - +157.2
+     - +149.9
+     - ``read_slot[0]`` to ``symbol_stream[46]``, pipeline 0, 19 cells,
+       44 um
+     - +160.3
    * - 1 Read, from the RAM
-     - ``u_table.u_ram`` to ``symbol_length_extra[0]``, pipeline 1,
-       9 cells, 95 um
-     - +272.6
+     - ``u_table.u_ram`` to ``symbol_length_extra[1]``, pipeline 0,
+       10 cells, 200 um
+     - +264.1
      - the same path
-     - +306.6
+     - +265.7
    * - 2 Symbol
-     - ``symbol_stream[4]`` to ``distance_index[1]``, pipeline 0,
-       16 cells, 145 um
-     - +170.4
-     - ``symbol_stream[12]`` to ``distance_index[1]``, pipeline 1,
-       18 cells, 176 um
-     - +171.8
+     - ``symbol_length_extra[2]`` to ``distance_index[4]``, pipeline 0,
+       23 cells, 102 um
+     - +116.4
+     - ``symbol_stream[14]`` to ``distance_index[0]``, pipeline 1,
+       23 cells, 69 um
+     - +187.7
    * - 3 Distance
-     - ``distance_found`` to ``next_look[1]``, pipeline 0, 21 cells, 37 um
-     - +139.9
-     - ``distance_slot[1]`` to ``next_look[1]``, pipeline 0, 22 cells,
-       86 um
-     - +193.9
+     - ``distance_code_length[1]`` to ``next_info[0]``, pipeline 1,
+       18 cells, 66 um
+     - +179.1
+     - ``distance_code_length[1]`` to ``next_data[0]``, pipeline 1,
+       17 cells, 68 um
+     - +149.5
    * - 4 Next
-     - ``next_look[12]`` to ``u_table.u_ram/addr_in[6]``, pipeline 0,
-       17 cells, 256 um
-     - +106.6
-     - ``next_slot[0]`` to ``window[2]``, pipeline 0, 25 cells, 7 um
-     - +149.3
+     - ``next_slot[1]`` to ``window[387]``, pipeline 0, 20 cells, 48 um
+     - +120.1
+     - ``next_slot[1]`` to ``count[23]``, pipeline 1, 27 cells, 14 um
+     - +141.9
    * - 4 Next, into the RAM
+     - ``next_look[3]`` to ``u_table.u_ram/addr_in[5]``, pipeline 1,
+       26 cells, 345 um
+     - +127.6
      - the same path
-     - +106.6
-     - ``next_lit_offset[126]`` to ``u_table.u_ram/addr_in[6]``,
-       pipeline 1, 15 cells, 193 um
-     - +150.6
+     - +193.2
 
 .. list-table:: Picks
    :header-rows: 1
@@ -213,31 +213,41 @@ count and the distance between start and end pin.
      - Worst path at sign-off
      - Slack (ps)
    * - Pipeline pick
-     - ``u_input_core.rf_slot[2]`` to ``g_pipe[1]`` ``u_pick.last_park[1]``,
-       22 cells, 26 um
-     - +162.3
-     - the same path
-     - +156.8
+     - ``u_input_core.rf_bits[7]`` to ``g_pipe[1]``
+       ``u_pick.grant_slot[1]``, 23 cells, 7 um
+     - +162.5
+     - ``u_input_core.rf_valid[1]`` to ``g_pipe[1]``
+       ``u_pick.last_park[1]``, 27 cells, 29 um
+     - +137.5
    * - Copy pick
-     - ``u_copy.g_ctx[2].state_q[1]`` to ``u_sched.after_last_q[7]``,
-       21 cells, 24 um
-     - +292.9
+     - ``u_copy.g_ctx[0].state_q[1]`` to ``u_sched.after_last_q[4]``,
+       17 cells, 26 um
+     - +256.0
      - the same path
-     - +280.8
+     - +248.3
    * - Copy issue
-     - ``u_sched.grant_ctx[2]`` to ``g_ctx[4].source_row_q[5]``, 12 cells,
-       30 um
-     - +274.9
-     - ``u_sched.grant_ctx[2]`` to ``g_ctx[4].source_row_q[3]``, 12 cells,
-       26 um
-     - +232.0
+     - ``u_sched.grant_ctx[0]`` to ``g_ctx[1].kept_tag_q[4]``, 10 cells,
+       36 um
+     - +317.0
+     - ``u_sched.grant_ctx[1]`` to ``g_ctx[4].position_q[9]``, 10 cells,
+       16 um
+     - +338.2
 
-Stage 4 into the RAM is the worst core_clk path of the whole placed design.
-On the routed design the block's worst setup path lies in the table builder
-(+116.4 ps), and the loops keep at least 149.3 ps. Most of the stage 4 path
-into the RAM is the ripple add of the code value and the length's offset
-in ``bk_code_match``, eight full adders, as in the routed path into
-table 1:
+These figures are from the base with the parameterized copy engine
+(laid out from the sources of commit ``cc7a7dd``, which the release commit
+``d199a58`` leaves as they are for the base, with the SS parasitics of a
+whole sign-off run on that layout), refreshed with ``make loop-paths``.
+The tables of the earlier base, before the copy width became a parameter,
+had the same structure with slacks from +106.6 to +292.9 ps at placement
+and from +149.3 to +306.6 ps at sign-off. The worst core_clk path of the
+placed design (+84.3 ps) and of the routed design (+109.0 ps at sign-off)
+lie outside these loops, and the loops keep at least 137.5 ps at sign-off.
+
+On the earlier base, stage 4 into the RAM was the worst core_clk path of
+the placed design, and the routed design's worst setup path lay in the table
+builder (+116.4 ps). Most of the stage 4 path into the RAM is the ripple add
+of the code value and the length's offset in ``bk_code_match``, eight full
+adders, as in this routed path of the earlier base into table 1:
 
 ::
 
