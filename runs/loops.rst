@@ -360,29 +360,33 @@ Port traces
 -----------
 
 ``make trace-compare`` runs the simulator over the twelve bench runs and
-compares the port traces with ``tests/freeze``:
+compares the port traces with ``tests/freeze``. On the RTL with the
+parameterized copy engine (commit ``d199a58``):
 
 ::
 
-   SAME workload: 31171 core and 35622 fabric edges, 7.4 s
-   SAME whole_packets: 92209 core and 105377 fabric edges, 9.8 s
-   SAME block_types: 25616 core and 29274 fabric edges, 4.7 s
-   SAME errors: 31084 core and 35523 fabric edges, 4.8 s
-   SAME framing: 21143 core and 24162 fabric edges, 4.1 s
-   SAME backpressure: 21405 core and 24462 fabric edges, 4.5 s
-   SAME config: 14080 core and 16091 fabric edges, 3.7 s
-   SAME copy_hazards: 39025 core and 44598 fabric edges, 5.9 s
-   SAME ring: 33485 core and 38267 fabric edges, 5.1 s
-   SAME core_reset: 14139 core and 16158 fabric edges, 4.5 s
-   SAME fabric_reset: 19024 core and 21741 fabric edges, 4.4 s
-   SAME pointer_sweep: 25864 core and 29557 fabric edges, 5.2 s
-   PASS port traces compare: 12 of 12 runs, 37 s
+   SAME workload: 31171 core and 35622 fabric edges, 4.5 s
+   SAME whole_packets: 92209 core and 105377 fabric edges, 5.6 s
+   SAME block_types: 25616 core and 29274 fabric edges, 4.4 s
+   SAME errors: 31084 core and 35523 fabric edges, 4.3 s
+   SAME framing: 21143 core and 24162 fabric edges, 3.1 s
+   SAME backpressure: 21405 core and 24462 fabric edges, 3.7 s
+   SAME config: 14080 core and 16091 fabric edges, 3.0 s
+   SAME copy_hazards: 64434 core and 73635 fabric edges, 5.9 s
+   SAME ring: 33485 core and 38267 fabric edges, 3.9 s
+   SAME core_reset: 14139 core and 16158 fabric edges, 3.3 s
+   SAME fabric_reset: 19024 core and 21741 fabric edges, 3.6 s
+   SAME pointer_sweep: 25864 core and 29557 fabric edges, 3.4 s
+   PASS port traces compare: 12 of 12 runs, 27 s
 
 The traces in ``tests/freeze`` are not those of the freeze commit. The two
 fixes of the second review (R16 and R14 in RTL freeze, Changes after the
 freeze) moved every run's reset timing, and the traces were recorded again
 from the changed RTL, which is the reference now. Neither fix touches a
-loop module.
+loop module. The ``copy_hazards`` trace was recorded once more for its new
+cases, from the same RTL, before the copy width became a parameter, so the
+comparison above also shows the parameterized engine cycle-exact at 16
+bytes.
 
 The freeze traces were recorded after every loop restructuring, so they
 cannot show one of them cycle-exact by themselves. For the last one we ran
