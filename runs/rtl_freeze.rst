@@ -87,3 +87,8 @@ aligned blocks of the copy rate check (``runs/mutants.rst``). Its input
 changed, not the RTL, so its trace was recorded again from the same RTL. It
 matches the earlier trace up to core edge 14,000, where the new cases
 begin. The other eleven traces are unchanged.
+
+The copy width then became a parameter of the copy engine
+(``runs/copy_width.rst``). At its value of 16 bytes the port traces of all
+twelve runs equal those in ``tests/freeze`` (``make trace-compare``, 12 of
+12 runs, ``runs/loops.rst``), so the traces stay the reference.
