@@ -193,6 +193,11 @@ not run the lock check or the gate-level runs, and the frozen trace of
 Survivors left
 --------------
 
+The release run (``runs/release.rst``) drew the same mutants on the RTL
+with the parameterized copy engine and caught 27 of 30 and 18 of 20, with
+the survivors below. The draw numbers the lit_row mutant 24 there, one
+lower than before, and the others as before.
+
 None of the five remaining survivors changes a data beat, a record beat or
 their order within a context.
 
@@ -214,7 +219,7 @@ their order within a context.
        instead of the inverted reset pin
      - ``test_mode`` is held low in functional use, and the bench ties it
        low, so the bypass is never selected.
-   * - 25
+   * - 24 (25 before the copy width became a parameter)
      - Bit 4 of ``lit_row + 1`` is cleared in the compare for symbol 22
      - The compare is gated by ``lit_mask[14]``. A write covers at most
        seven lengths starting at lane ``wr_pos[2:0]``, so mask bits 14 and
