@@ -193,10 +193,10 @@ not run the lock check or the gate-level runs, and the frozen trace of
 Survivors left
 --------------
 
-The release run (``runs/release.rst``) drew the same mutants on the RTL
-with the parameterized copy engine and caught 27 of 30 and 18 of 20, with
-the survivors below. The draw numbers the lit_row mutant 24 there, one
-lower than before, and the others as before.
+The release run (``runs/release.rst``), on the RTL with the parameterized
+copy engine, caught 27 of 30 and 18 of 20, and its survivors are the five
+below. Its draw numbers the lit_row mutant 24, one lower than before, and
+the other four as before.
 
 None of the five remaining survivors changes a data beat, a record beat or
 their order within a context.
