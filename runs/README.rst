@@ -189,3 +189,19 @@ check and of the DRC deck.
      - not measured
      - 0, and 0 in the deck
      - 33,554 (56%)
+   * - `Copy engine at 8 bytes <copy_width.rst>`_
+     - detailed placement of the 8-byte netlist, not adopted
+     - +79.2 / +197.9
+     - 0
+     - +18.9
+     - not run
+     - not run
+     - 32,808 (55%)
+   * - `Release run, base <release.rst>`_
+     - GDS and views, whole sign-off, PASS; own checks PASS
+     - +99.5 / +184.5 (router), +109.0 (sign-off)
+     - 0
+     - +7.7 at FF
+     - 0 (2 gcell edges 2 tracks over the adjusted capacity, with free tracks)
+     - 0, and 0 in the deck
+     - 33,591 (56%)
