@@ -205,3 +205,11 @@ check and of the DRC deck.
      - 0 (2 gcell edges 2 tracks over the adjusted capacity, with free tracks)
      - 0, and 0 in the deck
      - 33,591 (56%)
+   * - `Release run, ECO revision <release.rst>`_
+     - ECO on the routed base, GDS and views, whole sign-off of the revision, PASS; own checks PASS
+     - +28.5 / +184.1 (router), +40.3 (sign-off)
+     - 0
+     - +7.7 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,618 (56%)

@@ -51,9 +51,13 @@ cycle). Attempt 3 was not built, for the reason given under "Smaller
 compare, attempts 2 and 3". Every attempt misses the estimate of under 150
 gates, so ``eco_gates`` stays in ``signoff/pending``.
 
-Attempt 1's figures on this base come from ``make eco`` with 8 threads
-(250 gates with the patch script before its fix below, 249 after it). Its
-whole sign-off is part of the release run (``runs/release.rst``).
+Attempt 1's figures in the table come from ``make eco`` with 8 threads in
+the working build (250 gates with the patch script before its fix below,
+249 after it), and attempt 2's from the same stage run by hand with 4
+threads. In the release run (``runs/release.rst``) the shipped patch gave
+249 gates and 8 registers, 317 instances added and none moved (325 and 8
+removed by the frozen check), +28.5 ps of setup by the router and +40.3 ps
+by sign-off, whose whole run gave SIGNOFF PASS for the revision.
 
 Attempt 2: compare from the subtraction
 ---------------------------------------

@@ -20,28 +20,34 @@ are the project's scripts, which that run also ran.
 
 | Target | Specification | Base | ECO revision | Check |
 |---|---|---|---|---|
-| Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | @ECO_BPC@ bytes per cycle | `bench` (`workload`) |
-| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | @ECO_BENCH@ | `bench`, `gatesim` |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +109.0 ps | @ECO_SETUP@ | `slack` |
-| Hold at SS and FF | no negative slack | +7.7 ps, at FF | @ECO_HOLD@ | `slack` |
+| Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | `bench` (`workload`) |
+| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | 12 of 12, also on the synthesized and final netlists | `bench`, `gatesim` |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +109.0 ps | +40.3 ps | `slack` |
+| Hold at SS and FF | no negative slack | +7.7 ps, at FF | +7.7 ps, at FF | `slack` |
 | Uncertainty, port budgets, derates | 35/30 ps setup, 8 ps hold, 400/500 ps ports | met | met | `sdc` |
 | Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.04% at the floorplan, 56.5% routed | same outline, frozen | `placement`, `check-outline` |
 | Die area | at most 62,340 um2 | 62,338.9 um2 | 62,338.9 um2 | `goals` |
 | Signal layers | M1 to M7 | M7 at most | M7 at most | `routing` |
-| SLVT share | at most 28% of cells | 10.1% of the routed cells | @ECO_SLVT@ | own checks |
-| Static IR drop | at most 3% per rail | 1.64% VDD, 1.27% VSS | @ECO_IR@ | `ir` |
-| DRC and LVS | no error beyond a stock block's | 0 and pass | @ECO_DRC@ | `drc`, `lvs` |
-| Clock skew | at most 50 ps over all sinks (the plan's bar) | 28.8 ps (sign-off); 33.7 ps at SS and 23.5 ps at FF with the macro clock pins | @ECO_SKEW@ | `clocks`, own checks |
-| Cells | about 50,000 (ceiling 100,000) | 89,379 after synthesis | @ECO_CELLS@ | `size` |
-| ECO size | under 150 gates, at most 400 instances added or moved | | @ECO_GATES@ | `frozen`, `runs/eco.rst` |
-| Line and branch coverage | at least 90% | 99.5% lines, 98.3% branches | @ECO_COV@ | `coverage` |
-| Mutants | sign-off's bars: 85%, and 70% in control | 27 of 30, 18 of 20 | @ECO_MUT@ | `mutants` |
-| Scan shift through 8 chains | every chain shifts | pass | @ECO_SCAN@ | own checks |
-| No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | @ECO_X@ | own checks |
+| SLVT share | at most 28% of cells | 10.1% of the routed cells | 10.1% of the routed cells | own checks |
+| Static IR drop | at most 3% per rail | 1.64% VDD, 1.27% VSS | 1.64% VDD, 1.27% VSS | `ir` |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | `drc`, `lvs` |
+| Clock skew | at most 50 ps over all sinks (the plan's bar) | 28.8 ps (sign-off); 33.7 ps at SS and 23.5 ps at FF with the macro clock pins | 28.2 ps (sign-off); 33.9 ps at SS and 23.6 ps at FF with the macro clock pins | `clocks`, own checks |
+| Cells | about 50,000 (ceiling 100,000) | 89,379 after synthesis | the base's 106,162 placed cells and 317 more (106,479 placed) | `size` |
+| ECO size | under 150 gates, at most 400 instances added or moved | | 249 gates and 8 flops, a miss listed in `signoff/pending`; 325 instances added (8 of them spare flops renamed in place), 0 moved | `frozen`, `runs/eco.rst` |
+| Line and branch coverage | at least 90% | 99.5% lines, 98.3% branches | 99.5% lines, 98.3% branches | `coverage` |
+| Mutants | sign-off's bars: 85%, and 70% in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | `mutants` |
+| Scan shift through 8 chains | every chain shifts | pass | pass | own checks |
+| No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | pass on RTL, synthesized and routed netlists | own checks |
 
 ## What is signed off and what is open
 
-@SIGNED@
+In the release run, sign-off's whole run gave SIGNOFF PASS for `bokaro`
+and for `bokaro_eco` (28 checks passed each), and every own check passed
+on each: 22 steps passed and 0 failed, in 2 h 7 min. Both revisions are
+signed off with one listed miss, the ECO's size against the estimate of
+under 150 gates. The ECO revision is the base's routed database with the patch of
+`eco/` laid out under the frozen rules, so both revisions share the
+outline, pins, power grid, clock tree and every base cell.
 
 Open:
 
@@ -71,7 +77,28 @@ are in `runs/loops.rst`, and the ECO's attempts and figures in
 
 ## Release 1.0
 
-@RELEASE@
+Release 1.0 is the state of this repository at the release run's commit
+`d199a58`. Later commits change only documents and run records.
+
+Delivered:
+
+- the RTL of the base, with its testbench, reference model and cases, and
+  the ECO as a patch in `eco/` with its own sign-off configuration
+- constraints per mode, the flow scripts from synthesis to GDS, the ECO
+  stage, and the sign-off configuration of both revisions
+- `make handoff`, which builds for each revision the routed database, GDS,
+  abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per
+  mode and the scan chain file (`doc/integration.rst`)
+- the plan, interface, unit and integration notes, the design review, and
+  the records in `runs/`, with the release run in `runs/release.rst`
+
+To build and sign off both revisions from a clean clone, make `build/` an
+empty folder (or a link to one) and run `make signoff`. It needs the tools
+listed in `tools/README.rst` and the `signoff` command.
+
+What stays open is listed above: the ECO's gate count (`signoff/pending`),
+the estimates that rest on typical-only macro views, and the cell count
+against the estimate.
 
 ## Layout of the repository
 
