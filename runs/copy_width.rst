@@ -225,8 +225,9 @@ Not run
 
 - Coverage and mutants at 8 bytes, equivalence of either netlist with its
   RTL, and the bench on netlists.
-- Placement of the 16-byte netlist after the change, routing and sign-off
-  timing at either width. The 8-byte placement was run once, with one seed.
+- Routing and sign-off at 8 bytes. The 8-byte placement was run once, with
+  one seed. The 16-byte netlist after the change was laid out and signed
+  off later, in the release run (``runs/release.rst``).
 - Synthesis more than once per width, so the run-to-run spread is only
   estimated from the unchanged units.
 - The scan shift simulation and the unknown-value check at 8 bytes.
