@@ -193,6 +193,7 @@ What was not run
 - The port traces of the revised RTL were not compared in this run. Its
   cases end the far-reaching blocks with code 8, so ``copy_hazards`` and
   ``ring`` differ from the freeze traces by design.
-- The release run did not run CI. CI ran on a clean clone of the next
-  commits (the README's release figures), which change no source of
-  either revision.
+- The release run did not run CI. ``.ci/run`` (``make ci``) ran on a clean
+  clone of the later commit ``9d50687``, which changes no source of either
+  revision, with an empty HOME: 8 passed, 0 failed, in 550 s, with the
+  bench and mutants beside the flow.
