@@ -59,6 +59,99 @@ threads. In the release run (``runs/release.rst``) the shipped patch gave
 removed by the frozen check), +28.5 ps of setup by the router and +40.3 ps
 by sign-off, whose whole run gave SIGNOFF PASS for the revision.
 
+Attempt 3: gate budget
+----------------------
+
+The budget was written before attempt 3 was built. The function splits into
+five parts: the compare, the flag for 4096 and above, holding the fault,
+ending the block with code 8, and dropping the records after the failing
+match up to the block end. The base nets named below were found in the
+routed base netlist (``build/pnr/6_final.v``) by simulating it on 16,384
+random patterns and looking up the signature of each RTL term, written out
+bit by bit from the registers.
+
+Candidate A, one compare per decode pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distance stage of each pipeline already checks the slot's ``room``
+against the match length and ends a block through its own end record with
+a code, so a fault there needs no record drop and no code override in the
+copy engine. The distance itself is only summed one stage later
+(``distance_value``, base plus extra bits), where the record is formed.
+
+- Position. ``room`` counts down from the block's OUT_LIMIT, which the slot
+  does not keep, and the configuration register can be written for the next
+  block while the decoder is still in the current one. The position needs a
+  register of its own for each slot: 12 or 13 bits for each of the 4 slots
+  of 2 pipelines, 96 to 104 flops. Our flops have no enable, so each needs a
+  load multiplexer too (96 to 104 gates), or a clock gate of its own, which
+  would add clock nets to a frozen tree.
+- Compare and flag. The 16-bit ``distance_value`` against the position, or
+  ``distance_value + room`` against the kept limit: a 13-bit adder and
+  compare, about 30 to 40 gates a pipeline. The flag for 4096 and above
+  falls out of the same compare.
+- Ending the block. Turning the match into an end record with code 8 in the
+  record stage, and ending the slot there instead of in the distance
+  stage: about 11 gates for the record's kind and code, and more to stop
+  the slot's next symbol, which the interleaved loop may already have
+  issued.
+
+Candidate A needs about 100 flops before the compare, against the "few
+flops" of the requirements. Its floor is the per-slot position.
+
+Candidate B, attempt 2 written as gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is attempt 2's RTL, and the gates read base nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Base nets reused (context 0 as the example)
+     - Gates a context
+   * - Borrow of ``position_q[11:0] - load_distance``
+     - carry into bit 11 of the context's full-adder chain (``FAx1`` carry
+       output), ``position_q[11]``, the record's inverted bit 11
+     - 1 (majority)
+   * - Short distance, ``position_q[4:0] < data[3:0]``
+     - both polarities of ``position_q[4:0]`` and ``data[3:0]``
+     - 4 (majority chain) and 1 (with ``position_q[4]``)
+   * - Not a short distance
+     - bit 4 of ``load_distance`` (the multiplexer output that feeds the
+       chain), since a short distance is the case where that bit is set and
+       ``data[4]`` is not
+     - merged with the above
+   * - Reach, flag for 4096 and above
+     - record bit 12
+     - 1
+   * - Holding the fault, clear at the block end and at reset
+     - ``load``, the queue's ``pop`` (the block end is the pop of an end
+       record), record bit 44, the copy engine's reset
+     - 2, and 1 inverter for the flag
+   * - ``PREPARE`` back to ``IDLE``
+     - the next-state net of ``state_q[1]``, the ``PREPARE`` decode
+     - 1
+   * - Record drop (kind view)
+     - record bits 43 and 44, and the readers of bit 43 in the context's
+       load and literal terms
+     - 1 or 2
+   * - Total a context
+     -
+     - 12 to 13
+
+The code override is shared. ``push_data[7:0]`` is one net a bit that
+feeds the four output entries and the write pipe, so the override goes
+there instead of into each side's code: the fault of the granted context of
+each side (2 gates a side, from the one-hot grants), the term that the side
+pushing the end record is a faulted one, in the RTL's priority of the two
+sides (2 gates and an inverter), and one gate a bit (8). That is 15 gates.
+
+Candidate B comes to about 8 x 12.5 + 15 = 115 gates and the 8 flops of
+attempts 1 and 2, under the estimate of 150, so attempt 3 builds candidate
+B. Its floor is the per-context compare, and in it the short-distance
+compare (4 gates a context), which no base net carries.
+
 Attempt 2: compare from the subtraction
 ---------------------------------------
 
