@@ -14,7 +14,10 @@ close $out
 
 # Synthesis stages guide the search from the RTL to the mapped netlist.
 file delete -force $folder/in/stages
-file copy $stages $folder/in/stages
+set hints [file isdirectory $stages]
+if {$hints} {
+    file copy $stages $folder/in/stages
+}
 
 set in [open $folder/in/findings.txt]
 set findings [read $in]
@@ -36,7 +39,9 @@ puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
 puts $job "reset: {core_rst_n: 0, fabric_rst_n: 0}"
 puts $job "reset_cycles: 4"
-puts $job "hints: \['in/stages'\]"
+if {$hints} {
+    puts $job "hints: \['in/stages'\]"
+}
 puts $job "budget_wall_s: 1800"
 puts $job "threads: 8"
 puts $job "report_json: report.json"
