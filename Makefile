@@ -484,6 +484,18 @@ $(eval $(call handoff_rules,eco,bokaro_eco,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULT
 
 handoff: handoff-base handoff-eco
 
+# NETLIST PROOF
+# Each revision's routed netlist is proved equal to its own RTL, with every
+# compare point proved. The ECO's reference is read from the patched copy.
+$(eval $(call equiv_rules,$(BUILD)/equiv_base,$(RTL_FILES),$(SIG)/synth.sig,$(RESULTS_DIR)/6_final.v,$(dir $(SYNTH_NETLIST))stages,strict))
+$(eval $(call equiv_rules,$(BUILD)/equiv_eco,$$(addprefix $(ECO_SRC)/,$$(shell jq -r '.files[]' $(ECO_SRC)/design.json)),$(ECO_SRC)/.patched,$(ECO_RESULTS)/6_eco.v,$(dir $(ECO_NETLIST))stages,strict))
+
+.PHONY: equiv-base equiv-eco
+
+equiv-base: $(BUILD)/equiv_base/equiv.pass
+
+equiv-eco: $(BUILD)/equiv_eco/equiv.pass
+
 .PHONY: check-views-base check-views-eco
 
 
@@ -495,9 +507,9 @@ handoff: handoff-base handoff-eco
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_BASE := handoff-base check-views-base base-signoff check-outline check-pin-access check-floorplan check-scan check-slvt \
+SIGNOFF_BASE := handoff-base equiv-base check-views-base base-signoff check-outline check-pin-access check-floorplan check-scan check-slvt \
   check-constraints check-clock-tree scan-sim xcheck
-SIGNOFF_ECO := handoff-eco check-views-eco eco-signoff $(ECO_CHECKS)
+SIGNOFF_ECO := handoff-eco equiv-eco check-views-eco eco-signoff $(ECO_CHECKS)
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 base-signoff: gds $(MACRO_LIBS)

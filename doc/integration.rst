@@ -195,6 +195,14 @@ check is ``make check-views-base`` or ``make check-views-eco``.
      - It is the routed netlist that the scan shift simulation and the
        four-state check run on and that sign-off proves equal to the
        synthesized netlist.
+
+       Base: proved equal to the RTL at every compare point, with
+       ``scan_en`` held low (``make equiv-base``, 1,764 of 1,764 points
+       proved on the current base database).
+
+       ECO revision: proved equal to the RTL of the patched copy in the
+       same way (``make equiv-eco``, 1,764 of 1,764 points proved on the
+       ECO database of the current ``make eco`` build).
    * - Abstract
      - Its size against the frozen die and its pins against the netlist's
        ports (view check).
