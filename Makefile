@@ -351,11 +351,13 @@ $(ECO_NETLIST): $(ECO_SRC)/.patched
 
 eco-synth: $(ECO_NETLIST)
 
-# The patch: new registers, the base nets that take a new view and the cones
-# copied from the revised netlist, checked by simulation before it is written.
-$(ECO_DIR)/edits.txt: $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) eco/patch_netlist.py
-	python3 eco/patch_netlist.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) --edits $@ \
-	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+# The patch: the distance check written as gates on base nets, which are
+# found by their signatures, and every sink that it reaches proved equal to
+# the copy's synthesis before it is written.
+$(ECO_DIR)/edits.txt: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) eco/distance_gates.py \
+  eco/patch_netlist.py
+	python3 eco/distance_gates.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) \
+	  --def $(RESULTS_DIR)/6_final.def --edits $@ > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 
 $(ECO_RESULTS)/6_eco.odb: $(ECO_DIR)/edits.txt $(RESULTS_DIR)/6_final.odb eco/eco.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)

@@ -197,7 +197,10 @@ for the RTL, which already avoided them; their tests stay in
 
 The distance-check ECO was reviewed in the same way, from the requirements
 and a description of the borrow form of its compare. Its findings are E1 to
-E7. A review of an 8-byte copy engine, which was measured and not adopted,
+E7. The form that ships was reviewed again, from the requirements, the
+plan's ECO section and its RTL and interface text, by working the cases of
+E8 to E11 through it. That review found no functional fault; E8 and E9 are
+its findings, E10 and E11 came from writing the cases. A review of an 8-byte copy engine, which was measured and not adopted,
 is kept with the measurement (``runs/copy_width.rst``). Its one finding
 that holds at 16 bytes, on the plan's wording, is R19.
 
@@ -236,8 +239,10 @@ that holds at 16 bytes, on the plan's wording, is R19.
      - The description gave no gate count against the estimate of under
        150 gates.
      - High
-     - Three attempts were measured (``runs/eco.rst``). All miss 150.
-     - ``eco_gates`` in ``signoff/pending``
+     - Three attempts were measured (``runs/eco.rst``). The first two miss
+       150; the third, attempt 2's function written as gates on base nets,
+       has 119 and ships.
+     - The gate script's count and proof, sign-off's frozen check
    * - E4
      - The plan named no spare cells, so new flops had no place on the
        clock tree and the scan chains.
@@ -264,3 +269,38 @@ that holds at 16 bytes, on the plan's wording, is R19.
      - The plan has an ECO section, and the revision's interface gives
        code 8.
      - The revision's bench
+   * - E8
+     - The borrow form synthesized alone adds about 269 cells to the copy
+       engine, 1.7 times the estimate of 150 gates.
+     - Medium
+     - Written as gates on the base netlist (attempt 3), the change is 119
+       gates and 8 flops. The reach is exactly record bit 12 or
+       ``position_q[11:0] < data[11:0]``; the gates reuse the base's carry
+       chain for it.
+     - Attempt 3's proof of every reached sink; the ``ring`` position cases
+   * - E9
+     - The interface said that a match with d greater than p ends the
+       block with code 8, while its error codes say that one that also
+       overflows ends with code 6. OUT_LIMIT 100, 99 literals, then a
+       match of length 3 at distance 100 gives code 6 with length 99.
+     - Low
+     - The history section says the rule holds for a match that fits
+       under OUT_LIMIT.
+     - ``ring`` (reaches under OUT_LIMIT 100 that also overflow)
+   * - E10
+     - A reach at position 4095 cannot happen: every match is at least 3
+       bytes, so it overflows first and the block ends with code 6. The
+       last position that can end with code 8 is 4093.
+     - Low
+     - None needed in the RTL. The cases expect code 6 at 4095 and code 8
+       at 4093.
+     - ``ring`` (distance p + 1 at positions 4093 to 4095)
+   * - E11
+     - No case made the first match after a fabric reset reach back, or
+       cut a block whose fault flag was set by a fabric reset.
+     - Medium
+     - The revision's bench holds marked packets at beat 50 and resets the
+       fabric alone once all are held. The fault flag is cleared by the
+       copy engine's reset, which either reset drives.
+     - ``fabric_reset`` (contexts 1 and 6 cut with the flag set, contexts
+       2 and 5 reaching first after the reset)

@@ -595,5 +595,9 @@ engine's issue state and picker: 8 each of NAND2, NOR2 and INV, 4 each of
 AOI22, OAI22, XOR2, AND2 and OR2, and 8 scan flops already on the core
 clock tree and in a scan chain, their inputs tied low. The new flags take
 the spare flops, so the tree and chain lengths stay as they are. The
-requirements estimate the change at under 150 gates and a few flops. The
-per-context compare and its alternatives are recorded in ``runs/eco.rst``.
+requirements estimate the change at under 150 gates and a few flops. It is
+written as gates on the routed base netlist, 119 gates and the 8 spare
+flops. The borrow comes from each context's own subtraction, and code 8 is
+set on the one ``push_data`` net a bit that the output entries and the
+write pipe share. The per-context compare and its alternatives are
+recorded in ``runs/eco.rst``.

@@ -11,8 +11,8 @@ script, and the ECO stage copies the difference into
 Attempts and the shipped patch
 ------------------------------
 
-Three compares were tried on the base with the parameterized copy engine.
-Gates and flops are those of the patch script, instances those of the ECO
+Three forms were built on the base with the parameterized copy engine.
+Gates and flops are those of the patch scripts, instances those of the ECO
 stage and of sign-off's frozen check, which also counts the 8 spare flops
 that are renamed in place to ``fault_q``. Slacks are the router's, at SS,
 after the ECO stage.
@@ -35,29 +35,146 @@ after the ECO stage.
      - 399, 407, 0
      - +200.4 ps
      - +34.8 ps
-   * - 3, one compare after the copy pick
-     - not built
-     -
-     -
-     -
+   * - 3, attempt 2's function written as gates on base nets
+     - 119, 8
+     - 233, 241, 0
+     - +257.6 ps
+     - +42.3 ps
 
-Attempt 1 ships. Attempt 2 has 19 fewer gates, but repair needs 78 more
-instances for it, and by the frozen check's count it adds 407 instances,
-over the 400 that the requirements allow. The shipped patch holds attempt
-1's RTL with the interface text and cases written for attempt 2, whose
-behaviour is the same. It passed the revision's bench (``signoff run
-signoff/bokaro_eco.toml --only design,bench``, 16 of 16 items, 4.57 bytes per
-cycle). Attempt 3 was not built, for the reason given under "Smaller
-compare, attempts 2 and 3". Every attempt misses the estimate of under 150
-gates, so ``eco_gates`` stays in ``signoff/pending``.
+Attempt 3 ships. It is the only one under the estimate of 150 gates, it
+adds the fewest instances, and it leaves the most slack. Its RTL is attempt
+2's, so the revised RTL, interface and cases in ``eco/distance_check.patch``
+are those of attempt 2, and the netlist patch is written by
+``eco/distance_gates.py`` (below) instead of being taken from the copy's
+synthesis. ``eco_gates`` is no longer pending.
 
 Attempt 1's figures in the table come from ``make eco`` with 8 threads in
 the working build (250 gates with the patch script before its fix below,
 249 after it), and attempt 2's from the same stage run by hand with 4
-threads. In the release run (``runs/release.rst``) the shipped patch gave
+threads. In the release run of 1.0 (``runs/release.rst``) attempt 1 gave
 249 gates and 8 registers, 317 instances added and none moved (325 and 8
 removed by the frozen check), +28.5 ps of setup by the router and +40.3 ps
-by sign-off, whose whole run gave SIGNOFF PASS for the revision.
+by sign-off, whose whole run gave SIGNOFF PASS for the revision. Attempt 3's
+figures are from its gate script and the ECO stage run by hand with 8
+threads on the routed base of the working build, which is the same layout.
+
+A fourth form, one compare after the copy pick, was argued and not built
+(``Smaller compare, attempts 2 and 3`` below, where it is called attempt
+3). It needs a kill of the granted chunk on the copy-issue path itself.
+
+Attempt 3: gates on the base netlist
+------------------------------------
+
+``eco/distance_gates.py`` writes the change as gates. It simulates the
+routed base netlist and the revised synthesis on 16,384 random patterns,
+writes each RTL term that the gates need bit by bit from the registers
+(the carry into bit 11 of each context's subtraction, ``load``, the queue's
+``pop``, the ``PREPARE`` decode, the side grants and pushes, the reset), and
+takes the base net with that signature, or its complement. Where several
+nets carry a term, as the buffered copies of the reset do, it takes the one
+whose driver lies nearest the context's state register in the placed DEF.
+The readers of each context's record bit 43 that take the kind view are
+chosen by simulation, as the patch script chooses its mends. The script
+then proves every sink that the gates or the new registers reach equal to
+the revised synthesis with Z3, and checks four more random seeds. It exits
+with status 1 if any sink differs.
+
+::
+
+   proof of the 4777 sinks that the gates or the new registers reach: 0 differ
+   check with seed 101: 0 sinks differ
+   added 119 gates and 8 registers, moved 69 pins of base cells
+
+The gates by part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Gates
+   * - Borrow (majority on the carry into bit 11), short-distance compare
+       (four majority cells), not-short term and reach, 7 a context
+     - 56
+   * - Fault flag set, held to the pop of an end record, cleared by reset,
+       with its inverter, 3 a context
+     - 24
+   * - ``PREPARE`` back to ``IDLE`` (``state_q[1]``)
+     - 8
+   * - Kind view, one or two a context, and one inverter where no base net
+       carries record bit 43 itself
+     - 16
+   * - Completion code on ``push_data[7:0]``: fault of each side's granted
+       context, the faulted end push in the sides' priority, one gate a bit
+     - 15
+   * - Total, with 8 new registers
+     - 119
+
+Two rewrites make this smaller than the synthesized patch. A short distance
+(1 to 15) loads its repeat step, so bit 4 of ``load_distance`` is set where
+``data[4]`` is not, which is how the gates tell it apart without decoding
+``data[11:4]``. The block end is the pop of an end record, so the flag's
+clear needs no copy of the side grant logic. The code override sits on the
+one ``push_data`` net a bit that the four output entries and the write pipe
+share, where the synthesized patch rebuilt all 40 register inputs.
+
+The floor of this form is the compare in each of the eight contexts (56
+gates), and in it the short-distance compare, which no base net carries.
+
+Layout
+~~~~~~
+
+The ECO stage took the 8 spare flops and made 119 cells. Before repair the
+patch missed by 211.2 ps at ``u_copy.g_ctx[5].fault_q``, with 3,500
+endpoints failing: the reach runs from the queue head and the position
+through the carry, the four-cell compare and the flag logic to a spare flop
+in the spare block. Repair added 18 buffers for slew, 113 for setup and
+removed 16, and sized 235 of the new cells. The router rerouted 472 nets
+and ended with 0 violations.
+
+::
+
+   instances added: 233, moved: 0, resized: 0, spares taken: 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, router's extraction)
+     - Base
+     - Attempt 3
+   * - Worst setup slack, core_clk
+     - +99.4 ps
+     - +42.3 ps
+   * - Worst hold slack (FF)
+     - +7.9 ps
+     - +7.9 ps
+   * - Issue state registers (``state_q``)
+     - +383.9 ps
+     - +257.6 ps
+   * - Copy pick registers
+     - +234.9 ps
+     - +214.1 ps
+   * - Symbol queue heads
+     - +182.8 ps
+     - +130.8 ps
+   * - ``fault_q``
+     -
+     - +42.3 ps
+
+The revision's frozen and equivalence checks, ``signoff run
+signoff/bokaro_eco.toml --only frozen,equiv`` in a patched copy with this
+layout, passed. The frozen check counts the stage's 233 cells and the 8
+renamed spare flops:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 182 s
+   PASS  frozen       5 of 5 items passed, 268 s
+   frozen: cells_added 241, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 507
+
+The revision's bench passed on attempt 2's RTL with the reach cases of the
+second review (E8 to E11 in the design review). The rest of the revision's
+sign-off and its own checks ran in the release run of 1.1
+(``runs/release.rst``).
 
 Attempt 3: gate budget
 ----------------------

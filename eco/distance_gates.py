@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import patch_netlist as pn  # noqa: E402
+
+CONTEXTS = 8
+CELL = "{}_ASAP7_75t_R"
+
+
+# RTL TERMS
+# Bit-parallel values of copy-engine terms on the simulator's random
+# patterns, written from the register and port sources. A base net that
+# carries a term is found by its signature; the proof at the end checks
+# every sink that the gates reach.
+
+class Terms:
+    def __init__(self, randoms):
+        self.randoms = randoms
+        self.cache = {}
+
+    def source(self, key):
+        if key not in self.cache:
+            self.cache[key] = np.unpackbits(self.randoms(key).view(np.uint8)).astype(np.int64)
+        return self.cache[key]
+
+    def reg(self, name):
+        return self.source("reg:" + name)
+
+    def word(self, name, width):
+        return sum(self.reg(f"{name}[{bit}]") << bit for bit in range(width))
+
+    def context(self, c):
+        ctx = f"u_copy.g_ctx[{c}]"
+        queue = f"u_copy.g_queue[{c}].u_queue"
+        rec = lambda bit: self.reg(f"{queue}.entry_q[0][{bit}]")
+        terms = {"rec": rec}
+        position = self.word(f"{ctx}.position_q", 13)
+        data = sum(rec(bit) << bit for bit in range(12))
+        state = self.word(f"{ctx}.state_q", 2)
+        head_valid = (self.word(f"{queue}.count_q", 3) != 0).astype(np.int64)
+        terms["position"] = position
+        terms["data"] = data
+        terms["prepare"] = (state == 1).astype(np.int64)
+        terms["load"] = head_valid & (1 - rec(44)) & rec(43) & (state == 0).astype(np.int64)
+
+        # Short distances load their repeat step in place of the distance
+        short = (((data >> 4) == 0) & ((data & 15) != 0)).astype(np.int64)
+        step = np.full_like(data, 16)
+        for distance in range(1, 16):
+            step = np.where((data & 15) == distance, ((16 + distance - 1) // distance) * distance, step)
+        load_distance = np.where(short == 1, step, data)
+        terms["load_distance"] = load_distance
+
+        # Carry into each bit of position - load_distance, as position + ~load_distance + 1
+        terms["carry"] = lambda bit: (((position & ((1 << bit) - 1))
+                                       + (~load_distance & ((1 << bit) - 1)) + 1) >> bit) & 1
+        return terms
+
+    def pops(self):
+        """The queue pop of every context, which needs the side grants."""
+        if "pops" in self.cache:
+            return self.cache["pops"]
+        ready = []
+        for c in range(CONTEXTS):
+            ctx = f"u_copy.g_ctx[{c}]"
+            queue = f"u_copy.g_queue[{c}].u_queue"
+            rec = lambda bit, queue=queue: self.reg(f"{queue}.entry_q[0][{bit}]")
+            head_valid = (self.word(f"{queue}.count_q", 3) != 0).astype(np.int64)
+            idle = (self.word(f"{ctx}.state_q", 2) == 0).astype(np.int64)
+            free = 1 - self.reg(f"u_copy.inflight_q[{c}]")
+            fill = self.word(f"{ctx}.position_q", 4)
+            literal = (1 - rec(44)) & (1 - rec(43))
+            end = rec(44) & (1 - rec(43))
+            literal_ready = head_valid & literal & idle & free
+            literal_full = ((fill + (rec(32) + 2 * rec(33)) + 1) >= 16).astype(np.int64)
+            end_ready = head_valid & end & idle & free
+            ready.append({
+                "literal": literal, "end": end, "literal_ready": literal_ready, "literal_full": literal_full,
+                "want_row": (literal_ready & literal_full) | end_ready,
+                "done": self.reg(f"{ctx}.flushed_q") | (fill == 0).astype(np.int64),
+                "load": head_valid & (1 - rec(44)) & rec(43) & idle,
+            })
+        used = self.word("u_copy.u_sched.used_q", 3)
+        room = np.where(self.reg("u_copy.u_sched.last_full_q") == 1, used < 2, used < 3).astype(np.int64)
+        free = (1 - (self.reg("u_copy.commit_valid_q") & self.reg("u_copy.commit_full_q"))) & room
+        want = [np.bitwise_or.reduce([ready[4 * s + i]["want_row"] for i in range(4)]) for s in range(2)]
+        turn = self.reg("u_copy.turn_q")
+        token = [free & want[0] & ((1 - want[1]) | (1 - turn)), free & want[1] & ((1 - want[0]) | turn)]
+        grants = []
+        for s in range(2):
+            candidate = [(ready[4 * s + i]["literal_ready"] & (1 - ready[4 * s + i]["literal_full"]))
+                         | (ready[4 * s + i]["want_row"] & token[s]) for i in range(4)]
+            masked = [candidate[i] & self.reg(f"u_copy.g_side[{s}].after_last_q[{i}]") for i in range(4)]
+            any_masked = np.bitwise_or.reduce(masked)
+            pool = [np.where(any_masked == 1, masked[i], candidate[i]) for i in range(4)]
+            taken = np.zeros_like(pool[0])
+            for i in range(4):
+                grants.append(pool[i] & (1 - taken))
+                taken = taken | pool[i]
+        pops = [ready[c]["load"] | (grants[c] & ready[c]["literal"]) | (grants[c] & ready[c]["end"] & ready[c]["done"])
+                for c in range(CONTEXTS)]
+        self.cache["pops"] = (pops, grants)
+        return self.cache["pops"]
+
+
+def placements(path):
+    """Locations of the placed cells of a DEF, by instance name."""
+    where = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    where[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return where
+
+
+def pack(bits):
+    return np.packbits((np.asarray(bits) & 1).astype(np.uint8)).view(np.uint64)
+
+
+# PATCH
+
+class Gates:
+    def __init__(self, patch, terms, where):
+        self.patch = patch
+        self.terms = terms
+        self.where = where
+        self.near = None
+        self.count = defaultdict(int)
+
+    def net(self, bits, label, inverted=False):
+        """A base net carrying the term, or its complement with inverted set.
+        Where several do (the buffered copies of a reset, say), the one whose
+        driver lies nearest the logic being built is taken."""
+        signature = pack(bits)
+        if inverted:
+            signature = ~signature
+        nets = self.patch.table.get(pn.digest(signature), [])
+        if not nets:
+            raise RuntimeError(f"no base net carries {'~' if inverted else ''}{label}")
+        if self.near is None or len(nets) == 1:
+            return nets[0]
+        return min(nets, key=self.distance)
+
+    def distance(self, net):
+        driver = self.patch.base.driver.get(net)
+        place = self.where.get(driver[0]) if driver else None
+        if place is None:
+            return float("inf")
+        return abs(place[0] - self.near[0]) + abs(place[1] - self.near[1])
+
+    def around(self, register):
+        """Takes the base register's location as the place of the next gates."""
+        self.near = self.where.get(self.patch.base.registers[register])
+
+    def either(self, bits, label):
+        """A base net carrying the term, or an inverter on its complement."""
+        try:
+            return self.net(bits, label)
+        except RuntimeError:
+            return self.gate("INVxp67", A=self.net(bits, label, inverted=True))
+
+    def qn(self, register):
+        """The inverted output net of a base register."""
+        instance = self.patch.base.registers[register]
+        return self.patch.netlist.pins[instance]["QN"]
+
+    def gate(self, kind, **pins):
+        output = self.patch.name("net")
+        self.patch.add_cell(CELL.format(kind), {**pins, "Y": output})
+        self.count[kind] += 1
+        return output
+
+
+def build(patch, terms, where):
+    gates = Gates(patch, terms, where)
+    pops, grants = terms.pops()
+    faults = []
+
+    # The readers of each context's record bit 43 that take the kind view are
+    # judged first, while the simulation still matches the netlist.
+    views = [view_readers(patch, c) for c in range(CONTEXTS)]
+
+    for c in range(CONTEXTS):
+        t = terms.context(c)
+        rec = t["rec"]
+        bit = lambda value, index: (value >> index) & 1
+        gates.around(f"u_copy.g_ctx[{c}].state_q[1]")
+        key = f"u_copy.g_ctx[{c}].fault_q"
+        fault_n = f"{key}_qn"
+        fault = gates.gate("INVxp67", A=fault_n)
+        faults.append(fault)
+
+        # Borrow: the carry out of bit 11, from the chain's carry into it
+        no_borrow = gates.gate("MAJx2",
+                               A=gates.net(bit(t["position"], 11), "position[11]"),
+                               B=gates.net(rec(11), "data[11]", inverted=True),
+                               C=gates.net(t["carry"](11), "carry into bit 11"))
+
+        # Short distance: position[3:0] < data[3:0], as the borrow of a chain
+        p = lambda index, inverted=False: gates.net(bit(t["position"], index), f"position[{index}]", inverted)
+        d = lambda index, inverted=False: gates.net(rec(index), f"data[{index}]", inverted)
+        carry_1 = gates.gate("NAND2xp5", A=p(0, True), B=d(0))
+        carry_2_n = gates.gate("MAJIxp5", A=p(1), B=d(1, True), C=carry_1)
+        carry_3 = gates.gate("MAJIxp5", A=p(2, True), B=d(2), C=carry_2_n)
+        carry_4 = gates.gate("MAJx2", A=p(3), B=d(3, True), C=carry_3)
+
+        # Inside a borrow, a short distance reaches only below its distance.
+        # A short distance is the one case where bit 4 of load_distance is set
+        # and data[4] is not.
+        short_clear = gates.gate("OA211x2", A1=p(4), A2=carry_4,
+                                 B=gates.net(bit(t["load_distance"], 4), "load_distance[4]"),
+                                 C=d(4, True))
+        reach = gates.gate("OAI21xp5", A1=no_borrow, A2=short_clear,
+                           B=gates.net(rec(12), "data[12]", inverted=True))
+
+        # Fault flag: set by a reaching load, held to the block end. The
+        # block end is the pop of an end record (bit 44 set).
+        hold_n = gates.gate("AOI222xp33",
+                            A1=gates.net(t["load"], "load"), A2=reach,
+                            B1=fault, B2=gates.net(pops[c], "pop", inverted=True),
+                            C1=fault, C2=gates.net(rec(44), "record bit 44", inverted=True))
+        reset = gates.net(terms.engine_reset, "copy engine reset")
+        patch.netlist.pins[patch.registers[key]]["D"] = gates.gate("NOR2xp33", A=reset, B=hold_n)
+
+        # PREPARE goes back to IDLE under a fault
+        state = patch.base.registers[f"u_copy.g_ctx[{c}].state_q[1]"]
+        next_state = patch.netlist.pins[state]["D"]
+        patch.move(state, "D", gates.gate("OA21x2", A1=fault_n,
+                                          A2=gates.net(t["prepare"], "PREPARE", inverted=True), B=next_state))
+
+        # Kind view: under a fault a literal reads as a match
+        rec_44_n = gates.qn(f"u_copy.g_queue[{c}].u_queue.entry_q[0][44]")
+        rec_43 = gates.either(rec(43), "record bit 43")
+        for flipped, kind in ((False, "AO21x1"), (True, "AOI21xp5")):
+            readers = [(instance, pin) for instance, pin, side in views[c] if side == flipped]
+            if readers:
+                view = gates.gate(kind, A1=fault, A2=rec_44_n, B=rec_43)
+                for instance, pin in readers:
+                    patch.move(instance, pin, view)
+        print(f"context {c}: kind view to {len(views[c])} readers of record bit 43")
+
+    # COMPLETION CODE
+    # push_data[7:0] feeds the output entries and the write pipe. The side
+    # pushing an end record takes code 8 when its granted context has a
+    # fault; side 1 goes before side 0, as in the RTL.
+    engine = terms.sides
+    gates.around("u_copy.g_out_entry[0].data_q[3]")
+    side_fault = []
+    for s in range(2):
+        grant = [gates.net(grants[4 * s + i], f"grant {s}.{i}") for i in range(4)]
+        three = gates.gate("AO222x2", A1=grant[0], A2=faults[4 * s], B1=grant[1], B2=faults[4 * s + 1],
+                           C1=grant[2], C2=faults[4 * s + 2])
+        side_fault.append(gates.gate("AO21x1", A1=grant[3], A2=faults[4 * s + 3], B=three))
+    end_0 = gates.gate("AND2x2", A=gates.net(engine["end"][0], "side 0 end push"), B=side_fault[0])
+    code_n = gates.gate("AOI32xp33", A1=gates.net(engine["end"][1], "side 1 end push", inverted=True),
+                        A2=gates.net(engine["row"][1], "side 1 row push", inverted=True), A3=end_0,
+                        B1=gates.net(engine["end"][1], "side 1 end push"), B2=side_fault[1])
+    code = gates.gate("INVxp67", A=code_n)
+    for index in range(8):
+        register = patch.base.registers[f"u_copy.g_out_entry[0].data_q[{index}]"]
+        push = patch.netlist.pins[register]["D"]
+        readers = sorted(patch.readers[push])
+        if index == 3:
+            value = gates.gate("OR2x2", A=push, B=code)
+        else:
+            value = gates.gate("AND2x2", A=push, B=code_n)
+        for instance, pin in readers:
+            patch.move(instance, pin, value)
+    return gates
+
+
+def view_readers(patch, c):
+    """Readers of record bit 43 in the context's load and literal terms. Each is
+    judged by simulation: it takes the view where its sinks come nearer the
+    revised netlist and none moves away. A reader with the flag set reads the
+    bit inverted."""
+    queue = f"u_copy.g_queue[{c}].u_queue"
+    register = patch.base.registers[f"{queue}.entry_q[0][43]"]
+    own = patch.sink_of.get((register, "D"))
+    bits = lambda net: np.unpackbits(patch.signatures[net].view(np.uint8)).astype(np.int64)
+    fault = 1 - bits(f"u_copy.g_ctx[{c}].fault_q_qn")
+    rec_44 = 1 - bits(patch.netlist.pins[patch.base.registers[f"{queue}.entry_q[0][44]"]]["QN"])
+    rec_43_n = patch.netlist.pins[register]["QN"]
+    view = pack((1 - bits(rec_43_n)) | (fault & (1 - rec_44)))
+    leaves = [(instance, pin, flipped) for instance, pin, flipped in patch.leaves(rec_43_n, flipped=True)
+              if own is None or not patch.reaches_only(instance, own)]
+    override = {(instance, pin): ~view if flipped else view for instance, pin, flipped in leaves}
+    chosen = leaves
+    if patch.effect(override)[1]:
+        chosen = []
+        for instance, pin, flipped in leaves:
+            improved, broken = patch.effect({(instance, pin): override[(instance, pin)]})
+            if sum(bits for _, bits in broken) < sum(bits for _, bits in improved):
+                chosen.append((instance, pin, flipped))
+    if not chosen:
+        raise RuntimeError(f"no reader of record bit 43 of context {c} takes the kind view")
+    return chosen
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the distance check as gates on the base netlist.")
+    parser.add_argument("base", help="netlist of the base layout")
+    parser.add_argument("revised", help="netlist synthesized from the revised RTL, for the proof")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--def", dest="placed", help="placed base DEF, to take the nearest of equal nets")
+    parser.add_argument("--edits", help="write the edit list for the layout script here")
+    args = parser.parse_args()
+
+    library = pn.read_liberty(args.liberty)
+    base_netlist = pn.Netlist(args.base)
+    revised = pn.Design(pn.Netlist(args.revised), library)
+    functions = {}
+    revised.prepare(functions)
+    base = pn.Design(base_netlist, library)
+    new_registers = sorted(set(revised.registers) - set(base.registers))
+    expected = [f"u_copy.g_ctx[{c}].fault_q" for c in range(CONTEXTS)]
+    if new_registers != sorted(expected):
+        print(f"the revised netlist's new registers are {new_registers}, not the fault flags")
+        return 1
+
+    patch = pn.Patch(base_netlist, revised, library, functions)
+    for key in new_registers:
+        patch.add_register(key)
+    changed = patch.simulate(1)
+    print(f"{len(changed)} sinks differ before the gates")
+
+    randoms = pn.Randoms(1)
+    terms = Terms(randoms)
+    terms.engine_reset = engine_reset(terms)
+    terms.sides = side_pushes(terms)
+    gates = build(patch, terms, placements(args.placed) if args.placed else {})
+
+    # PROOF
+    patch.simulate(1)
+    reached = patch.reached_sinks()
+    failed = [key for key in reached if not patch.proves(key)]
+    print(f"proof of the {len(reached)} sinks that the gates or the new registers reach: "
+          f"{len(failed)} differ " + " ".join(failed[:12]))
+    verdict = 1 if failed else 0
+    for seed in (101, 102, 103, 104):
+        changed = patch.simulate(seed)
+        print(f"check with seed {seed}: {len(changed)} sinks differ")
+        if changed:
+            verdict = 1
+            print("  " + " ".join(changed[:12]))
+    patch.prover.close()
+
+    flops = len(patch.registers)
+    moved_pins = sum(1 for (instance, pin), old in patch.original.items()
+                     if instance in patch.netlist.cells and patch.netlist.pins[instance][pin] != old)
+    print(f"added {len(patch.added) - flops} gates and {flops} registers, moved {moved_pins} pins of base cells")
+    print("added by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(gates.count.items())))
+    if args.edits:
+        pn.write_edits(args.edits, patch)
+    return verdict
+
+
+def engine_reset(terms):
+    any_reset_n = terms.source("port:core_rst_n") & terms.source("port:fabric_rst_n")
+    return np.where(terms.source("port:test_mode") == 1, 1 - any_reset_n,
+                    1 - terms.reg("u_core_flush_sync.settle_n[1]"))
+
+
+def side_pushes(terms):
+    """End and row pushes of each side, from the grants and the granted heads."""
+    _, grants = terms.pops()
+    ends = []
+    rows = []
+    for s in range(2):
+        is_literal = 0
+        is_end = 0
+        row = 0
+        end = 0
+        for i in range(4):
+            c = 4 * s + i
+            ctx = f"u_copy.g_ctx[{c}]"
+            queue = f"u_copy.g_queue[{c}].u_queue"
+            rec = lambda bit, queue=queue: terms.reg(f"{queue}.entry_q[0][{bit}]")
+            fill = terms.word(f"{ctx}.position_q", 4)
+            flushed = terms.reg(f"{ctx}.flushed_q")
+            literal = grants[c] & (1 - rec(44)) & (1 - rec(43))
+            ending = grants[c] & rec(44) & (1 - rec(43))
+            full = ((fill + (rec(32) + 2 * rec(33)) + 1) >= 16).astype(np.int64)
+            row = row | (literal & full) | (ending & (1 - flushed) & (fill != 0).astype(np.int64))
+            end = end | (ending & (flushed | (fill == 0).astype(np.int64)))
+        rows.append(row)
+        ends.append(end)
+    return {"end": ends, "row": rows}
+
+
+if __name__ == "__main__":
+    sys.exit(main())
