@@ -54,11 +54,21 @@ set_output_delay {*}$core -max 500.0 [get_ports {scan_out[1] scan_out[2] scan_ou
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # RESETS
-# Both resets are asserted asynchronously and reach only the clear pins of the
-# reset synchronizers. The bound keeps their release within one fabric period;
-# hold has no meaning for an asynchronous edge.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# Both resets are asserted asynchronously and clear the first two flops of each
+# reset synchronizer, the only flops with an asynchronous clear. The bound keeps
+# their release within one fabric period, and hold has no meaning for an
+# asynchronous edge.
+set resets [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay 1000.0 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
+set_false_path -hold -from $resets -to [all_registers -async_pins]
+
+# With test_mode low no reset pin can change a register's data input. Synthesis
+# builds part of the core_flush bypass as a gate whose redundant term (reset or
+# synchronizer output) test_mode does not block, and the timer follows it into
+# every register behind that gate. These paths carry no transition in
+# functional mode. They keep the same bound so that no input is left unbounded.
+set_max_delay 1000.0 -ignore_clock_latency -from $resets -to [all_registers -data_pins]
+set_false_path -hold -from $resets -to [all_registers -data_pins]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous. Gray pointers, entry flags and staging RAM data
