@@ -273,12 +273,24 @@ def build(patch, terms, where):
     for index in range(8):
         register = patch.base.registers[f"u_copy.g_out_entry[0].data_q[{index}]"]
         push = patch.netlist.pins[register]["D"]
-        readers = sorted(patch.readers[push])
+        readers = set(patch.readers[push])
+
+        # Synthesis may give a register of the write pipe or of an entry its
+        # own copy of push_data. A copy that carries the same signature is
+        # left without readers, and its register reads the shared net.
+        for key in [f"u_copy.g_out_entry[{entry}].data_q[{index}]" for entry in range(1, 4)] \
+                + [f"u_copy.write_1_q[{index}]"]:
+            other = patch.base.registers[key]
+            net = patch.netlist.pins[other]["D"]
+            if net != push:
+                if not np.array_equal(patch.signatures[net], patch.signatures[push]):
+                    raise RuntimeError(f"{key} does not read push_data[{index}]")
+                readers.add((other, "D"))
         if index == 3:
             value = gates.gate("OR2x2", A=push, B=code)
         else:
             value = gates.gate("AND2x2", A=push, B=code_n)
-        for instance, pin in readers:
+        for instance, pin in sorted(readers):
             patch.move(instance, pin, value)
     return gates
 
