@@ -197,7 +197,7 @@ check and of the DRC deck.
      - not run
      - not run
      - 32,808 (55%)
-   * - `Release run, base <release.rst>`_
+   * - `Release 1.0, base <release.rst>`_
      - GDS and views, whole sign-off, PASS; own checks PASS
      - +99.5 / +184.5 (router), +109.0 (sign-off)
      - 0
@@ -205,7 +205,7 @@ check and of the DRC deck.
      - 0 (2 gcell edges 2 tracks over the adjusted capacity, with free tracks)
      - 0, and 0 in the deck
      - 33,591 (56%)
-   * - `Release run, ECO revision <release.rst>`_
+   * - `Release 1.0, ECO revision <release.rst>`_
      - ECO on the routed base, GDS and views, whole sign-off of the revision, PASS; own checks PASS
      - +28.5 / +184.1 (router), +40.3 (sign-off)
      - 0
@@ -213,3 +213,11 @@ check and of the DRC deck.
      - not measured
      - 0, and 0 in the deck
      - 33,618 (56%)
+   * - `Distance check as gates, attempt 3 <eco.rst>`_
+     - ECO on the routed base by hand, no GDS; frozen and equivalence checks PASS
+     - +42.3 / +184.1 (router)
+     - 0
+     - +7.9 (router)
+     - not measured
+     - 0 in the router, deck not run
+     - not measured

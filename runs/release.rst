@@ -187,6 +187,27 @@ hand-off SDC and slow SPEF at +18.8 ps. That timing uses the hand-off SPEF,
 which the layout tool extracts, not sign-off's parasitics, with which the
 slack is +40.3 ps.
 
+What sign-off left out
+----------------------
+
+Sign-off's notes in the release run say where a check did less than the
+whole design. These three bear on what the figures above mean:
+
+::
+
+   drc: the deck ran on 130 of the die's 650 windows; --seed draws others
+   equiv: compared only with scan_en = 0
+   rtl: not a full proof: 6 of 68228 compare points rest on 20000 random cycles
+        (u_table_builder.cl_acc[10], u_table_builder.cl_acc[2], u_table_builder.cl_acc[3] and 3 more)
+
+The ECO revision's run gave the same DRC and scan_en notes, and 5 of its
+68,244 compare points in ``u_table_builder.cl_acc`` rest on random cycles.
+So the DRC figures of 1.0 cover a fifth of the die, the netlists were
+compared with the scan enable low only (the scan path is covered by the
+project's scan shift simulation through every chain), and the synthesized
+netlists were not proved equal to the RTL at those points. In 1.0 no step
+of ``make signoff`` proved a routed netlist equal to its RTL.
+
 What was not run
 ----------------
 
