@@ -221,3 +221,19 @@ check and of the DRC deck.
      - not measured
      - 0 in the router, deck not run
      - not measured
+   * - `Release 1.1, base <release.rst>`_
+     - GDS and views, routed netlist proved, whole sign-off, PASS; own checks PASS
+     - +46.2 / +108.8 (router), +60.7 (sign-off)
+     - 0
+     - +9.3 at FF
+     - 0 (5 gcell edges 1 track over the adjusted capacity, with free tracks)
+     - 0, and 0 in the deck
+     - 33,661 (56.6%)
+   * - `Release 1.1, ECO revision <release.rst>`_
+     - ECO as gates on the routed base, GDS and views, routed netlist proved, whole sign-off of the revision, PASS; own checks PASS
+     - +36.5 / +108.5 (router), +53.8 (sign-off)
+     - 0
+     - +9.3 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,675 (56.6%)

@@ -58,6 +58,62 @@ by sign-off, whose whole run gave SIGNOFF PASS for the revision. Attempt 3's
 figures are from its gate script and the ECO stage run by hand with 8
 threads on the routed base of the working build, which is the same layout.
 
+The reset exceptions were then split (``runs/exceptions.rst``), which
+changed the base's synthesis (90,027 cells against 89,391) and its layout.
+``make eco`` at commit ``637d237`` rebuilt the revision on that base. The
+gate script found every term again and proved the patch with the same 119
+gates, after one fix: on this base the write pipe's register of each code
+bit has its own copy of ``push_data``, which the script first left out, so
+that 6 sinks failed the proof:
+
+::
+
+   proof of the 4777 sinks that the gates or the new registers reach: 6 differ
+        reg:u_copy.write_1_q[0] reg:u_copy.write_1_q[2] reg:u_copy.write_1_q[3] ...
+
+Such a register now reads the shared, overridden net once its copy is seen
+to carry the same signature, and the proof passed. Before repair the patch
+missed by 280.1 ps at ``u_copy.write_1_q[3]``, on the code path. Repair added
+12 buffers for slew and 29 for setup and sized 172 of the new cells, and the
+router rerouted 386 nets with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (base of 1.1, SS, router's extraction)
+     - Base
+     - Attempt 3
+   * - Worst setup slack, core_clk
+     - +45.3 ps
+     - +36.5 ps
+   * - Worst hold slack
+     - +5.0 ps
+     - +5.0 ps
+   * - Issue state registers (``state_q``)
+     - +368.1 ps
+     - +307.1 ps
+   * - Copy pick registers
+     - +226.0 ps
+     - +190.3 ps
+   * - Symbol queue heads
+     - +175.5 ps
+     - +118.7 ps
+   * - ``fault_q``
+     -
+     - +36.5 ps
+   * - Instances added, moved (ECO stage)
+     -
+     - 159, 0
+   * - Spares taken
+     -
+     - 9 (8 flops, 1 gate)
+
+The release run of 1.1 rebuilt the same layout from a fresh clone, and its
+frozen check counted 167 instances added (the stage's 159 and the 8
+renamed spare flops), 8 removed and 0 moved. Sign-off's whole run of the
+revision gave SIGNOFF PASS with +53.8 ps of setup at SS
+(``runs/release.rst``).
+
 A fourth form, one compare after the copy pick, was argued and not built
 (``Smaller compare, attempts 2 and 3`` below, where it is called attempt
 3). It needs a kill of the granted chunk on the copy-issue path itself.

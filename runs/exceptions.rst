@@ -159,13 +159,13 @@ Both sums equal sign-off's own figures, and its timing audit of each run
 (``covers`` rows of the SS audit in func and shift) gives the same count for
 every line.
 
-Proposed fix
-------------
+Fix
+---
 
-The reset pair should be split so that each part has a reason that is true
-of what it reaches. This is a change to the functional constraints, so it
-rebuilds the base from synthesis, and it is not part of this commit. In
-place of lines 56 to 61:
+The reset pair is split so that each part has a reason that is true of
+what it reaches. This is a change to the functional constraints, so it
+rebuilds the base from synthesis. The text first proposed, in place of
+lines 56 to 61, was:
 
 ::
 
@@ -238,14 +238,37 @@ parasitics as they were. No synthesis or layout was run.
   ``check_timing`` list of unconstrained endpoints is empty in all three
   cases, so it can't tell them apart.
 
+The committed ``constraints/func.sdc`` has this split with shorter
+comments. Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks on it,
+run on the routed base of the working build before the base was rebuilt
+(``signoff run signoff/bokaro.toml --only sdc,constrained,exceptions`` in a
+scratch copy with the new SDC), passed with the count predicted above:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 1757 s
+   PASS  constrained  19 of 19 items passed, 1757 s
+   PASS  sdc          23 of 23 items passed, 1758 s
+   figures: timed_endpoints=91842 exceptions=18 excepted_endpoints=1860 max_delays_ns=1
+
+Synthesis reads the new lines, and its netlist changed with them: 90,027
+cells against 89,391, with the same 22,184 registers. The whole base was
+laid out again from it, and its router slack on core_clk went from +99.5 ps
+to +46.2 ps, at ``u_table_builder.count_q`` where synthesis now puts its
+latest path. The release run of 1.1 signed off that base
+(``runs/release.rst``). There sign-off counted 18 exceptions and 972
+excepted endpoints (982 in the ECO revision), because this synthesis hangs
+fewer registers on the branch of the bypass that the second pair covers.
+Sign-off's audit of that run (``covers`` rows, func at SS) gives 8
+endpoints to each line of the first pair, the clear pins alone, and 314 to
+each line of the second (306 data pins and the 8 clear pins again).
+
 Not checked
 -----------
 
-- Sign-off itself was not run on the proposed SDC, so its ``exceptions`` and
-  ``constrained`` checks on that text are untried.
+- Sign-off was run on the new SDC only with the layout of the earlier
+  synthesis and in the release run, not on a third netlist.
 - Only the SS corner was counted, as sign-off's audit does. Exceptions do not
   depend on the corner.
-- Whether synthesis reads ``all_registers -async_pins`` and ``-data_pins``
-  from the SDC was checked in its command list only, not in a run.
 - Why synthesis put the copy engine's context registers on the OA222 branch
   was not traced further than the netlists.

@@ -1,5 +1,248 @@
-Release run
-===========
+Release runs
+============
+
+Each release run builds both revisions from a fresh clone with an empty
+build folder and signs them off, with one command:
+
+::
+
+   git clone <repository> main && cd main && ln -s <empty folder> build
+   make signoff SIGNOFF_ARGS=--record
+
+``--record`` renews the figures that sign-off's ``record`` check holds the
+next runs to (``runs/signoff.csv``). Each run had 15 cores, 8 threads for
+each layout step and one whole sign-off at a time.
+
+Release 1.1
+-----------
+
+The run of 1.1 started at 21:21 UTC from commit ``c17a0db`` and took
+2 h 17 min 21 s (8,241 s). ``make signoff`` ends with one line per step.
+
+Summary 1.1
+~~~~~~~~~~~
+
+::
+
+   PASS handoff-base
+   PASS equiv-base
+   PASS check-views-base
+   PASS base-signoff
+   PASS check-outline
+   PASS check-pin-access
+   PASS check-floorplan
+   PASS check-scan
+   PASS check-slvt
+   PASS check-constraints
+   PASS check-clock-tree
+   PASS scan-sim
+   PASS xcheck
+   PASS handoff-eco
+   PASS equiv-eco
+   PASS check-views-eco
+   PASS eco-signoff
+   PASS eco-check-floorplan
+   PASS eco-check-scan
+   PASS eco-check-slvt
+   PASS eco-check-constraints
+   PASS eco-check-clock-tree
+   PASS eco-scan-sim
+   PASS eco-xcheck
+   24 steps passed, 0 failed
+
+Base 1.1
+~~~~~~~~
+
+The reset exceptions are split since 1.0 (``runs/exceptions.rst``), and
+synthesis changed with them: 90,027 cells by its own count (90,015 by
+sign-off's) and 22,184 registers, which need 54.11% of the frozen core.
+The router ended with 0 violations, +46.2 ps of setup on core_clk (+108.8
+ps on fabric_clk) and +5.0 ps of hold at FF. Sign-off's whole run:
+
+::
+
+   SIGNOFF PASS bokaro: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS 0.060663 ns, u_table_builder.cl_step[1]$_DFFE_PP_/QN to u_table_builder.count_q[2]$_DFFE_PP_/D
+   figures: ... synth_cells=90015 cell_area_um2=15089.5 power_mw=49.644 setup_slack_ns=0.060663
+     hold_slack_ns=0.009279 timed_endpoints=91842 exceptions=18 excepted_endpoints=972
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.1
+     - Base 1.0
+   * - Worst setup slack at SS, func
+     - +60.7 ps (table builder, ``cl_step`` to ``count_q``)
+     - +109.0 ps
+   * - Worst setup slack at SS, shift
+     - +534.0 ps
+     - +573.9 ps
+   * - Worst hold slack, FF
+     - +9.3 ps
+     - +7.7 ps
+   * - IR drop, VDD and VSS
+     - 1.73%, 1.62%
+     - 1.64%, 1.27%
+   * - Clock skew (sign-off), port skew
+     - 34.7 ps, 8.9 ps
+     - 28.8 ps, 7.3 ps
+   * - Power at TT on the workload
+     - 49.6 mW
+     - 49.5 mW
+   * - Placed cells, utilization after routing
+     - 107,622, 56.6%
+     - 106,162, 56.5%
+   * - DRC (beyond stock classes), router violations, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - Coverage, lines and branches
+     - 99.5%, 98.3%
+     - 99.5%, 98.3%
+   * - Mutants, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - Excepted endpoints
+     - 972 (18 exceptions)
+     - 1,854 (16 exceptions)
+
+The excepted endpoints fell to 972 because this synthesis hangs fewer
+registers on the branch of the ``core_flush`` bypass that the second reset
+pair covers, which is the count that the split lets move alone.
+
+The own equivalence step proved the routed netlist equal to the RTL:
+
+::
+
+   PASS equivalence: 1764 proved, 0 failed, 0 undecided (EQUIVALENT, exit 0)
+
+Every other own check passed: the outline, pin access, floorplan, the scan
+chains, SLVT (5,286 of 107,622 cells, 4.9%), the constraints of both modes,
+the clock tree, the scan shift through 8 chains (22,176 flops) and the
+four-state check on the RTL, the synthesized and the routed netlists. The
+clock-tree check gave:
+
+::
+
+   core_clk at slow: 21082 sinks, insertion 238.3 to 270.4 ps (mean 253.3), skew 32.1 ps
+   fabric_clk at slow: 1124 sinks, insertion 164.7 to 177.8 ps (mean 174.6), skew 13.1 ps
+   core_clk at fast: 21082 sinks, insertion 137.3 to 164.0 ps (mean 149.6), skew 26.8 ps
+   fabric_clk at fast: 1124 sinks, insertion 107.3 to 117.1 ps (mean 113.9), skew 9.8 ps
+
+The view check timed the netlist with the hand-off SDC and slow SPEF at
++45.3 ps.
+
+ECO revision 1.1
+~~~~~~~~~~~~~~~~
+
+The copy's synthesis with the patch of ``eco/`` (the borrow form of the
+compare) gave 89,638 cells by sign-off's count. The gate script wrote the
+change on the routed base and proved it:
+
+::
+
+   proof of the 4777 sinks that the gates or the new registers reach: 0 differ
+   check with seed 101: 0 sinks differ
+   added 119 gates and 8 registers, moved 69 pins of base cells
+
+The ECO stage placed it with 9 spares taken (the 8 flops and one gate),
+added 159 instances and moved none, and the router ended with 0
+violations and +36.5 ps of setup on core_clk. The own equivalence step
+proved the routed ECO netlist equal to the revised RTL (1,764 points
+proved, 0 failed, 0 undecided). Sign-off's whole run of the revision:
+
+::
+
+   SIGNOFF PASS bokaro_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   setup/func/SS 0.053771 ns, u_copy.g_queue[7].u_queue.entry_q[0][7]$_DFFE_PP_/QN to u_copy.g_ctx[7].fault_q$_DFFE_PP_/D
+   frozen: cells_added 167, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 442
+
+The frozen check counts the stage's 159 instances and the 8 spare flops
+renamed in place to ``fault_q``, within the 400 that the requirements
+allow. Its worst setup path is the reach, from a record bit of context 7's
+queue head through the compare to its fault flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1.1
+     - ECO 1.0
+   * - Gates and flops of the patch
+     - 119, 8
+     - 249, 8
+   * - Instances added (frozen check), moved
+     - 167, 0
+     - 325, 0
+   * - Worst setup slack at SS, func
+     - +53.8 ps
+     - +40.3 ps
+   * - Worst hold slack, FF
+     - +9.3 ps
+     - +7.7 ps
+   * - IR drop, VDD and VSS
+     - 1.73%, 1.62%
+     - 1.64%, 1.27%
+   * - Clock skew (sign-off)
+     - 34.7 ps
+     - 28.2 ps
+   * - Power at TT on the workload
+     - 49.7 mW
+     - 49.5 mW
+   * - Placed cells, SLVT share
+     - 107,781, 4.9%
+     - 106,479, 10.1%
+   * - Bench, throughput on the workload
+     - 16 of 16 items, 4.57 bytes per cycle
+     - 16 of 16 items, 4.57 bytes per cycle
+   * - Coverage, lines and branches
+     - 99.5%, 98.3%
+     - 99.5%, 98.3%
+   * - Mutants, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+The revision's own checks passed on the ECO layout: floorplan, scan
+chains, SLVT (5,335 of 107,781 cells), constraints, the clock tree (core_clk
+skew 32.2 ps at SS and 26.8 ps at FF), the scan shift through 8 chains
+(22,176 flops) and the four-state check on the revised RTL, its synthesis
+and ``6_eco.v``. The view check timed the ECO netlist with its hand-off SDC
+and slow SPEF at +36.5 ps.
+
+What sign-off left out in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's notes in this run:
+
+::
+
+   drc: the deck ran on 130 of the die's 650 windows; --seed draws others
+   equiv: compared only with scan_en = 0
+   rtl: not a full proof: 10 of 68228 compare points rest on 20000 random cycles
+        (u_table_builder.cl_acc[10], u_table_builder.cl_acc[11], u_table_builder.cl_acc[2] and 7 more)
+
+The ECO revision's run gave the same DRC and scan_en notes, and 9 of its
+68,244 compare points in ``u_table_builder.cl_acc`` rest on random cycles.
+
+The DRC figures cover a fifth of the die in both revisions, and sign-off
+compared the netlists with the scan enable low only. The scan path is
+covered by the own scan shift simulation through every chain. The own
+equivalence step proved each routed netlist equal to its RTL at all 158
+outputs and 1,510 macro pins from reset, so what the random cycles left
+open in sign-off's RTL check is proved through everything that cl_acc
+feeds. That step pairs no registers, so cl_acc is not a compare point of
+its own in it.
+
+What was not run in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The port traces of the revised RTL were not compared. Its cases end the
+  far-reaching blocks with code 8, so several runs differ from the freeze
+  traces by design.
+- The release run did not run CI. CI_LINE
+
+Release 1.0
+-----------
 
 The release run built both revisions from a fresh clone of commit
 ``d199a58`` with an empty build folder and signed them off, with one
@@ -16,7 +259,7 @@ next runs to (``runs/signoff.csv``). The run started at 15:13 UTC and took
 step and one whole sign-off at a time.
 
 Summary
--------
+~~~~~~~
 
 ``make signoff`` ends with one line per step:
 
@@ -47,7 +290,7 @@ Summary
    22 steps passed, 0 failed
 
 Base
-----
+~~~~
 
 Synthesis gave 89,379 cells and 22,184 registers, which need a starting
 utilization of 54.04% in the frozen core. The router ended with 0
@@ -121,7 +364,7 @@ netlist, so the cause is not known. The release run recorded the new
 count.
 
 ECO revision
-------------
+~~~~~~~~~~~~
 
 The copy's synthesis with the patch of ``eco/`` (the ripple compare in
 each context, ``runs/eco.rst``) gave the patch script 249 gates and 8
@@ -188,7 +431,7 @@ which the layout tool extracts, not sign-off's parasitics, with which the
 slack is +40.3 ps.
 
 What sign-off left out
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's notes in the release run say where a check did less than the
 whole design. These three bear on what the figures above mean:
@@ -209,7 +452,7 @@ netlists were not proved equal to the RTL at those points. In 1.0 no step
 of ``make signoff`` proved a routed netlist equal to its RTL.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - The port traces of the revised RTL were not compared in this run. Its
   cases end the far-reaching blocks with code 8, so ``copy_hazards`` and

@@ -12,93 +12,122 @@ revisions: the base and a distance-check ECO.
 
 ## Targets and results
 
-Every figure below is from the release run: `make signoff` on a fresh clone
-of commit `d199a58` with an empty build folder, which built both revisions
-from their sources to GDS and hand-off views and ran sign-off's whole run
-and the project's own checks on each (`runs/release.rst`). "Own checks"
-are the project's scripts, which that run also ran.
+Every figure below is from the release run of 1.1: `make signoff` on a
+fresh clone of commit `c17a0db` with an empty build folder, which built
+both revisions from their sources to GDS and hand-off views, proved each
+routed netlist equal to its RTL, and ran sign-off's whole run and the
+project's own checks on each (`runs/release.rst`). "Own checks" are the
+project's scripts, which that run also ran.
 
 | Target | Specification | Base | ECO revision | Check |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | `bench` (`workload`) |
 | Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | 12 of 12, also on the synthesized and final netlists | `bench`, `gatesim` |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +109.0 ps | +40.3 ps | `slack` |
-| Hold at SS and FF | no negative slack | +7.7 ps, at FF | +7.7 ps, at FF | `slack` |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +60.7 ps | +53.8 ps | `slack` |
+| Hold at SS and FF | no negative slack | +9.3 ps, at FF | +9.3 ps, at FF | `slack` |
 | Uncertainty, port budgets, derates | 35/30 ps setup, 8 ps hold, 400/500 ps ports | met | met | `sdc` |
-| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.04% at the floorplan, 56.5% routed | same outline, frozen | `placement`, `check-outline` |
+| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.11% at the floorplan, 56.6% routed | same outline, frozen | `placement`, `check-outline` |
 | Die area | at most 62,340 um2 | 62,338.9 um2 | 62,338.9 um2 | `goals` |
 | Signal layers | M1 to M7 | M7 at most | M7 at most | `routing` |
-| SLVT share | at most 28% of cells | 10.1% of the routed cells | 10.1% of the routed cells | own checks |
-| Static IR drop | at most 3% per rail | 1.64% VDD, 1.27% VSS | 1.64% VDD, 1.27% VSS | `ir` |
+| SLVT share | at most 28% of cells | 4.9% of the routed cells | 4.9% of the routed cells | own checks |
+| Static IR drop | at most 3% per rail | 1.73% VDD, 1.62% VSS | 1.73% VDD, 1.62% VSS | `ir` |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | `drc`, `lvs` |
-| Clock skew | at most 50 ps over all sinks (the plan's bar) | 28.8 ps (sign-off); 33.7 ps at SS and 23.5 ps at FF with the macro clock pins | 28.2 ps (sign-off); 33.9 ps at SS and 23.6 ps at FF with the macro clock pins | `clocks`, own checks |
-| Cells | about 50,000 (ceiling 100,000) | 89,379 after synthesis | the base's 106,162 placed cells and 317 more (106,479 placed) | `size` |
-| ECO size | under 150 gates, at most 400 instances added or moved | | 249 gates and 8 flops, a miss listed in `signoff/pending`; 325 instances added (8 of them spare flops renamed in place), 0 moved | `frozen`, `runs/eco.rst` |
+| Clock skew | at most 50 ps over all sinks (the plan's bar) | 34.7 ps (sign-off); 32.1 ps at SS and 26.8 ps at FF with the macro clock pins | 34.7 ps (sign-off); 32.2 ps at SS and 26.8 ps at FF with the macro clock pins | `clocks`, own checks |
+| Cells | about 50,000 (ceiling 100,000) | 90,015 after synthesis | the base's 107,622 placed cells and 159 more (107,781 placed) | `size` |
+| ECO size | under 150 gates, a few flops, at most 400 instances added or moved | | 119 gates and 8 flops; 167 instances added (8 of them spare flops renamed in place), 0 moved | `frozen`, `runs/eco.rst` |
 | Line and branch coverage | at least 90% | 99.5% lines, 98.3% branches | 99.5% lines, 98.3% branches | `coverage` |
 | Mutants | sign-off's bars: 85%, and 70% in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | `mutants` |
+| Routed netlist against the RTL | proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | own checks |
 | Scan shift through 8 chains | every chain shifts | pass | pass | own checks |
 | No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | pass on RTL, synthesized and routed netlists | own checks |
 
 ## What is signed off and what is open
 
-In the release run, sign-off's whole run gave SIGNOFF PASS for `bokaro`
-and for `bokaro_eco` (28 checks passed each), and every own check passed
-on each: 22 steps passed and 0 failed, in 2 h 7 min. Both revisions are
-signed off with one listed miss, the ECO's size against the estimate of
-under 150 gates. The ECO revision is the base's routed database with the patch of
-`eco/` laid out under the frozen rules, so both revisions share the
-outline, pins, power grid, clock tree and every base cell.
+In the release run of 1.1, sign-off's whole run gave SIGNOFF PASS for
+`bokaro` and for `bokaro_eco` (28 checks passed each), and every own check
+passed on each: 24 steps passed and 0 failed, in 2 h 17 min. Both revisions
+are signed off, and `signoff/pending` is empty. The ECO revision is the
+base's routed database with the patch of `eco/` laid out under the frozen
+rules, so both revisions share the outline, pins, power grid, clock tree
+and every base cell.
 
 Open:
 
-- `signoff/pending` holds one row, `eco_gates`. The ECO patch has 249
-  gates and 8 registers against the requirements' estimate of under 150.
-  Three compares were tried (`runs/eco.rst`): the shipped ripple compare
-  in each context, the borrow of each context's source address
-  subtraction (230 gates, but 407 instances added by the frozen check's
-  count, over 400), and one compare after the copy pick, which was not
-  built because it would need a kill of the granted chunk.
 - The macros have typical timing views only, and every corner derates
   them by 10%. Every figure through a macro (setup, hold, skew at the macro
   clock pins, power and IR drop) is therefore an estimate.
+- Sign-off's DRC deck ran on 130 of the die's 650 windows in each run
+  ("the deck ran on 130 of the die's 650 windows; --seed draws others"), so
+  the DRC figures cover a fifth of the die.
+- Sign-off compares the netlists with the scan enable low only ("compared
+  only with scan_en = 0"). The scan path is covered by the own scan shift
+  through every chain, not by a proof.
+- Sign-off's check of the synthesized netlist against the RTL rests on
+  random cycles at some compare points of `u_table_builder.cl_acc` ("not a
+  full proof: 10 of 68228 compare points rest on 20000 random cycles" for
+  the base). The own equivalence step proves each routed netlist equal to
+  its RTL at all 158 outputs and 1,510 macro pins from reset, which covers
+  cl_acc through everything that it feeds. It pairs no registers, so
+  cl_acc is not a compare point of its own there.
 - The cell count is about 1.8 times the estimate of 50,000. The copy width
   was set by measurement: 8 bytes saves 1.7% of the cells and gives 4.18
   bytes per cycle, under the 4.4 that the plan asks of the RTL, so it stays
   16 (`runs/copy_width.rst`, `doc/plan.rst` Floorplan).
-- The netlist with the parameterized copy engine needs 54.04% of the frozen
-  core. The floorplan holds a netlist to 54% to the whole percent (54.5%)
-  and stops above it (`doc/plan.rst`, Outline).
+- The netlist needs 54.11% of the frozen core. The floorplan holds a
+  netlist to 54% to the whole percent (54.5%) and stops above it
+  (`doc/plan.rst`, Outline).
 - At 16 bytes two terms of the parameterized copy engine are constant, so
-  branch coverage fell from 98.4% to 98.3% (`runs/copy_width.rst`).
+  branch coverage is 98.3% where it was 98.4% (`runs/copy_width.rst`).
+- The ECO revision's port traces differ from the freeze traces in the runs
+  whose cases end far-reaching blocks with code 8, by design, and were not
+  compared.
 
 Records: the decode and pick loops, their structure, slack and history,
-are in `runs/loops.rst`, and the ECO's attempts and figures in
-`runs/eco.rst`.
+are in `runs/loops.rst`, the ECO's attempts and figures in `runs/eco.rst`,
+and the timing exceptions in `runs/exceptions.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the state of this repository at the release run's commit
-`d199a58`. Later commits change only documents and run records.
+Release 1.1 is the state of this repository at the release run's commit
+`c17a0db`. Later commits change only documents and run records.
+
+Changed since 1.0:
+
+- The ECO is written as gates on the routed base netlist
+  (`eco/distance_gates.py`): 119 gates and 8 flops, under the estimate of
+  150, where 1.0 shipped 249. Its RTL is the borrow form of the compare.
+  `eco_gates` has left `signoff/pending`.
+- The revision's bench has the reach cases of a second review (positions
+  0 to 16 and 4093 to 4095, far distances, OUT_LIMIT below 4096, decoder
+  errors after a reach, a reach in a DEFLATE block that is not final, and
+  first matches after a core and a fabric reset), and the interface says
+  that a reach that also overflows ends with code 6.
+- The reset exceptions of `constraints/func.sdc` are split so that each
+  reason states what it reaches (`runs/exceptions.rst`). Synthesis changed
+  with them, so the base was laid out again: 90,015 cells, +60.7 ps of
+  setup where 1.0 had +109.0 ps.
+- `make signoff` proves each revision's routed netlist equal to its RTL.
 
 Delivered:
 
 - the RTL of the base, with its testbench, reference model and cases, and
-  the ECO as a patch in `eco/` with its own sign-off configuration
+  the ECO as a patch in `eco/` with its gate script and its own sign-off
+  configuration
 - constraints per mode, the flow scripts from synthesis to GDS, the ECO
   stage, and the sign-off configuration of both revisions
 - `make handoff`, which builds for each revision the routed database, GDS,
   abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per
   mode and the scan chain file (`doc/integration.rst`)
 - the plan, interface, unit and integration notes, the design review, and
-  the records in `runs/`, with the release run in `runs/release.rst`
+  the records in `runs/`, with both release runs in `runs/release.rst`
 
 To build and sign off both revisions from a clean clone, make `build/` an
 empty folder (or a link to one) and run `make signoff`. It needs the tools
 listed in `tools/README.rst` and the `signoff` command.
 
-What stays open is listed above: the ECO's gate count (`signoff/pending`),
-the estimates that rest on typical-only macro views, and the cell count
-against the estimate.
+What stays open is listed above: the estimates that rest on typical-only
+macro views, what sign-off's DRC and equivalence leave out, and the cell
+count against the estimate.
 
 ## Layout of the repository
 
