@@ -239,7 +239,9 @@ What was not run in 1.1
 - The port traces of the revised RTL were not compared. Its cases end the
   far-reaching blocks with code 8, so several runs differ from the freeze
   traces by design.
-- The release run did not run CI. CI_LINE
+- The release run did not run CI. ``.ci/run`` (``make ci``) ran on a clean
+  clone of the later commit ``6f5ba2a``, which changes no source of either
+  revision, with an empty HOME: 8 passed, 0 failed, in 499 s.
 
 Release 1.0
 -----------
