@@ -3,6 +3,7 @@
   "files": [
     "rtl/bk_pkg.sv",
     "rtl/bk_sync.sv",
+    "rtl/bk_test_mux.sv",
     "rtl/bk_reset_sync.sv",
     "rtl/bk_clock_gate.sv",
     "rtl/bk_stage_ram.sv",

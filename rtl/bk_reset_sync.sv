@@ -28,7 +28,18 @@ module bk_reset_sync (
   end
 
   // Test mode takes the reset straight from the port so that scan controls it
-  assign rst_out = test_mode ? ~rst_n_in : ~settle_n[1];
+  logic rst_in;
+  logic rst_settled;
+
+  assign rst_in = ~rst_n_in;
+  assign rst_settled = ~settle_n[1];
+
+  bk_test_mux u_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_in),
+    .func_value (rst_settled),
+    .out        (rst_out)
+  );
 
   // CHECKS
   // Every other flop takes rst_out on its D pin, so rst_out may change only in
