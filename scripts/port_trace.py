@@ -8,6 +8,7 @@ import sys
 import time
 
 import bench_sources as sources
+import reaching_matches
 
 ROOT = sources.ROOT
 FREEZE = ROOT / "tests" / "freeze"
@@ -114,6 +115,26 @@ def exact_edge(domain, tag, recorded_path, new_path, start):
     return ""
 
 
+# RUNS LEFT OUT
+
+def left_out_runs(names):
+    """Prints why each run is left out, and counts those that hold no reaching match."""
+    failures = 0
+    for name in names:
+        try:
+            blocks, reaches = reaching_matches.scan(name)
+        except (OSError, ValueError, reaching_matches.model.InputRuleError) as error:
+            print(f"FAIL {name}: left out, and its cases cannot be read: {error}")
+            failures += 1
+            continue
+        if reaches:
+            print(f"LEFT OUT {name}: {reaching_matches.reason(reaches)}")
+        else:
+            print(f"FAIL {name}: left out, but no match of its {blocks} blocks reaches before their start")
+            failures += 1
+    return failures
+
+
 # MAIN
 
 def main():
@@ -123,16 +144,29 @@ def main():
     parser.add_argument("--rtl", help="another RTL folder in place of rtl/")
     parser.add_argument("--work", default="build/trace")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("runs", nargs="*", help="runs to do, all by default")
+    parser.add_argument("--runs", help="comma-separated runs to compare. Every other run is listed with its "
+                                       "first match that reaches before its block start, and fails without one")
+    parser.add_argument("--full", help="folder of full traces that reduce to the recorded ones, which name "
+                                       "the first differing edge (build/trace/record by default)")
+    parser.add_argument("names", nargs="*", metavar="run", help="runs to do, all by default")
     args = parser.parse_intermixed_args()
+    if args.runs is not None and (args.names or args.mode == "record"):
+        parser.error("--runs is for compare alone, without run names")
 
     started = time.monotonic()
     config = sources.design()
-    runs = [(name, plusargs) for name, plusargs in sources.bench_runs(config) if not args.runs or name in args.runs]
-    if not runs:
-        print(f"FAIL no run named {' '.join(args.runs)}")
+    known = [name for name, _ in sources.bench_runs(config)]
+    chosen = args.runs.split(",") if args.runs is not None else args.names
+    unknown = [name for name in chosen if name not in known]
+    if unknown:
+        print(f"FAIL no bench run named {' '.join(unknown) or repr(args.runs)}")
         return 1
+    runs = [(name, plusargs) for name, plusargs in sources.bench_runs(config) if not chosen or name in chosen]
+    left_out = [name for name in known if args.runs is not None and name not in chosen]
+    left_failures = left_out_runs(left_out)
+    failures = left_failures
     period = sources.bench_period(config)
+    recorded_folder = ROOT / args.full if args.full else RECORDED
     work = ROOT / args.work / args.mode
     try:
         files = [ROOT / HARNESS] + sources.bench_files(config) + sources.rtl_files(config, args.rtl)
@@ -141,7 +175,6 @@ def main():
         print(f"FAIL sources: {error}")
         return 1
 
-    failures = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(simulate, args.simulate, file_list, name, plusargs, period, work) for name, plusargs in runs]
         results = {future.result()[0]: future.result() for future in jobs}
@@ -173,7 +206,7 @@ def main():
             continue
         # The full trace of the last recording pins the first differing edge,
         # if it is the one that the committed digests came from.
-        recorded_full = RECORDED / f"{name}.txt"
+        recorded_full = recorded_folder / f"{name}.txt"
         reference = None
         if args.mode == "compare" and recorded_full.exists() and reduce(recorded_full) == frozen.read_text():
             reference = (recorded_full, trace)
@@ -188,7 +221,9 @@ def main():
             print(f"SAME {name}: {counts}")
 
     verdict = "PASS" if failures == 0 else "FAIL"
-    print(f"{verdict} port traces {args.mode}: {len(runs) - failures} of {len(runs)} runs, "
+    passed = len(runs) - failures + left_failures
+    skipped = f", {len(left_out)} left out" if left_out else ""
+    print(f"{verdict} port traces {args.mode}: {passed} of {len(runs)} runs{skipped}, "
           f"{time.monotonic() - started:.0f} s")
     return 0 if failures == 0 else 1
 
