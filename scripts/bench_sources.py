@@ -26,14 +26,15 @@ def bench_period(config):
 
 
 def rtl_files(config, rtl_dir=None):
-    """The RTL with its macro models and the kit's clock-gate cell, from rtl/ or a copy of it."""
+    """The RTL with its macro models and the kit cells that it instantiates, from rtl/ or a copy of it."""
     folder = Path(rtl_dir).resolve() if rtl_dir else ROOT / "rtl"
     files = []
     for name in config["files"]:
         path = ROOT / name
         files.append(folder / path.relative_to(ROOT / "rtl") if path.is_relative_to(ROOT / "rtl") else path)
     files += sorted(folder.glob("macros/*.sv"))
-    files.append(cell_models.model_paths(PLATFORM_DIR)[3])
+    models = cell_models.model_paths(PLATFORM_DIR)
+    files += [models[0], models[3]]   # AO22 of the test-mode select, ICG of the clock gates
     return files
 
 
