@@ -103,3 +103,137 @@ proc save_stage {name} {
   write_def $results/$name.def
   write_verilog $results/$name.v
 }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The port that a clock pin comes from, through clock gates and buffers.
+proc clock_source {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  set iterm [driver_of $net]
+  if {$iterm eq ""} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  return [clock_source [$input getNet]]
+}
+
+# SPARE SITES
+# One group of spares for each cell of a regular grid over the core, at the
+# free place nearest the cell's centre. A place is free when the group's rows
+# stay clear of every macro and its halo. The result is the same at the
+# floorplan and after placement, so the floorplan can count the spares.
+# The cells of one group: its gates, enough ties for their inputs and the
+# flops' D pins, and room for a flop of each clock.
+proc spare_group {} {
+  global spare_gates spare_flop spare_tie spare_tie_fanout
+  set db [ord::get_db]
+  set inputs 2
+  foreach {cell number} $spare_gates {
+    foreach mterm [[$db findMaster $cell] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr inputs $number
+      }
+    }
+  }
+  set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  concat $spare_gates [list $spare_tie $ties]
+}
+
+proc spare_group_width {} {
+  global spare_flop spare_rows_per_group
+  set db [ord::get_db]
+  set width [expr {2 * [[$db findMaster $spare_flop] getWidth]}]
+  foreach {cell number} [spare_group] {
+    incr width [expr {$number * [[$db findMaster $cell] getWidth]}]
+  }
+  expr {$width / $spare_rows_per_group}
+}
+
+# Row heights and orientations, once for each height, since the rows are cut
+# around the macros.
+proc row_levels {} {
+  set levels {}
+  foreach row [[ord::get_db_block] getRows] {
+    dict set levels [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  lsort -integer -index 0 [lmap {y orient} $levels { list $y $orient }]
+}
+
+proc spare_sites {} {
+  global spare_columns spare_rows spare_rows_per_group spare_margin halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set rows [row_levels]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set width [expr {[spare_group_width] + round($spare_margin * $dbu)}]
+  set height [expr {$spare_rows_per_group * $row_height}]
+  set keep [expr {round($halo * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+        [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
+    }
+  }
+  set step_x [expr {([$core xMax] - [$core xMin]) / $spare_columns}]
+  set step_y [expr {([$core yMax] - [$core yMin]) / $spare_rows}]
+  set stride [expr {4 * $site_width}]
+  set sites {}
+  for {set j 0} {$j < $spare_rows} {incr j} {
+    for {set i 0} {$i < $spare_columns} {incr i} {
+      set cx0 [expr {[$core xMin] + $i * $step_x}]
+      set cy0 [expr {[$core yMin] + $j * $step_y}]
+      set mid_x [expr {$cx0 + $step_x / 2}]
+      set mid_y [expr {$cy0 + $step_y / 2}]
+      set best ""
+      set best_distance ""
+      for {set r 0} {$r + $spare_rows_per_group <= [llength $rows]} {incr r} {
+        set y [lindex $rows $r 0]
+        if {$y < $cy0 || $y + $height > $cy0 + $step_y} {
+          continue
+        }
+        for {set x [expr {$cx0 - ($cx0 - [$core xMin]) % $site_width}]} {$x + $width <= $cx0 + $step_x} {incr x $stride} {
+          if {$x < [$core xMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} {
+            continue
+          }
+          set distance [expr {abs($x + $width / 2 - $mid_x) + abs($y + $height / 2 - $mid_y)}]
+          if {$best ne "" && $distance >= $best_distance} {
+            continue
+          }
+          set clear 1
+          foreach box $macros {
+            lassign $box mx0 my0 mx1 my1
+            if {$x < $mx1 && $x + $width > $mx0 && $y < $my1 && $y + $height > $my0} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            set best [list $x $r]
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best ne ""} {
+        lappend sites $best
+      }
+    }
+  }
+  return $sites
+}

@@ -52,14 +52,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # above it up to the root, beside the tree cell that the tap already drives.
 # The tap kept is the one that brings the macro nearest the mean register
 # latency at both corners, late at the slow corner and early at the fast one.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # Nets from a clock net up to the port, or nothing if a clock gate is passed.
 proc ancestors {net} {

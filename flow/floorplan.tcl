@@ -53,123 +53,6 @@ set starting_utilization [expr {($cell_area + $macro_area) / ($core_width * $cor
 puts [format "frozen: core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.4f" \
   $core_width $core_height $die_width $die_height $starting_utilization]
 
-# OUTLINE REPORT
-# On request the script stops here, after printing the sign-off figures that
-# follow from the outline and holding the sign-off configuration to them.
-proc feed_columns {left right} {
-  global m9_strap
-  lassign $m9_strap width spacing pitch offset
-  set columns {}
-  foreach {net first} [list VDD [expr {$left + $offset + $width + $spacing}] VSS [expr {$left + $offset + $pitch}]] {
-    dict set columns $net {}
-    for {set x $first} {$x + $width / 2 <= $right} {set x [expr {$x + 2 * $pitch}]} {
-      dict lappend columns $net [format %.2f $x]
-    }
-  }
-  return $columns
-}
-
-proc config_points {text net} {
-  set start [string first "sources.$net = \[" $text]
-  set block [string range $text $start [string first "\n\]" $text $start]]
-  lmap {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $block] { list [format %.2f $x] [format %.1f $y] }
-}
-
-proc config_goal {file figure} {
-  set in [open $file]
-  set text [read $in]
-  close $in
-  if {![regexp "figure = \"$figure\"\\s+max = (\[0-9.\]+)" $text -> value]} {
-    return ""
-  }
-  return $value
-}
-
-if {[info exists ::env(OUTLINE_REPORT)]} {
-  set faults {}
-  if {$starting_utilization > $utilization_limit} {
-    lappend faults [format "the netlist needs a starting utilization of %.4f in the frozen core, over %.3f" \
-      $starting_utilization $utilization_limit]
-  }
-
-  set config signoff/bokaro.toml
-  set in [open $config]
-  set text [read $in]
-  close $in
-  set core_area [expr {$core_width * $core_height}]
-  set die_area [expr {$die_width * $die_height}]
-
-  # Core area goal, rounded up to whole 100 um2
-  set goal [config_goal $config core_area_um2]
-  puts [format "core area %.1f um2, goal in %s: %s" $core_area $config $goal]
-  if {$goal eq "" || $goal < $core_area || $goal >= $core_area + 100} {
-    lappend faults "core_area_um2 goal '$goal' does not round up the core area"
-  }
-  set die_limit [config_goal signoff/bokaro.limits.toml die_area_um2]
-  puts [format "die area %.1f um2, limit %s" $die_area $die_limit]
-  if {$die_limit eq "" || $die_area > $die_limit} {
-    lappend faults "die area over the limit '$die_limit'"
-  }
-  # A derived outline matters only when the outline is frozen again.
-  set derived_die_area [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]
-  if {$die_limit ne "" && $derived_die_area > $die_limit} {
-    puts [format "note: an outline derived from this netlist would have a die of %.1f um2, over the limit" $derived_die_area]
-  }
-
-  # Feed points on every other M9 strap of each net. Their heights are kept
-  # from the configuration and must lie inside the core.
-  set y0 $core_margin
-  set y1 [expr {$core_margin + $core_height}]
-  set columns [feed_columns $core_margin [expr {$core_margin + $core_width}]]
-  set rows {}
-  foreach net {VDD VSS} {
-    set points [config_points $text $net]
-    set xs [lsort -real -unique [lmap point $points { lindex $point 0 }]]
-    set ys [lsort -real -unique [lmap point $points { lindex $point 1 }]]
-    if {$xs ne [lsort -real [dict get $columns $net]] || [llength $points] != [llength $xs] * [llength $ys]} {
-      lappend faults "$net feed points are not on every other M9 strap of the frozen core"
-    }
-    foreach y $ys {
-      if {$y <= $y0 || $y >= $y1} {
-        lappend faults "$net feed row at $y um lies outside the core"
-      }
-    }
-    if {$rows ne "" && $ys ne $rows} {
-      lappend faults "VDD and VSS feed rows differ"
-    }
-    set rows $ys
-  }
-
-  puts "\nsettings for the outline derived from this netlist:"
-  puts [format "set core_width %.3f\nset core_height %.3f" $derived_width $derived_height]
-  puts [format "\nsign-off configuration for it (core_area_um2 max %d):" \
-    [expr {int(ceil($derived_width * $derived_height / 100.0) * 100)}]]
-  set columns [feed_columns $core_margin [expr {$core_margin + $derived_width}]]
-  foreach net {VDD VSS} {
-    puts "sources.$net = \["
-    foreach y $rows {
-      puts "  [join [lmap x [dict get $columns $net] { format {["M9", %s, %s]} $x $y }] {, }],"
-    }
-    puts "\]"
-  }
-
-  if {[llength $faults]} {
-    puts "\nFAIL outline: [join $faults {; }]"
-    exit 1
-  }
-  puts "\nPASS outline"
-  exit
-}
-
-# The outline is frozen, so a netlist that has outgrown it stops here instead
-# of getting a larger core.
-if {$starting_utilization > $utilization_limit} {
-  error [format "the netlist does not fit the frozen core: it needs a starting utilization of %.4f\
- in the core of %.3f x %.3f um, over %.3f (it would need %.1f um2 of core at %.2f).\
- Derive the outline again from this netlist." $starting_utilization $core_width $core_height \
-    $utilization_limit $core_needed $utilization]
-}
-
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -303,6 +186,146 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 # TAPS AND KEEP-OUTS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
+
+# SPARES
+# The spare groups that placement will add count in the starting
+# utilization: one group for each free grid cell, a core_clk flop in each
+# and fabric_clk flops in proportion to the clock's registers.
+set registers {core_clk 0 fabric_clk 0}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$inst findITerm D] ne "NULL"} {
+    dict incr registers [clock_source [$clock_pin getNet]]
+  }
+}
+set groups [llength [spare_sites]]
+set fabric_flops [expr {int(ceil(double($groups) * [dict get $registers fabric_clk] / [dict get $registers core_clk]))}]
+set flop_master [$db findMaster $spare_flop]
+set spare_area [expr {($groups + $fabric_flops) * [microns [$flop_master getWidth]] * [microns [$flop_master getHeight]]}]
+foreach {cell number} [spare_group] {
+  set master [$db findMaster $cell]
+  set spare_area [expr {$spare_area + $groups * $number * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set starting_utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "spares: %d groups and %d fabric_clk flops, %.1f um2; starting utilization %.4f with them" \
+  $groups $fabric_flops $spare_area $starting_utilization]
+
+# OUTLINE REPORT
+# On request the script stops here, after printing the sign-off figures that
+# follow from the outline and holding the sign-off configuration to them.
+proc feed_columns {left right} {
+  global m9_strap
+  lassign $m9_strap width spacing pitch offset
+  set columns {}
+  foreach {net first} [list VDD [expr {$left + $offset + $width + $spacing}] VSS [expr {$left + $offset + $pitch}]] {
+    dict set columns $net {}
+    for {set x $first} {$x + $width / 2 <= $right} {set x [expr {$x + 2 * $pitch}]} {
+      dict lappend columns $net [format %.2f $x]
+    }
+  }
+  return $columns
+}
+
+proc config_points {text net} {
+  set start [string first "sources.$net = \[" $text]
+  set block [string range $text $start [string first "\n\]" $text $start]]
+  lmap {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $block] { list [format %.2f $x] [format %.1f $y] }
+}
+
+proc config_goal {file figure} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp "figure = \"$figure\"\\s+max = (\[0-9.\]+)" $text -> value]} {
+    return ""
+  }
+  return $value
+}
+
+if {[info exists ::env(OUTLINE_REPORT)]} {
+  set faults {}
+  if {$starting_utilization > $utilization_limit} {
+    lappend faults [format "the netlist needs a starting utilization of %.4f in the frozen core, over %.3f" \
+      $starting_utilization $utilization_limit]
+  }
+
+  set config signoff/bokaro.toml
+  set in [open $config]
+  set text [read $in]
+  close $in
+  set core_area [expr {$core_width * $core_height}]
+  set die_area [expr {$die_width * $die_height}]
+
+  # Core area goal, rounded up to whole 100 um2
+  set goal [config_goal $config core_area_um2]
+  puts [format "core area %.1f um2, goal in %s: %s" $core_area $config $goal]
+  if {$goal eq "" || $goal < $core_area || $goal >= $core_area + 100} {
+    lappend faults "core_area_um2 goal '$goal' does not round up the core area"
+  }
+  set die_limit [config_goal signoff/bokaro.limits.toml die_area_um2]
+  puts [format "die area %.1f um2, limit %s" $die_area $die_limit]
+  if {$die_limit eq "" || $die_area > $die_limit} {
+    lappend faults "die area over the limit '$die_limit'"
+  }
+  # A derived outline matters only when the outline is frozen again.
+  set derived_die_area [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]
+  if {$die_limit ne "" && $derived_die_area > $die_limit} {
+    puts [format "note: an outline derived from this netlist would have a die of %.1f um2, over the limit" $derived_die_area]
+  }
+
+  # Feed points on every other M9 strap of each net. Their heights are kept
+  # from the configuration and must lie inside the core.
+  set y0 $core_margin
+  set y1 [expr {$core_margin + $core_height}]
+  set columns [feed_columns $core_margin [expr {$core_margin + $core_width}]]
+  set rows {}
+  foreach net {VDD VSS} {
+    set points [config_points $text $net]
+    set xs [lsort -real -unique [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -real -unique [lmap point $points { lindex $point 1 }]]
+    if {$xs ne [lsort -real [dict get $columns $net]] || [llength $points] != [llength $xs] * [llength $ys]} {
+      lappend faults "$net feed points are not on every other M9 strap of the frozen core"
+    }
+    foreach y $ys {
+      if {$y <= $y0 || $y >= $y1} {
+        lappend faults "$net feed row at $y um lies outside the core"
+      }
+    }
+    if {$rows ne "" && $ys ne $rows} {
+      lappend faults "VDD and VSS feed rows differ"
+    }
+    set rows $ys
+  }
+
+  puts "\nsettings for the outline derived from this netlist:"
+  puts [format "set core_width %.3f\nset core_height %.3f" $derived_width $derived_height]
+  puts [format "\nsign-off configuration for it (core_area_um2 max %d):" \
+    [expr {int(ceil($derived_width * $derived_height / 100.0) * 100)}]]
+  set columns [feed_columns $core_margin [expr {$core_margin + $derived_width}]]
+  foreach net {VDD VSS} {
+    puts "sources.$net = \["
+    foreach y $rows {
+      puts "  [join [lmap x [dict get $columns $net] { format {["M9", %s, %s]} $x $y }] {, }],"
+    }
+    puts "\]"
+  }
+
+  if {[llength $faults]} {
+    puts "\nFAIL outline: [join $faults {; }]"
+    exit 1
+  }
+  puts "\nPASS outline"
+  exit
+}
+
+# The outline is frozen, so a netlist that has outgrown it stops here instead
+# of getting a larger core.
+if {$starting_utilization > $utilization_limit} {
+  error [format "the netlist does not fit the frozen core: it needs a starting utilization of %.4f\
+ in the core of %.3f x %.3f um, over %.3f (it would need %.1f um2 of core at %.2f).\
+ Derive the outline again from this netlist." $starting_utilization $core_width $core_height \
+    $utilization_limit $core_needed $utilization]
+}
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,32 +6,6 @@ open_stage 3_1_place_global
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# The port that a clock pin comes from, through clock gates and buffers.
-proc clock_source {net} {
-  foreach bterm [$net getBTerms] {
-    return [$bterm getName]
-  }
-  set iterm [driver_of $net]
-  if {$iterm eq ""} {
-    return ""
-  }
-  set inst [$iterm getInst]
-  set input [$inst findITerm CLK]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm A]
-  }
-  return [clock_source [$input getNet]]
-}
-
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {

@@ -96,14 +96,25 @@ set cell_gds [lmap vt {R L SL} { file join $platform gds asap7sc7p5t_28_${vt}_22
 set gds_allow_empty {fake.*}
 
 # SPARES
-set spare_anchor {^u_copy\.(g_ctx\[|u_sched\.)}   ;# per-context issue state and the copy picker
-set spare_cells {
-  NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx1_ASAP7_75t_R 8 AOI22x1_ASAP7_75t_R 4
-  OAI22x1_ASAP7_75t_R 4 XOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 4 OR2x2_ASAP7_75t_R 4
-  SDFHx1_ASAP7_75t_R 8
+# One group for each cell of a 14 by 5 grid over the core. The kinds follow
+# the base netlist's most used functions and the distance check's gate list.
+# Each group holds a core_clk flop, and the groups nearest the fabric_clk
+# registers a fabric_clk flop too, in proportion to the registers of each clock.
+set spare_columns 14
+set spare_rows 5
+set spare_rows_per_group 3
+set spare_margin 1.0   ;# um per group row, for the taps that it may straddle
+set spare_gates {
+  INVx1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 2 NAND2xp5_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 1 AOI21xp5_ASAP7_75t_R 2 OAI21xp5_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AOI22xp5_ASAP7_75t_R 1 OAI22xp5_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 OA211x2_ASAP7_75t_R 1 MAJx2_ASAP7_75t_R 2
+  MAJIxp5_ASAP7_75t_R 2 AO222x2_ASAP7_75t_R 1
 }
+set spare_flop SDFHx1_ASAP7_75t_R
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_pitch 2.16
+set spare_tie_fanout 36
+set spare_reach 50.0   ;# um from any register to a spare flop of its clock
 
 # POWER GRID
 set rail_width 0.018
