@@ -62,13 +62,6 @@ set resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 1000.0 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets -to [all_registers -async_pins]
 
-# With test_mode low no reset pin can change a register's data input. Synthesis
-# builds part of the core_flush bypass as a gate whose redundant term (reset or
-# synchronizer output) test_mode does not block, and the timer follows it into
-# every register behind that gate. These paths carry no transition in
-# functional mode. They keep the same bound so that no input is left unbounded.
-set_max_delay 1000.0 -ignore_clock_latency -from $resets -to [all_registers -data_pins]
-set_false_path -hold -from $resets -to [all_registers -data_pins]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous. Gray pointers, entry flags and staging RAM data

@@ -17,7 +17,7 @@ gds = "build/pnr/6_eco.gds"
 [frozen]
 start = "build/base/6_final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
-except = ["u_copy.g_ctx*.fault_q*", "spare_SDFHx1_*"]
+except = ["u_copy.g_ctx*.fault_q*", "spare_*_SDFHx1_core"]
 reason = "the spare flops taken by the new registers are renamed in place"
 
 [[mode]]
@@ -95,12 +95,10 @@ reason = "entry flags are read only between the read pointer and the synchronize
 # synchronously from bk_reset_sync. A reset pin clears the first two flops of
 # each bk_reset_sync that it reaches, and two plain flops take their output
 # again before any other flop sees it, so a reset arrives at clock edges both
-# when it falls and when it rises. The reset scheme describes this, but
-# synthesis maps the test-mode bypass of core_flush to an OA222 that takes the
-# synchronizer's output on two pins. The search holds test_mode low pin by pin
-# and still finds a path from the reset pins through that cell.
+# when it falls and when it rises. The test-mode bypass is one AO22 cell,
+# whose reset input test_mode blocks.
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each reset pin clears the first two flops of a bk_reset_sync in each clock that it reaches, and two plain flops take their output again before any other flop"
