@@ -190,7 +190,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # SPARES
 # The spare groups that placement will add count in the starting
 # utilization: one group for each free grid cell, a core_clk flop in each
-# and fabric_clk flops in proportion to the clock's registers.
+# and fabric_clk flops in proportion to the clock's registers, at least
+# spare_fabric_least.
 set registers {core_clk 0 fabric_clk 0}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -199,7 +200,7 @@ foreach inst [$block getInsts] {
   }
 }
 set groups [llength [spare_sites]]
-set fabric_flops [expr {int(ceil(double($groups) * [dict get $registers fabric_clk] / [dict get $registers core_clk]))}]
+set fabric_flops [expr {max($spare_fabric_least, int(ceil(double($groups) * [dict get $registers fabric_clk] / [dict get $registers core_clk])))}]
 set flop_master [$db findMaster $spare_flop]
 set spare_area [expr {($groups + $fabric_flops) * [microns [$flop_master getWidth]] * [microns [$flop_master getHeight]]}]
 foreach {cell number} [spare_group] {

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 
 # Group centres, and the groups that take a fabric_clk flop, as many as the
-# clocks' register counts give. The first is the group nearest to the most
+# clocks' register counts give but at least spare_fabric_least. The first is the group nearest to the most
 # fabric_clk registers, and each next one the group nearest to the register
 # that lies farthest from those chosen.
 set centres [lmap site $sites {
@@ -77,7 +77,7 @@ proc nearest {place centres} {
 set groups [llength $sites]
 set core_count [llength [dict get $registers core_clk]]
 set fabric_count [llength [dict get $registers fabric_clk]]
-set fabric_flops [expr {int(ceil(double($groups) * $fabric_count / $core_count))}]
+set fabric_flops [expr {max($spare_fabric_least, int(ceil(double($groups) * $fabric_count / $core_count)))}]
 set votes {}
 foreach place [dict get $registers fabric_clk] {
   dict incr votes [lindex [nearest $place $centres] 0]
@@ -95,7 +95,17 @@ while {[llength $fabric_groups] < $fabric_flops} {
       set far_distance $distance
     }
   }
-  lappend fabric_groups [lindex [nearest $far $centres] 0]
+  set order {}
+  set k 0
+  foreach centre $centres {
+    if {$k ni $fabric_groups} {
+      lassign $centre cx cy
+      lassign $far px py
+      lappend order [list $k [expr {abs($px - $cx) + abs($py - $cy)}]]
+    }
+    incr k
+  }
+  lappend fabric_groups [lindex [lsort -integer -index 1 $order] 0 0]
 }
 
 # Fixed cells (taps) that a group's rows may straddle
@@ -220,12 +230,20 @@ foreach centre $centres {
 }
 foreach clock {core_clk fabric_clk} {
   set worst 0
+  set worst_change 0
   foreach place [dict get $registers $clock] {
-    set worst [expr {max($worst, [lindex [nearest $place [dict get $flop_centres $clock]] 1])}]
+    lassign $place px py
+    set distances [lsort -integer [lmap centre [dict get $flop_centres $clock] {
+      lassign $centre cx cy
+      expr {abs($px - $cx) + abs($py - $cy)}
+    }]]
+    set worst [expr {max($worst, [lindex $distances 0])}]
+    set worst_change [expr {max($worst_change, [lindex $distances $spare_fabric_least-1])}]
   }
   set worst [expr {$worst / double($dbu)}]
-  puts [format "spares: %s registers %d, spare flops %d, farthest register %.1f um from one" \
-    $clock [llength [dict get $registers $clock]] [llength [dict get $flop_centres $clock]] $worst]
+  puts [format "spares: %s registers %d, spare flops %d, farthest register %.1f um from one, %.1f um from %d" \
+    $clock [llength [dict get $registers $clock]] [llength [dict get $flop_centres $clock]] $worst \
+    [expr {$worst_change / double($dbu)}] $spare_fabric_least]
   if {$worst > $spare_reach} {
     error [format "a %s register lies %.1f um from the nearest spare flop of its clock, over %.1f um" \
       $clock $worst $spare_reach]

@@ -97,20 +97,23 @@ set gds_allow_empty {fake.*}
 
 # SPARES
 # One group for each cell of a 14 by 5 grid over the core. The kinds follow
-# the base netlist's most used functions and the distance check's gate list.
-# Each group holds a core_clk flop, and the groups nearest the fabric_clk
-# registers a fabric_clk flop too, in proportion to the registers of each clock.
+# the base netlist's most used functions and the distance check's gate list,
+# at drive strengths that can take a wire to the next group. Each group holds
+# a core_clk flop, and the groups nearest the fabric_clk registers a
+# fabric_clk flop too, in proportion to the registers of each clock but at
+# least as many as the distance check's flops.
 set spare_columns 14
 set spare_rows 5
 set spare_rows_per_group 3
 set spare_margin 1.0   ;# um per group row, for the taps that it may straddle
 set spare_gates {
-  INVx1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 2 NAND2xp5_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 1
-  AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 1 AOI21xp5_ASAP7_75t_R 2 OAI21xp5_ASAP7_75t_R 1
-  AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AOI22xp5_ASAP7_75t_R 1 OAI22xp5_ASAP7_75t_R 1
-  AO22x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 OA211x2_ASAP7_75t_R 1 MAJx2_ASAP7_75t_R 2
+  INVx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 1
+  AO21x2_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 AOI22xp5_ASAP7_75t_R 1 OAI22xp5_ASAP7_75t_R 1
+  AO22x2_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 OA211x2_ASAP7_75t_R 1 MAJx2_ASAP7_75t_R 2
   MAJIxp5_ASAP7_75t_R 2 AO222x2_ASAP7_75t_R 1
 }
+set spare_fabric_least 8
 set spare_flop SDFHx1_ASAP7_75t_R
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 36
