@@ -612,12 +612,13 @@ Spare cells
 A change after the base layers are released can only rewire cells that are
 already there, so the base carries a reserve of spare gates, buffers and
 flops over the whole standard-cell area. The reserve is sized for a change
-of the distance check's size in any unit, at about 2% of the base's cells.
+of the distance check's size, about 130 gates and 8 flops, at about 2% of
+the base's cells.
 
 Placement. The core is cut into a grid of 14 by 5 cells (34.9 x 24.4 um).
 Each grid cell gets one group at the free place nearest its centre, clear of
 every macro and its 2 um halo, so groups also stand in the bank channels and
-between the staging RAMs. A group fills three rows, about 4.4 um wide. The
+between the staging RAMs. A group fills three rows, about 4.6 um wide. The
 groups are made after global placement, placed legally on the rows and fixed
 (``FIRM``), so that detailed placement moves the logic around them and no
 later stage moves them. Gates and tie cells are kept from repair
@@ -625,9 +626,11 @@ later stage moves them. Gates and tie cells are kept from repair
 the groups in the starting utilization before any is made.
 
 Mix. The kinds follow the base netlist's most used functions (OAI22,
-INV, NAND2, AOI22, AO32, AOI21, OAI21, AND2, OR2, NOR2 in that order after
-the flops) and the distance check's gate list. Single drive strengths keep
-the group small, and the two BUFx4 give a change its timing margin.
+INV, NAND2, AOI22, OAI221, AO32, AOI21, OAI21, AND2, OR2, NOR2, after the
+flops) and the distance check's gate list. One drive strength of each keeps
+the group small. It is the smallest that drives a wire to the next group,
+about 35 um, with a slew under 100 ps at SS (x1 or x2), except MAJI, which
+the kit has only at xp5. The two BUFx4 give a change its timing margin.
 
 .. list-table::
    :header-rows: 1
@@ -635,19 +638,19 @@ the group small, and the two BUFx4 give a change its timing margin.
    * - Cell
      - Per group
      - Why
-   * - INVx1, NAND2xp5, AND2x2, AOI21xp5
+   * - INVx2, NAND2x1, AND2x2, AOI21x1
      - 2 each
      - most used in the base and in the check
    * - BUFx4
      - 2
      - long wires and fanout of a change
-   * - NOR2x1, OR2x2, OAI21xp5, AO21x1, OA21x2
+   * - NOR2x1, OR2x2, OAI21x1, AO21x2, OA21x2
      - 1 each
      - base and check
    * - AOI22xp5, OAI22xp5, AO32x1
      - 1 each
      - most used in the base
-   * - AO22x1, OA211x2, AO222x2
+   * - AO22x2, OA211x2, AO222x2
      - 1 each
      - the check, and two-cell forms of AOI222 and AOI32
    * - MAJx2, MAJIxp5
@@ -657,33 +660,58 @@ the group small, and the two BUFx4 give a change its timing margin.
      - 1
      - a new core register
    * - SDFHx1 on fabric_clk
-     - 1 in 4 groups
+     - 1 in 8 groups
      - a new fabric register
    * - TIELOx1
      - 2
      - ties, at most 36 inputs each
 
 Flops. Every group has a core_clk flop. The fabric_clk flops follow the
-register counts of the two clocks, 70 x 1,122 / 21,062 rounded up to 4. The
+register counts of the two clocks, 70 x 1,122 / 21,062 rounded up to 4,
+but a change of the distance check's size needs 8, so there are 8. The
 first goes to the group nearest to the most fabric_clk registers, and each
-next one to the group nearest to the fabric_clk register that lies
+next one to the free group nearest to the fabric_clk register that lies
 farthest from those already chosen. Each spare flop has its D tied low,
 its clock pin on its clock's root net and its scan enable on ``scan_en``
 before the tree is built, so the tree builder puts it on an ungated leaf
 beside its neighbours and the scan stitch takes it into a chain of its
-clock. Spare flops have no reset pin, like every flop of the block. A new
-register that needs a reset takes the synchronous reset into its D logic
-from a spare gate, as the distance check's flags do.
+clock. The stitch never ends a chain on a flop whose D is tied, so an unused
+spare never drives ``scan_out``. Spare flops have no reset pin, like every
+flop of the block. A new register that needs a reset takes the synchronous
+reset into its D logic from a spare gate, as the distance check's flags do.
 
 Reach. The placement stage measures, for every register, the distance to
-the nearest spare flop of its own clock, and stops when one lies more than
-50 um away. In the base of release 1.2 every core_clk register lies within
-32.8 um of a group and every fabric_clk register within 47.8 um of a
-fabric_clk spare flop.
+the nearest spare flop of its own clock and to the eighth nearest, and stops
+when the nearest lies more than 50 um away. In the base of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Spare flops
+     - Farthest register from one
+     - From eight
+   * - core_clk
+     - 21,062
+     - 70
+     - 29.8 um
+     - 88.0 um
+   * - fabric_clk
+     - 1,122
+     - 8
+     - 34.6 um
+     - 219.5 um
+
+A change of one or two registers finds spare flops of its clock near any
+unit. A change of eight core_clk registers takes flops up to 88 um away, and
+one of eight fabric_clk registers up to 220 um, across the input unit's
+stretch of the south edge.
 
 Distance check. The metal-only revision builds the check from the spare
 kinds only. AOI222 becomes AO22 and AOI21, AOI32 becomes AO32 and INV, and
-the other gates take the spare of their function at another drive strength.
+the other gates take the spare of their function at another drive
+strength. That gives 128 gates and 8 flops.
 
 .. list-table::
    :header-rows: 1
@@ -695,33 +723,36 @@ the other gates take the spare of their function at another drive strength.
      - 16 each
      - 140 each
    * - INV
-     - 16
+     - 14
      - 140
    * - AOI21
      - 16
      - 140
-   * - NAND2, OA211, OAI21, OA21, NOR2, AO22
+   * - NAND2, AND2
      - 8 each
-     - 70 to 140
-   * - AND2
-     - 8
-     - 140
+     - 140 each
+   * - OA211, OAI21, OA21, NOR2, AO22
+     - 8 each
+     - 70 each
    * - AO21, AO222, OR2, AO32
-     - 2 to 4, 2, 1, 1
+     - 6, 2, 1, 1
      - 70 each
    * - SDFHx1 on core_clk
      - 8
      - 70
 
-Each context needs about one group's worth. The copy engine keeps the
-issue state of all eight contexts in about 30 x 20 um around (270, 100) um,
-where three groups lie within 30 um, so the check also takes groups up to
-about 60 um away, and the completion code takes the groups next to the
-output entries at (191, 99) um. The two BUFx4 of each group are the margin
+The issue state (``state_q``, ``position_q``) of the eight contexts lies
+within about 30 x 20 um around (270, 100) um, and the rest of each
+context's registers spread over about 90 x 50 um around (230, 95) um. Two
+groups lie within 20 um of the issue state (49 and 63) and seven within
+55 um, against about one group's worth for each context. The completion
+code takes the groups next to the output entries at (191, 99) um. The
+metal-only revision assigns the spares by the shortest wire of the patch's
+nets (``eco/metal.tcl``), and the two BUFx4 of each group are the margin
 for the longer wires.
 
-Cost. Figures from the floorplan and placement stages of the base, and
-from the Liberty views at the typical corner.
+Cost. Figures from the floorplan and placement stages of the base
+synthesized from the RTL of release 1.2, and from the Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -731,19 +762,19 @@ from the Liberty views at the typical corner.
      - With spares
    * - Cells
      - 89,541 synthesized
-     - 1,964 more (2.2%), 70 groups of 28 and 4 fabric flops
+     - 1,968 more (2.2%), 70 groups of 28 and 4 more fabric flops
    * - Starting utilization (limit 54.5%)
      - 54.02%
-     - 54.35% (197.4 um2 of spares)
+     - 54.39% (216.2 um2 of spares)
    * - Clock sinks, core_clk / fabric_clk
      - 21,062 / 1,122 registers
-     - 70 / 4 more
+     - 70 / 8 more
    * - Scan chains
-     - 3,008 to 3,009 core, 1,114 fabric
-     - 3,017 to 3,018 core, 1,118 fabric
+     - 3,007 to 3,008 core, 1,114 fabric
+     - 3,017 to 3,018 core, 1,122 fabric
    * - Leakage, RVT
-     - 
-     - 0.23 uW at TT, 3.2 uW at SS
+     -
+     - 0.27 uW at TT, 3.7 uW at SS
 
 The spares draw no switching power beyond the clock pins of their flops.
 The outline stays frozen at 62,338.9 um2 of die. Power, IR drop and clock
