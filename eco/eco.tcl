@@ -13,150 +13,18 @@ set dbu [$block getDbUnitsPerMicron]
 set results $::env(ECO_RESULTS)
 file mkdir $results
 
-# BEFORE
-# Worst setup slack at the registers that the copy issue and the symbol
-# queues load, and of the whole design, on the extracted base.
-define_process_corner -ext_model_index 0 X
-proc issue_slack {label} {
-  puts "$label:"
-  foreach {group pattern} {
-    "issue state" {u_copy.g_ctx*state_q*/D}
-    "copy pick" {u_copy.u_sched.*/D}
-    "queue heads" {u_copy.g_queue*entry_q*0*/D}
-    "distance fault" {u_copy.g_ctx*fault_q*/D}
-  } {
-    set pins [get_pins -quiet $pattern]
-    if {[llength $pins] == 0} {
-      puts "  $group: no endpoint"
-      continue
-    }
-    set paths [find_timing_paths -path_delay max -to $pins -sort_by_slack -group_path_count 1]
-    puts [format "  %s: %.1f ps" $group [get_property [lindex $paths 0] slack]]
-  }
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
+source eco/common.tcl
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_eco_base.spef
 read_spef $results/6_eco_base.spef
 issue_slack "base"
 
-# EDIT LIST
-# Lines of the netlist patch: register NAME MASTER, add NAME MASTER and
-# connect INSTANCE PIN NET. Names come without the escapes of the database.
-set registers {}
-set cells {}
-set connections {}
-set in [open $::env(ECO_EDITS)]
-while {[gets $in line] >= 0} {
-  set words [split $line]
-  switch [lindex $words 0] {
-    register { lappend registers [lindex $words 1] }
-    add { dict set cells [lindex $words 1] [lindex $words 2] }
-    connect { lappend connections [lrange $words 1 3] }
-  }
+# The spare tie nets are kept from repair. They give up the inputs of the
+# spares that are taken and are kept again once the new connections are made.
+foreach net $tie_nets {
+  $net setDoNotTouch 0
 }
-close $in
-
-set instances {}
-foreach inst [$block getInsts] {
-  dict set instances [string map {\\ {}} [$inst getName]] $inst
-}
-set nets {}
-foreach net [$block getNets] {
-  dict set nets [string map {\\ {}} [$net getName]] $net
-}
-set members {}
-foreach connection $connections {
-  lassign $connection name pin net
-  if {$pin ne "CLK"} {
-    dict lappend members $net $name
-  }
-}
-
-# Mean place of what each named new cell meets on its nets: base pins, places
-# already fixed, and the means of other new cells from the pass before.
-proc find_targets {names fixed} {
-  global connections members nets instances
-  set targets $fixed
-  for {set pass 0} {$pass < 6} {incr pass} {
-    foreach name $names {
-      set sum_x 0
-      set sum_y 0
-      set count 0
-      foreach connection $connections {
-        lassign $connection owner pin net
-        if {$owner ne $name || $pin eq "CLK"} {
-          continue
-        }
-        set places {}
-        if {[dict exists $nets $net]} {
-          foreach iterm [[dict get $nets $net] getITerms] {
-            lappend places [[$iterm getInst] getLocation]
-          }
-        }
-        foreach other [dict get $members $net] {
-          if {$other eq $name} {
-            continue
-          } elseif {[dict exists $targets $other]} {
-            lappend places [dict get $targets $other]
-          } elseif {[dict exists $instances $other]} {
-            lappend places [[dict get $instances $other] getLocation]
-          }
-        }
-        foreach place $places {
-          lassign $place x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
-        }
-      }
-      if {$count > 0} {
-        dict set targets $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-      }
-    }
-  }
-  return $targets
-}
-
-# SPARES
-proc cell_class {master} {
-  regsub {(x[p0-9]+f?)?_ASAP7_75t_[RLS]+$} $master {} class
-  return $class
-}
-set spares {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [$inst getName] ne "spare_tie"} {
-    dict lappend spares [cell_class [[$inst getMaster] getName]] $inst
-  }
-}
-proc take_spare {class target reach} {
-  upvar spares spares
-  if {![dict exists $spares $class]} {
-    return ""
-  }
-  lassign $target tx ty
-  set best ""
-  set best_distance $reach
-  foreach spare [dict get $spares $class] {
-    lassign [$spare getLocation] x y
-    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
-    if {$distance <= $best_distance} {
-      set best $spare
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    dict set spares $class [lsearch -all -inline -not -exact [dict get $spares $class] $best]
-  }
-  return $best
-}
-
-# The spare tie net is kept from repair. It gives up the inputs of the spares
-# that are taken and is kept again once the new connections are made.
-set tie_net [$block findNet spare_tie_lo]
-$tie_net setDoNotTouch 0
 
 # New registers take the spare flops, which the clock tree and the scan chains
 # already hold, each the nearest to the mean place of its logic. The output
@@ -183,7 +51,7 @@ foreach name $registers {
 
 # A new gate takes a free spare of its function that lies within
 # spare_reach of its target, and is made anew otherwise. The reach is kept
-# short because the spares stand in one block.
+# short, so that a gate far from every spare group is made beside its logic.
 set targets [find_targets [dict keys $cells] $fixed]
 set spare_reach [expr {round(8.0 * $dbu)}]
 set created {}
@@ -242,7 +110,9 @@ foreach connection $connections {
   $iterm connect $net
   dict set touched [$net getName] $net
 }
-$tie_net setDoNotTouch 1
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 
 # PLACEMENT AND REPAIR
 # Every base cell is locked and kept from repair, so that only the new cells

@@ -324,7 +324,7 @@ class Design:
 
 
 def register_key(name):
-    return re.sub(r"\$_[A-Z_]+$", "", name.replace("\\", ""))
+    return re.sub(r"\$_[A-Z0-9_]+$", "", name.replace("\\", ""))
 
 
 class Randoms:
