@@ -13,6 +13,8 @@ export RESULTS_DIR := $(BUILD)/pnr
 export MACRO_LEF_DIR := $(BUILD)/lef
 export SYNTH_NETLIST := $(BUILD)/synth/bokaro.v
 
+PYTHON_EXE ?= python3
+
 EQUIV_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -382,6 +384,62 @@ eco-bench: $(ECO_SRC)/.patched
 eco-signoff: eco-gds
 	cd $(ECO_SRC) && signoff run signoff/bokaro_eco.toml --out build/signoff/bokaro_eco $(SIGNOFF_ARGS)
 
+# METAL-ONLY REVISION
+# The same change made from the base's spare cells alone: the gate script
+# builds it from the spare kinds, and the layout script takes a spare for
+# every gate, rewires and routes, and adds, removes, moves or resizes no
+# instance. The revision shares the patched copy with the ECO revision and
+# is signed off there with its own configuration.
+METAL_EDITS := $(ECO_DIR)/edits_metal.txt
+
+.PHONY: metal metal-gds metal-signoff metal-layers
+
+metal: metal-gds
+
+$(METAL_EDITS): $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) eco/distance_gates.py \
+  eco/patch_netlist.py flow/settings.tcl
+	python3 eco/distance_gates.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) \
+	  --def $(RESULTS_DIR)/6_final.def --spares flow/settings.tcl --edits $@ > $(ECO_DIR)/patch_metal.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/patch_metal.log; exit 1; }
+
+$(ECO_RESULTS)/6_metal.odb: $(METAL_EDITS) $(RESULTS_DIR)/6_final.odb eco/metal.tcl eco/common.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	ECO_BASE=$(RESULTS_DIR)/6_final.odb ECO_EDITS=$(METAL_EDITS) ECO_RESULTS=$(ECO_RESULTS) \
+	  $(LAYOUT) eco/metal.tcl > $(ECO_DIR)/metal.log 2>&1 || { tail -30 $(ECO_DIR)/metal.log; exit 1; }
+
+$(ECO_RESULTS)/6_metal.def $(ECO_RESULTS)/6_metal.v: $(ECO_RESULTS)/6_metal.odb
+
+$(ECO_RESULTS)/6_metal.gds: $(ECO_RESULTS)/6_metal.odb eco/gds.tcl flow/gds.py
+	ECO_RESULTS=$(ECO_RESULTS) ECO_STAGE=6_metal tclsh eco/gds.tcl > $(ECO_DIR)/gds_metal.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds_metal.log; exit 1; }
+
+metal-gds: $(ECO_RESULTS)/6_metal.gds $(ECO_SRC)/build/base/6_final.def
+
+# The mask layers in which the revision differs from the base, from the two
+# GDS files, and a failure when a cell moved or a layer differs that is
+# held: every layer below the first metal, and the routing layers that the
+# revision's configuration holds frozen.
+BASE_LAYERS := well,fin,Gate,GCut,Active,Nselect,Pselect,LIG,LISD,V0,SDT,SLVT,LVT,BOUNDARY
+METAL_FROZEN = $(BASE_LAYERS),$(shell sed -n 's/^layers = \[\(.*\)\]/\1/p' signoff/bokaro_eco_metal.toml | tr -d '" ')
+
+metal-layers: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_metal.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_metal.gds \
+	  --report $(ECO_DIR)/metal_layers.txt --frozen $(METAL_FROZEN)
+
+metal-signoff: metal-gds
+	cd $(ECO_SRC) && signoff run signoff/bokaro_eco_metal.toml --out build/signoff/bokaro_eco_metal $(SIGNOFF_ARGS)
+
+# The revision's RTL gives the base's port traces on every run whose cases
+# hold no match before its block start. Each run left out is printed with
+# its first such match, and one left out without it fails. Both revisions
+# share this RTL.
+ECO_TRACE_RUNS := workload,whole_packets,block_types,errors,framing,backpressure,config,pointer_sweep
+
+.PHONY: eco-trace-compare
+
+eco-trace-compare: $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && python3 scripts/port_trace.py compare --simulate "$(SIMULATE)" --runs $(ECO_TRACE_RUNS)
+
 
 # ECO CHECKS
 # The project's checks on the ECO layout. The layout checks read the ECO
@@ -421,6 +479,38 @@ eco-xcheck: $(ECO_NETLIST) $(ECO_RESULTS)/6_eco.v
 	python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist build/pnr/6_eco.v --work build/xcheck || status=1; \
 	exit $$status
 
+# The same checks on the metal-only layout. The RTL and the synthesized
+# netlist of the copy are those of the ECO revision, so the four-state check
+# runs here on the routed netlist alone.
+METAL_CHECK_LOG := $(ECO_DIR)/check_metal
+METAL_CHECKS := metal-check-floorplan metal-check-scan metal-check-slvt metal-check-constraints \
+  metal-check-clock-tree metal-scan-sim metal-xcheck
+
+.PHONY: metal-check $(METAL_CHECKS)
+
+metal-check: $(METAL_CHECKS)
+
+metal-check-floorplan: $(ECO_RESULTS)/6_metal.odb
+	$(call floorplan_check,$(ECO_RESULTS),6_metal,$(METAL_CHECK_LOG))
+
+metal-check-scan: $(ECO_RESULTS)/6_metal.odb
+	$(call scan_check,$(ECO_RESULTS),6_metal,$(METAL_CHECK_LOG))
+
+metal-check-slvt: $(ECO_RESULTS)/6_metal.def
+	tclsh scripts/check_slvt.tcl $(ECO_RESULTS)/6_metal.def 28
+
+metal-check-constraints: $(ECO_RESULTS)/6_metal.odb
+	$(call constraints_check,$(ECO_RESULTS),6_metal,$(ECO_SRC)/constraints,$(METAL_CHECK_LOG))
+
+metal-check-clock-tree: $(ECO_RESULTS)/6_metal.odb
+	$(call clock_tree_check,$(ECO_RESULTS),6_metal,$(METAL_CHECK_LOG))
+
+metal-scan-sim: $(ECO_RESULTS)/6_metal.v
+	python3 scripts/scan_sim.py --simulate "$(SIMULATE)" --netlist $(ECO_RESULTS)/6_metal.v --work $(ECO_DIR)/scan_sim_metal
+
+metal-xcheck: $(ECO_RESULTS)/6_metal.v
+	cd $(ECO_SRC) && python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist build/pnr/6_metal.v --work build/xcheck_metal
+
 
 # HAND-OFF VIEWS
 # Each revision's routed database and views, in a folder of its own: GDS,
@@ -435,6 +525,8 @@ VIEW_SCRIPTS := flow/views_timing.tcl flow/views_mode.tcl scripts/scan_chains.tc
 $(SIG)/handoff_base.sig: FORCE
 	$(call signature,$(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc)
 $(SIG)/handoff_eco.sig: $(ECO_SRC)/.patched FORCE
+	$(call signature,$(VIEW_SCRIPTS) $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc)
+$(SIG)/handoff_metal.sig: $(ECO_SRC)/.patched FORCE
 	$(call signature,$(VIEW_SCRIPTS) $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc)
 
 # $(1) revision, $(2) view name, $(3) routed database, $(4) GDS, $(5) constraints folder
@@ -483,35 +575,40 @@ endef
 
 $(eval $(call handoff_rules,base,bokaro,$(RESULTS_DIR)/6_final.odb,$(RESULTS_DIR)/6_final.gds,constraints))
 $(eval $(call handoff_rules,eco,bokaro_eco,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco.gds,$(ECO_SRC)/constraints))
+$(eval $(call handoff_rules,metal,bokaro_eco_metal,$(ECO_RESULTS)/6_metal.odb,$(ECO_RESULTS)/6_metal.gds,$(ECO_SRC)/constraints))
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-metal
 
 # NETLIST PROOF
 # Each revision's routed netlist is proved equal to its own RTL, with every
 # compare point proved. The ECO's reference is read from the patched copy.
 $(eval $(call equiv_rules,$(BUILD)/equiv_base,$(RTL_FILES),$(SIG)/synth.sig,$(RESULTS_DIR)/6_final.v,$(dir $(SYNTH_NETLIST))stages,strict))
 $(eval $(call equiv_rules,$(BUILD)/equiv_eco,$$(addprefix $(ECO_SRC)/,$$(shell jq -r '.files[]' $(ECO_SRC)/design.json)),$(ECO_SRC)/.patched,$(ECO_RESULTS)/6_eco.v,$(dir $(ECO_NETLIST))stages,strict))
+$(eval $(call equiv_rules,$(BUILD)/equiv_metal,$$(addprefix $(ECO_SRC)/,$$(shell jq -r '.files[]' $(ECO_SRC)/design.json)),$(ECO_SRC)/.patched,$(ECO_RESULTS)/6_metal.v,$(dir $(ECO_NETLIST))stages,strict))
 
-.PHONY: equiv-base equiv-eco
+.PHONY: equiv-base equiv-eco equiv-metal
 
 equiv-base: $(BUILD)/equiv_base/equiv.pass
 
 equiv-eco: $(BUILD)/equiv_eco/equiv.pass
 
-.PHONY: check-views-base check-views-eco
+equiv-metal: $(BUILD)/equiv_metal/equiv.pass
+
+.PHONY: check-views-base check-views-eco check-views-metal
 
 
 # SIGN-OFF
-# Both revisions from their sources to GDS and hand-off views, sign-off's
-# whole run on each, one at a time, and the project's own checks. Every step
-# runs even when one before it fails, but the steps of a revision whose
-# build failed are only listed, and the ECO needs the base.
+# The base and both revisions from their sources to GDS and hand-off views,
+# sign-off's whole run on each, one at a time, and the project's own checks.
+# Every step runs even when one before it fails, but the steps of a revision
+# whose build failed are only listed, and both revisions need the base.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_BASE := handoff-base equiv-base check-views-base base-signoff check-outline check-pin-access check-floorplan check-scan check-slvt \
   check-constraints check-clock-tree scan-sim xcheck
-SIGNOFF_ECO := handoff-eco equiv-eco check-views-eco eco-signoff $(ECO_CHECKS)
+SIGNOFF_ECO := handoff-eco equiv-eco check-views-eco eco-signoff $(ECO_CHECKS) eco-trace-compare
+SIGNOFF_METAL := handoff-metal equiv-metal check-views-metal metal-layers metal-signoff $(METAL_CHECKS)
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 base-signoff: gds $(MACRO_LIBS)
@@ -529,6 +626,7 @@ signoff:
 	}; \
 	run_steps $(SIGNOFF_BASE); \
 	run_steps $(SIGNOFF_ECO); \
+	run_steps $(SIGNOFF_METAL); \
 	echo "== summary"; cat $(SIGNOFF_SUMMARY); \
 	failed=$$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)); \
 	echo "$$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) steps passed, $$failed failed"; \

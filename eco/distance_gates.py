@@ -133,11 +133,35 @@ def pack(bits):
 
 # PATCH
 
+def function_of(kind):
+    return re.sub(r"x[p0-9]+f?$", "", kind)
+
+
+def spare_kinds(settings):
+    """The spare gates that the floorplan settings place, by function."""
+    text = Path(settings).read_text()
+    match = re.search(r"set spare_gates \{([^}]*)\}", text)
+    if not match:
+        raise RuntimeError(f"{settings} has no spare_gates list")
+    words = match.group(1).split()
+    return {function_of(cell.split("_")[0]): cell.split("_")[0] for cell in words[0::2]}
+
+
+# A gate whose function no spare has is built from two spares.
+SPARE_FORMS = {
+    "AOI222": [("AO22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}),
+               ("AOI21", {"A1": "C1", "A2": "C2", "B": None})],
+    "AOI32": [("AO32", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2"}),
+              ("INV", {"A": None})],
+}
+
+
 class Gates:
-    def __init__(self, patch, terms, where):
+    def __init__(self, patch, terms, where, kinds=None):
         self.patch = patch
         self.terms = terms
         self.where = where
+        self.kinds = kinds
         self.near = None
         self.count = defaultdict(int)
 
@@ -179,14 +203,26 @@ class Gates:
         return self.patch.netlist.pins[instance]["QN"]
 
     def gate(self, kind, **pins):
+        if self.kinds is not None:
+            function = function_of(kind)
+            if function in self.kinds:
+                kind = self.kinds[function]
+            elif function in SPARE_FORMS:
+                output = None
+                for part, mapping in SPARE_FORMS[function]:
+                    output = self.gate(part, **{pin: output if source is None else pins[source]
+                                                for pin, source in mapping.items()})
+                return output
+            else:
+                raise RuntimeError(f"no spare kind for {kind}")
         output = self.patch.name("net")
         self.patch.add_cell(CELL.format(kind), {**pins, "Y": output})
         self.count[kind] += 1
         return output
 
 
-def build(patch, terms, where):
-    gates = Gates(patch, terms, where)
+def build(patch, terms, where, kinds):
+    gates = Gates(patch, terms, where, kinds)
     pops, grants = terms.pops()
     faults = []
 
@@ -330,6 +366,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--def", dest="placed", help="placed base DEF, to take the nearest of equal nets")
     parser.add_argument("--edits", help="write the edit list for the layout script here")
+    parser.add_argument("--spares", help="floorplan settings: build only from the kinds of spare gates they place")
     args = parser.parse_args()
 
     library = pn.read_liberty(args.liberty)
@@ -354,7 +391,8 @@ def main():
     terms = Terms(randoms)
     terms.engine_reset = engine_reset(terms)
     terms.sides = side_pushes(terms)
-    gates = build(patch, terms, placements(args.placed) if args.placed else {})
+    kinds = spare_kinds(args.spares) if args.spares else None
+    gates = build(patch, terms, placements(args.placed) if args.placed else {}, kinds)
 
     # PROOF
     patch.simulate(1)

@@ -1,0 +1,429 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_corner_libraries
+read_db $::env(ECO_BASE)
+read_timing
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set results $::env(ECO_RESULTS)
+file mkdir $results
+
+source eco/common.tcl
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_metal_base.spef
+read_spef $results/6_metal_base.spef
+issue_slack "base"
+
+# Every instance with its place and master, to show at the end that the
+# change moved, resized, added and removed none
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# SPARE ASSIGNMENT
+# New registers take core_clk spare flops, which the clock tree and the scan
+# chains already hold, and every gate of the patch takes a spare of its
+# function. A first choice takes, for each cell, the free spare nearest to the
+# mean place of what it meets. Each cell then moves in turn to the free spare
+# of its function that gives its nets the shortest total half-perimeter,
+# counting the pins of the base that stay and the places of the other new
+# cells, until a pass improves nothing.
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
+set kind {}
+foreach name $registers {
+  dict set kind $name SDFH
+}
+dict for {name master} $cells {
+  dict set kind $name [cell_class $master]
+}
+set demand {}
+dict for {name class} $kind {
+  dict incr demand $class
+}
+dict for {class count} $demand {
+  set free [expr {[dict exists $spares $class] ? [llength [dict get $spares $class]] : 0}]
+  puts "spares of $class: $count needed, $free free"
+  if {$free < $count} {
+    error "the patch needs $count spares of $class and the base has $free"
+  }
+}
+
+# Nets of each new cell, and the box of each net's pins that stay in place
+set cell_nets {}
+set movers {}
+set boxes {}
+foreach connection $connections {
+  lassign $connection name pin net_name
+  if {$pin eq "CLK" || ![dict exists $kind $name]} {
+    continue
+  }
+  if {[lsearch -exact $registers $name] >= 0 && $pin ni {D QN}} {
+    continue
+  }
+  dict lappend cell_nets $name $net_name
+  dict lappend movers $net_name $name
+}
+proc grow {box x y} {
+  if {$box eq ""} {
+    return [list $x $y $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]
+}
+set register_outputs {}
+foreach connection $connections {
+  lassign $connection name pin net_name
+  if {[lsearch -exact $registers $name] >= 0 && $pin eq "QN"} {
+    dict set register_outputs $net_name 1
+  }
+}
+dict for {net_name names} $movers {
+  set box ""
+  if {[dict exists $nets $net_name] && ![dict exists $register_outputs $net_name]} {
+    foreach iterm [[dict get $nets $net_name] getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set box [grow $box $x $y]
+    }
+  }
+  foreach other [dict get $members $net_name] {
+    if {![dict exists $kind $other] && [dict exists $instances $other]} {
+      lassign [[dict get $instances $other] getLocation] x y
+      set box [grow $box $x $y]
+    }
+  }
+  dict set boxes $net_name $box
+}
+foreach name [dict keys $kind] {
+  dict set cell_nets $name [lsort -unique [dict get $cell_nets $name]]
+}
+dict for {net_name names} $movers {
+  dict set movers $net_name [lsort -unique $names]
+}
+
+set weights {}
+proc net_length {net_name moving where} {
+  global boxes movers place weights
+  set box [dict get $boxes $net_name]
+  foreach other [dict get $movers $net_name] {
+    lassign [expr {$other eq $moving ? $where : [dict get $place $other]}] x y
+    set box [grow $box $x $y]
+  }
+  if {$box eq ""} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  set weight [expr {[dict exists $weights $net_name] ? [dict get $weights $net_name] : 1.0}]
+  expr {$weight * ($x1 - $x0 + $y1 - $y0)}
+}
+
+proc cell_length {name where} {
+  global cell_nets
+  set total 0.0
+  foreach net_name [dict get $cell_nets $name] {
+    set total [expr {$total + [net_length $net_name $name $where]}]
+  }
+  return $total
+}
+
+set targets [find_targets [dict keys $kind] {}]
+set choice {}
+set place {}
+foreach name [lsort -command {apply {{a b} {
+  upvar #0 spares spares kind kind
+  set na [llength [dict get $spares [dict get $kind $a]]]
+  set nb [llength [dict get $spares [dict get $kind $b]]]
+  expr {$na == $nb ? [string compare $a $b] : $na - $nb}
+}}} [dict keys $kind]] {
+  set spare [take_spare [dict get $kind $name] [dict get $targets $name] 1e12]
+  dict set choice $name $spare
+  dict set place $name [$spare getLocation]
+}
+set start_length 0.0
+foreach net_name [dict keys $movers] {
+  set start_length [expr {$start_length + [net_length $net_name "" {}]}]
+}
+proc improve {label} {
+  global kind choice place spares
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moves {}
+    foreach name [lsort [dict keys $kind]] {
+      set class [dict get $kind $name]
+      if {$class eq "SDFH" && $label ne "wire"} {
+        continue
+      }
+      set best [dict get $choice $name]
+      set best_length [cell_length $name [dict get $place $name]]
+      foreach spare [dict get $spares $class] {
+        set length [cell_length $name [$spare getLocation]]
+        if {$length < $best_length} {
+          set best $spare
+          set best_length $length
+        }
+      }
+      if {$best ne [dict get $choice $name]} {
+        dict set spares $class [concat [lsearch -all -inline -not -exact [dict get $spares $class] $best] \
+          [list [dict get $choice $name]]]
+        lappend moves $name [dict get $choice $name] $best
+        dict set choice $name $best
+        dict set place $name [$best getLocation]
+      }
+    }
+    puts "$label pass $pass: [expr {[llength $moves] / 3}] cells moved"
+    if {[llength $moves] == 0} {
+      break
+    }
+    uplevel #0 [list lappend moved_cells {*}$moves]
+  }
+}
+set moved_cells {}
+improve wire
+set end_length 0.0
+foreach net_name [dict keys $movers] {
+  set end_length [expr {$end_length + [net_length $net_name "" {}]}]
+}
+puts [format "half-perimeter of the patch's nets: %.1f um at the first choice, %.1f um after" \
+  [expr {$start_length / double($dbu)}] [expr {$end_length / double($dbu)}]]
+
+# The registers' spare flops are renamed, and the output net of each, which
+# carries its chain, now feeds the new logic too.
+set taken {}
+foreach name $registers {
+  set spare [dict get $choice $name]
+  foreach connection $connections {
+    lassign $connection owner pin net_name
+    if {$owner eq $name && $pin eq "QN"} {
+      dict set nets $net_name [[$spare findITerm QN] getNet]
+    }
+  }
+  lappend taken "[$spare getName] $name"
+  $spare rename [string map {[ \\[ ] \\]} $name]
+  dict set instances $name $spare
+}
+dict for {name master} $cells {
+  set spare [dict get $choice $name]
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+    }
+  }
+  dict set instances $name $spare
+}
+
+# CONNECTIONS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set touched {}
+foreach connection $connections {
+  lassign $connection name pin net_name
+  set inst [dict get $instances $name]
+  if {[lsearch -exact $registers $name] >= 0 && $pin ne "D"} {
+    continue
+  }
+  if {![dict exists $nets $net_name]} {
+    dict set nets $net_name [odb::dbNet_create $block $net_name]
+  }
+  set net [dict get $nets $net_name]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {[$old getName] eq [$net getName]} {
+      continue
+    }
+    $iterm disconnect
+    dict set touched [$old getName] $old
+  }
+  $iterm connect $net
+  dict set touched [$net getName] $net
+}
+# TIMING-DRIVEN PLACES
+# With parasitics estimated from the places, each net of the patch is
+# weighted by the setup slack at its driver, and the gates move again by the
+# weighted wire length, for three rounds. A move hands every connection of a
+# gate from one spare to another of the same cell and ties the inputs of the
+# first spare again.
+proc hand_over {from to} {
+  global touched
+  $to setDoNotTouch 0
+  set tie ""
+  foreach iterm [$to getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set tie [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$from getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$to findITerm $pin] connect $net
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tie
+    }
+    dict set touched [$net getName] $net
+  }
+  dict set touched [$tie getName] $tie
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set weights {}
+  set worst 0.0
+  foreach net_name [dict keys $movers] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set slack [get_property [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] slack_max]
+    if {$slack < 0} {
+      dict set weights $net_name [expr {1.0 - $slack / 50.0}]
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  puts [format "timing round %d: %d of the patch's nets miss setup, the worst by %.1f ps" \
+    $round [dict size $weights] $worst]
+  set moved_cells {}
+  improve "timing round $round"
+  foreach {name from to} $moved_cells {
+    hand_over $from $to
+    dict set instances $name $to
+  }
+  foreach {name from to} $moved_cells {
+    $from setDoNotTouch 1
+  }
+}
+
+set distance 0
+dict for {name master} $cells {
+  set spare [dict get $choice $name]
+  lassign [dict get $targets $name] tx ty
+  lassign [$spare getLocation] x y
+  set distance [expr {max($distance, abs($x - $tx) + abs($y - $ty))}]
+  lappend taken "[$spare getName] $name"
+}
+puts [format "spares taken: %d flops and %d gates, the farthest %.1f um from the mean place of its pins" \
+  [llength $registers] [dict size $cells] [expr {$distance / double($dbu)}]]
+
+# BUFFERS
+# BUFFERS
+# A new cell whose loads spread over more than 25 um drives them through a
+# free spare BUFx4, the one nearest to the cell, so that the cell's own drive
+# sees a short wire only.
+set buffer_span [expr {round(25.0 * $dbu)}]
+set buffers 0
+foreach name [concat $registers [lsort [dict keys $cells]]] {
+  set inst [dict get $instances $name]
+  set output [$inst findITerm [expr {[lsearch -exact $registers $name] >= 0 ? "QN" : "Y"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box ""
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [[$iterm getInst] getLocation] x y
+      set box [grow $box $x $y]
+    }
+  }
+  if {$box eq ""} {
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  if {$x1 - $x0 + $y1 - $y0 <= $buffer_span} {
+    continue
+  }
+  set buffer [take_spare BUF [$inst getLocation] 1e12]
+  if {$buffer eq ""} {
+    puts "no spare buffer left for $name"
+    break
+  }
+  $buffer setDoNotTouch 0
+  [$buffer findITerm A] disconnect
+  set inner [odb::dbNet_create $block [$net getName]_drive]
+  $output disconnect
+  $output connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
+  dict set touched [$inner getName] $inner
+  dict set touched [$net getName] $net
+  lappend taken "[$buffer getName] buffer after $name"
+  incr buffers
+}
+puts "spare buffers taken: $buffers"
+
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+dict for {name master} $cells {
+  [dict get $choice $name] setDoNotTouch 1
+}
+
+# UNCHANGED CELLS
+set moved 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  lassign [dict get $start_cells $name] location orient master
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    incr changed
+  }
+}
+set count [llength [$block getInsts]]
+puts "instances: $count, at the start [dict size $start_cells]; moved $moved, resized $changed"
+if {$moved || $changed || $count != [dict size $start_cells]} {
+  error "the metal-only change moved, resized, added or removed an instance"
+}
+
+# ROUTING
+# Only the nets whose pins changed are routed again.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $results/6_metal_congestion.rpt
+detailed_route -output_drc $results/6_metal_drc.rpt -verbose 1
+puts "nets rerouted: [dict size $touched]"
+
+set out [open $results/6_metal_spares.txt w]
+puts $out [join $taken \n]
+close $out
+write_db $results/6_metal.odb
+write_def $results/6_metal.def
+write_verilog $results/6_metal.v
+
+# AFTER
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_metal.spef
+read_spef $results/6_metal.spef
+issue_slack "after the metal-only change"
+corner_summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators
