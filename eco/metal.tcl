@@ -307,8 +307,11 @@ for {set round 0} {$round < 3} {incr round} {
     hand_over $from $to
     dict set instances $name $to
   }
+  set chosen_spares [dict create {*}[concat {*}[lmap spare [dict values $choice] { list $spare 1 }]]]
   foreach {name from to} $moved_cells {
-    $from setDoNotTouch 1
+    if {![dict exists $chosen_spares $from]} {
+      $from setDoNotTouch 1
+    }
   }
 }
 
@@ -369,6 +372,7 @@ foreach name [concat $registers [lsort [dict keys $cells]]] {
   lappend taken "[$buffer getName] buffer after $name"
   incr buffers
 }
+
 puts "spare buffers taken: $buffers"
 
 foreach net $tie_nets {

@@ -161,13 +161,26 @@ def placements(inst):
 def compare_instances(base, revised):
     base_placed, base_unnamed, _ = base
     revised_placed, revised_unnamed, _ = revised
-    added = sorted(set(revised_placed) - set(base_placed))
-    removed = sorted(set(base_placed) - set(revised_placed))
+    added = set(revised_placed) - set(base_placed)
+    removed = set(base_placed) - set(revised_placed)
     changed = sorted(name for name in set(base_placed) & set(revised_placed)
                      if base_placed[name] != revised_placed[name])
+
+    # An instance that keeps its cell and place under another name draws the
+    # same masks, like a spare flop renamed to the register that takes it.
+    by_place = {}
+    for name in sorted(removed):
+        by_place.setdefault(tuple(base_placed[name]), []).append(name)
+    renamed = []
+    for name in sorted(added):
+        olds = by_place.get(tuple(revised_placed[name]))
+        if olds:
+            renamed.append((olds.pop(0), name))
+    added -= {new for _, new in renamed}
+    removed -= {old for old, _ in renamed}
     unnamed_added = revised_unnamed - base_unnamed
     unnamed_removed = base_unnamed - revised_unnamed
-    return added, removed, changed, unnamed_added, unnamed_removed
+    return sorted(added), sorted(removed), changed, unnamed_added, unnamed_removed, renamed
 
 
 # LAYER XOR
@@ -266,17 +279,20 @@ def main():
     # INSTANCES
     base_counts, *base_instances = census(*base, names)
     revised_counts, *revised_instances = census(*revised, names)
-    added, removed, changed, unnamed_added, unnamed_removed = compare_instances(base_instances, revised_instances)
+    added, removed, changed, unnamed_added, unnamed_removed, renamed = compare_instances(base_instances,
+                                                                                         revised_instances)
     base_total = len(base_instances[0]) + sum(base_instances[1].values())
     revised_total = len(revised_instances[0]) + sum(revised_instances[1].values())
     instances_same = not (added or removed or changed or unnamed_added or unnamed_removed)
     say(f"placed instances: {base_total} in base, {revised_total} in revised, "
-        f"{len(added)} added, {len(removed)} removed, {len(changed)} moved or changed, "
+        f"{len(added)} added, {len(removed)} removed, {len(changed)} moved or changed, {len(renamed)} renamed in place, "
         f"{sum(unnamed_added.values())} unnamed added, {sum(unnamed_removed.values())} unnamed removed: "
         + ("identical" if instances_same else "differ"))
     for title, group, placed in (("added", added, revised_instances[0]), ("removed", removed, base_instances[0])):
         for name in group[:EXAMPLES]:
             say(f"  {title} {name} {placed[name][0]} {placed[name][1]}")
+    for old_name, new_name in renamed[:EXAMPLES]:
+        say(f"  renamed {old_name} -> {new_name}")
     for name in changed[:EXAMPLES]:
         say(f"  changed {name} {' '.join(base_instances[0][name])} -> {' '.join(revised_instances[0][name])}")
     base_vias = sum(base_instances[2].values())
@@ -333,7 +349,7 @@ def main():
             say("FROZEN FAIL: " + ", ".join(reasons))
             status = 1
         else:
-            say(f"FROZEN PASS: {listing(frozen)} same, placed instances identical")
+            say(f"FROZEN PASS: {listing(frozen)} same, no placed instance added, removed or moved")
 
     if arguments.report:
         arguments.report.write_text("\n".join(lines) + "\n")
