@@ -304,3 +304,92 @@ that holds at 16 bytes, on the plan's wording, is R19.
        copy engine's reset, which either reset drives.
      - ``fabric_reset`` (contexts 1 and 6 cut with the flag set, contexts
        2 and 5 reaching first after the reset)
+
+The spare cells of release 1.2 were reviewed from the requirements, the
+plan's ECO and spare cell sections, the base's layout picture with the spare
+groups marked and the place of each unit's registers. The reviewer worked a
+change of a few gates and a flop in each unit, a new register with a reset,
+a hold fix with no new cell, the completion-code path from spares only, and
+unused spare flops in scan shift and the four-state check. Its findings are
+S1 to S6. The cases with no fault: a small change in every core unit finds
+a group within 10 um of the unit's registers, a reset comes into a spare
+flop's D through a spare gate, one spare BUFx4 adds about 20 ps at FF for a
+hold fix, and an unused spare flop shifts through SI and has a known QN
+after the first clock in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The completion-code path needed 41 added buffers in release 1.1
+       (−280.1 ps before repair). From spares alone the eight groups over
+       the copy engine hold 16 BUFx4, no cell can be resized, AOI32 becomes
+       two cells, and the override gates spread over four groups 11 to
+       30 um from the output entries, 75 to 110 um from the copy picker.
+     - High
+     - The mix takes x1 and x2 drives, and the metal-only stage assigns the
+       spares by the shortest wire, weighted by setup slack, and drives
+       loads that spread over 25 um through spare BUFx4 (12 taken). The
+       finding holds: the revision misses setup by 241.5 ps at the router,
+       on the code path, and the fault and issue-state paths miss by 184
+       and 164 ps, because every spare in the copy-issue terms adds a wire
+       of 20 to 60 um (``runs/eco.rst``). It is delivered with these
+       figures and stays pending; closing it needs denser spares over the
+       copy engine.
+     - ``bokaro_eco_metal`` sign-off timing at SS, and the metal stage's
+       count of instances added, moved and resized (0)
+   * - S2
+     - Only 4 fabric_clk spare flops (70 x 1,122 / 21,062), 14 to 119 um
+       from the fabric registers' centre, so a fabric change of the
+       distance check's size (8 flops) cannot be made.
+     - Medium
+     - At least 8 fabric_clk flops, placed at the groups nearest the
+       fabric registers farthest from those already chosen. The placement
+       stage prints the distance to the nearest and to the eighth nearest
+       spare flop of each clock. In base 1.2 the nearest is within 29.8 um
+       (core) and 34.6 um (fabric), and eight within 88.0 and 219.5 um.
+       The plan states that eight fabric flops reach across the input
+       unit's stretch of the south edge.
+     - The placement stage's reach check (50 um to the nearest)
+   * - S3
+     - The plan put all eight contexts' issue state in 30 x 20 um around
+       (270, 100) um with three groups within 30 um. The contexts'
+       registers spread over 75 to 100 x 40 to 60 um around (227 to 235,
+       89 to 99) um, and only two groups lie within 30 um of that point.
+     - Low
+     - The plan gives both the issue state and the whole context, and two
+       groups within 20 um and seven within 55 um. The metal-only stage
+       assigns spares by the shortest wire of the patch's nets instead of
+       by a fixed group per context.
+     - The metal stage's wire length and farthest spare, printed
+   * - S4
+     - 70 flops over 7 balanced chains add 10 to each, so the plan's
+       3,008 to 3,009 without spares gave the wrong lengths.
+     - Low
+     - The plan gives 3,007 to 3,008 without spares (21,062 core registers
+       less 8 unscanned synchronizer flops) and 3,017 to 3,018 with them.
+     - The scan stitch's chain report and the CI scan check
+   * - S5
+     - A spare flop with D tied low is constant in reset and could be
+       chosen as a chain's last flop, so that a later change that takes it
+       without a reset leaves ``scan_out`` unknown.
+     - Low
+     - None needed: the scan stitch already leaves out of the chain ends
+       every flop whose D is tied (83 in base 1.2). The plan says so.
+     - The four-state check on the base and both revisions
+   * - S6
+     - The plan's 89,541 cells and 54.02% had no source in its other
+       figures, which give the frozen netlist.
+     - Low
+     - The plan says that both come from the synthesis of the RTL and
+       constraints of release 1.2, 89,153 cells by sign-off's count (the
+       89,541 was an earlier synthesis, before the second reset pair left
+       the constraints).
+     - The floorplan stage's utilization report
+

@@ -761,7 +761,7 @@ synthesized from the RTL of release 1.2, and from the Liberty views.
      - Without spares
      - With spares
    * - Cells
-     - 89,541 synthesized
+     - 89,153 synthesized (sign-off's count)
      - 1,968 more (2.2%), 70 groups of 28 and 4 more fabric flops
    * - Starting utilization (limit 54.5%)
      - 54.02%

@@ -263,6 +263,60 @@ Sign-off's audit of that run (``covers`` rows, func at SS) gives 8
 endpoints to each line of the first pair, the clear pins alone, and 314 to
 each line of the second (306 data pins and the 8 clear pins again).
 
+Reset bypass as one cell (release 1.2)
+--------------------------------------
+
+The second reset pair existed only because synthesis merged the test-mode
+bypass of ``core_flush`` into an OA222 with a consensus term that
+``test_mode`` does not block. Release 1.2 keeps the bypass of every reset
+synchronizer as one instantiated AO22 in a wrapper (``rtl/bk_test_mux.sv``),
+as the clock gates keep their ICG: one term is ``test_mode`` and the reset
+input, the other the inverted ``test_mode`` and the synchronizer's output.
+Case analysis with ``test_mode`` low then stops the reset input at the cell,
+and synthesis has no gate to merge it into.
+
+On the placed base of 1.2, with the SDC less the second pair, the timer
+found 16 paths from the reset pins to ``all_registers -data_pins``, all of
+them ending on the ``RESETN`` pins of the eight first-stage flops (the
+query's pin list holds them), and none on a ``D`` or ``SI`` pin. The pair
+was removed. The reset crossing is now declared with the ``reset`` scheme,
+which sign-off checks on the netlist (12 crossings), where before it was
+taken as ``other`` on its reason.
+
+Sign-off's whole run of base 1.2 (``runs/base_spares.rst``) counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, func and shift at SS)
+     - Release 1.1
+     - Base 1.2
+   * - Exceptions
+     - 18
+     - 16
+   * - Excepted endpoints
+     - 972
+     - 344
+   * - First reset pair (clear pins), each line
+     - 8
+     - 8
+   * - Second reset pair (data pins), each line
+     - 314
+     - removed
+   * - Clock crossings, four lines in each mode
+     - 42, 40, 42, 40
+     - 42, 40, 42, 40
+   * - Timed endpoints
+     - 91,842
+     - 91,982
+
+The benches, the port traces (12 of 12 the same as the freeze traces), the
+four-state and scan shift checks, the equivalence proofs and sign-off's
+crossings ran again on the new RTL with the base of 1.2, and the runs are
+listed in ``runs/base_spares.rst``. The simulations of the RTL needed the
+kit's AO cell models beside the ICG model, which ``scripts/bench_sources.py``
+now adds.
+
 Not checked
 -----------
 

@@ -4,19 +4,19 @@ bokaro,bench_busy_start_ns,2396.83
 bokaro,bench_bytes_per_cycle,4.57
 bokaro,bench_cycles,31171
 bokaro,bench_whole_packet_bytes_per_cycle,0.715
-bokaro,cell_area_um2,15089.5
+bokaro,cell_area_um2,15148.7
 bokaro,core_area_um2,59680.5
 bokaro,die_area_um2,62338.9
-bokaro,excepted_endpoints,972
-bokaro,exceptions,18
-bokaro,hold_slack_ns,0.009279
+bokaro,excepted_endpoints,344
+bokaro,exceptions,16
+bokaro,hold_slack_ns,0.004994
 bokaro,max_delays_ns,1
 bokaro,period_ns,1.1428
-bokaro,power_mw,49.6438
-bokaro,setup_slack_ns,0.060663
-bokaro,synth_cells,90015
-bokaro,timed_endpoints,91842
-bokaro,wire_length_um,829572
+bokaro,power_mw,49.7353
+bokaro,setup_slack_ns,0.114405
+bokaro,synth_cells,89153
+bokaro,timed_endpoints,91982
+bokaro,wire_length_um,824552
 bokaro_eco,bench_busy_end_ns,33075.3
 bokaro_eco,bench_busy_start_ns,2396.83
 bokaro_eco,bench_bytes_per_cycle,4.57
