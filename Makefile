@@ -417,17 +417,22 @@ metal-gds: $(ECO_RESULTS)/6_metal.gds $(ECO_SRC)/build/base/6_final.def
 
 # The mask layers in which the revision differs from the base, from the two
 # GDS files, and a failure when a cell moved or a layer differs that is
-# held: every layer below the first metal, and the routing layers that the
-# revision's configuration holds frozen.
+# held: every layer below the first metal, M1, whose mask the new VIA12s
+# leave as it was although sign-off counts them as M1 changes, and the
+# routing layers that the revision's configuration holds frozen.
 BASE_LAYERS := well,fin,Gate,GCut,Active,Nselect,Pselect,LIG,LISD,V0,SDT,SLVT,LVT,BOUNDARY
-METAL_FROZEN = $(BASE_LAYERS),$(shell sed -n 's/^layers = \[\(.*\)\]/\1/p' signoff/bokaro_eco_metal.toml | tr -d '" ')
+METAL_FROZEN = $(BASE_LAYERS),M1,$(shell sed -n 's/^layers = \[\(.*\)\]/\1/p' signoff/bokaro_eco_metal.toml | tr -d '" ')
 
 metal-layers: $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_metal.gds scripts/gds_layers.py
 	$(PYTHON_EXE) scripts/gds_layers.py $(RESULTS_DIR)/6_final.gds $(ECO_RESULTS)/6_metal.gds \
 	  --report $(ECO_DIR)/metal_layers.txt --frozen $(METAL_FROZEN)
 
+# A release run leaves METAL_SIGNOFF_ARGS empty while the revision has
+# pending rows, since a release allows no open item.
+METAL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 metal-signoff: metal-gds
-	cd $(ECO_SRC) && signoff run signoff/bokaro_eco_metal.toml --out build/signoff/bokaro_eco_metal $(SIGNOFF_ARGS)
+	cd $(ECO_SRC) && signoff run signoff/bokaro_eco_metal.toml --out build/signoff/bokaro_eco_metal $(METAL_SIGNOFF_ARGS)
 
 # The revision's RTL gives the base's port traces on every run whose cases
 # hold no match before its block start. Each run left out is printed with
