@@ -1,8 +1,10 @@
 Integration notes
 =================
 
-Bokaro-INFL is delivered as a hard block in two revisions, the base
-(``bokaro``) and the distance-check ECO (``bokaro_eco``). Each comes with its
+Bokaro-INFL is delivered as a hard block in three configurations, the base
+(``bokaro``), the distance-check ECO with added cells (``bokaro_eco``) and
+the same ECO made from the base's spare cells in metal only
+(``bokaro_eco_metal``). Each comes with its
 routed database, GDS, abstract LEF, netlist, Liberty and SPEF per corner,
 one SDC per mode and a description of its scan chains. These notes list
 what the chip around it must provide and what each view was checked with.
@@ -78,13 +80,17 @@ this, so the chip budget must share the total between the levels.
 Views
 -----
 
-The two revisions have the same cell name (``bokaro``), ports, outline,
-pins, power grid and clock tree, so the views of either can stand in the
-same place in the chip. The ECO revision adds the distance compare and
-error code 8 and keeps every base cell where it is. ``make handoff`` writes
-each revision's views into a folder of its own in the build folder. The
+The three configurations have the same cell name (``bokaro``), ports,
+outline, pins, power grid and clock tree, so the views of any of them can
+stand in the same place in the chip. The ECO revisions add the distance
+compare and error code 8 and keep every base cell where it is. The
+metal-only revision also adds no cell, so it differs from the base only in
+the masks M2 to M7 and V1 to V6. ``make handoff`` writes each
+configuration's views into a folder of its own in the build folder. The
 routed databases are copies of the routing results and are named by
-revision.
+configuration. The metal-only revision's views are written in
+``build/handoff/metal/`` under the name ``bokaro_eco_metal`` in the same
+way as the ECO revision's below.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +157,7 @@ them all: a bit shifted in at ``scan_in`` leaves ``scan_out`` after
 written when a chain is open, loops, reaches two scan inputs or mixes
 clocks, or when a scan flop is on no chain.
 
-.. list-table:: Chains of both revisions
+.. list-table:: Chains of every configuration
    :header-rows: 1
 
    * - Chain
@@ -160,27 +166,29 @@ clocks, or when a scan flop is on no chain.
      - Inverting
    * - 0
      - ``fabric_clk``
-     - 1,114
+     - 1,122
      - no
-   * - 1
+   * - 1 and 4
      - ``core_clk``
-     - 3,008
-     - no
-   * - 2 to 7
-     - ``core_clk``
-     - 3,009 each
+     - 3,017 each
      - yes
+   * - 2, 3, 5 to 7
+     - ``core_clk``
+     - 3,018 each
+     - no
 
-The ECO takes eight spare flops for its new registers, which keep their
-places on the chains, so the chains are the same in both revisions.
+The chains hold the 78 spare flops. The ECO takes eight of them for its new
+registers, which keep their places on the chains, so the chains are the
+same in every configuration.
 
 Checks
 ~~~~~~
 
-``make signoff`` builds both revisions and their views and then runs the
-checks below on each. The views that are copies of the routing results are
-checked where sign-off and our own checks read those results. The view
-check is ``make check-views-base`` or ``make check-views-eco``.
+``make signoff`` builds the three configurations and their views and then
+runs the checks below on each. The views that are copies of the routing
+results are checked where sign-off and our own checks read those results.
+The view check is ``make check-views-base``, ``make check-views-eco`` or
+``make check-views-metal``.
 
 .. list-table::
    :header-rows: 1

@@ -237,3 +237,36 @@ check and of the DRC deck.
      - not measured
      - 0, and 0 in the deck
      - 33,675 (56.6%)
+   * - `Base 1.2, spares and one-cell reset bypass <base_spares.rst>`_
+     - GDS and views, routed netlist proved, whole sign-off, PASS; own checks PASS
+     - +101.9 / +154.3 (router), +114.4 (sign-off)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0, and 0 in the deck
+     - 33,720 (56.7%)
+   * - `ECO revision on base 1.2 <eco.rst>`_
+     - ECO with added cells, GDS and views, whole sign-off of the revision, PASS
+     - +31.3 (router), +47.6 (sign-off)
+     - 0
+     - +5.0 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,735 (56.7%)
+   * - `Metal-only revision on base 1.2, runs 1 to 5 <eco.rst>`_
+     - spares only, routed; run 5 ships
+     - −627.6, −283.3, −317.9, −318.9, −241.5 (router)
+     - −1,139,861 to −41,411
+     - +6.5
+     - not measured
+     - 0 (router)
+     - base's
+   * - `Metal-only revision, sign-off <eco.rst>`_
+     - GDS and views, routed netlist proved, whole sign-off, OPEN (slack, electrical pending); own checks PASS but the view check
+     - −215.3 (sign-off)
+     - −26,930
+     - +5.0 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - base's
+
