@@ -5,91 +5,121 @@ the read path of an SSD controller. It decodes eight independent contexts,
 each a 4 KB host block compressed on its own, with two four-context decode
 pipelines, a shared table builder, a copy engine of 16 bytes per cycle over
 one 4 KB history bank per context, and AXI4-Stream input and output. It is
-built in ASAP7 at 875 MHz as one flat block with 12 SRAM macros, in two
-revisions: the base and a distance-check ECO.
+built in ASAP7 at 875 MHz as one flat block with 12 SRAM macros and spare
+cells over the core, in three configurations: the base, a distance-check
+ECO that adds cells (`bokaro_eco`), and the same ECO made in metal from the
+base's spare cells (`bokaro_eco_metal`).
 
 ![Routed layout of the base](doc/layout.png)
 
 ## Targets and results
 
-Every figure below is from the release run of 1.1: `make signoff` on a
-fresh clone of commit `c17a0db` with an empty build folder, which built
-both revisions from their sources to GDS and hand-off views, proved each
-routed netlist equal to its RTL, and ran sign-off's whole run and the
-project's own checks on each (`runs/release.rst`). "Own checks" are the
-project's scripts, which that run also ran.
+The figures below are from the whole sign-off run of each configuration
+(`--record`) and the project's own checks, run one configuration after
+another in the working build at commit `55c07fb` (`runs/base_spares.rst`,
+`runs/eco.rst`); later commits change only documents and run records. Release 1.2's run from a fresh
+clone has not been made yet; the last release run is that of 1.1, below.
+"Own checks" are the project's scripts.
 
-| Target | Specification | Base | ECO revision | Check |
-|---|---|---|---|---|
-| Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | `bench` (`workload`) |
-| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | 12 of 12, also on the synthesized and final netlists | `bench`, `gatesim` |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +60.7 ps | +53.8 ps | `slack` |
-| Hold at SS and FF | no negative slack | +9.3 ps, at FF | +9.3 ps, at FF | `slack` |
-| Uncertainty, port budgets, derates | 35/30 ps setup, 8 ps hold, 400/500 ps ports | met | met | `sdc` |
-| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.11% at the floorplan, 56.6% routed | same outline, frozen | `placement`, `check-outline` |
-| Die area | at most 62,340 um2 | 62,338.9 um2 | 62,338.9 um2 | `goals` |
-| Signal layers | M1 to M7 | M7 at most | M7 at most | `routing` |
-| SLVT share | at most 28% of cells | 4.9% of the routed cells | 4.9% of the routed cells | own checks |
-| Static IR drop | at most 3% per rail | 1.73% VDD, 1.62% VSS | 1.73% VDD, 1.62% VSS | `ir` |
-| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | `drc`, `lvs` |
-| Clock skew | at most 50 ps over all sinks (the plan's bar) | 34.7 ps (sign-off); 32.1 ps at SS and 26.8 ps at FF with the macro clock pins | 34.7 ps (sign-off); 32.2 ps at SS and 26.8 ps at FF with the macro clock pins | `clocks`, own checks |
-| Cells | about 50,000 (ceiling 100,000) | 90,015 after synthesis | the base's 107,622 placed cells and 159 more (107,781 placed) | `size` |
-| ECO size | under 150 gates, a few flops, at most 400 instances added or moved | | 119 gates and 8 flops; 167 instances added (8 of them spare flops renamed in place), 0 moved | `frozen`, `runs/eco.rst` |
-| Line and branch coverage | at least 90% | 99.5% lines, 98.3% branches | 99.5% lines, 98.3% branches | `coverage` |
-| Mutants | sign-off's bars: 85%, and 70% in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | `mutants` |
-| Routed netlist against the RTL | proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | own checks |
-| Scan shift through 8 chains | every chain shifts | pass | pass | own checks |
-| No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | pass on RTL, synthesized and routed netlists | own checks |
+| Target | Specification | Base 1.2 | ECO revision | Metal-only revision | Check |
+|---|---|---|---|---|---|
+| Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | `bench` (`workload`) |
+| Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | 12 of 12, also on the netlists | 12 of 12, also on the netlists | `bench`, `gatesim` |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +114.4 ps | +47.6 ps | −215.3 ps (962 endpoints, −26.9 ns in all) | `slack` |
+| Hold at SS and FF | no negative slack | +5.0 ps, at FF | +5.0 ps, at FF | +5.0 ps, at FF | `slack` |
+| Uncertainty, port budgets, derates | 35/30 ps setup, 8 ps hold, 400/500 ps ports | met | met | met | `sdc` |
+| Slew, capacitance, fanout | the Liberty limits | met | met | 14 pins over 320 ps at SS (worst 383.5 ps) | `electrical` |
+| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.39% at the floorplan with the spares, 56.7% routed | same outline, frozen | same outline and cells, frozen | `placement`, `check-outline` |
+| Die area | at most 62,340 um2 | 62,338.9 um2 | 62,338.9 um2 | 62,338.9 um2 | `goals` |
+| Signal layers | M1 to M7 | M7 at most | M7 at most | M7 at most | `routing` |
+| SLVT share | at most 28% of cells | 4.8% of the routed cells | 4.8% | 4.8% | own checks |
+| Static IR drop | at most 3% per rail | 1.56% VDD, 1.26% VSS | 1.56% VDD, 1.26% VSS | 1.56% VDD, 1.26% VSS | `ir` |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass | `drc`, `lvs` |
+| Clock skew | at most 50 ps over all sinks (the plan's bar) | 32.8 ps (sign-off); 37.5 ps at SS and 24.7 ps at FF with the macro clock pins | 32.8 ps (sign-off); 37.5 ps at SS and 25.0 ps at FF with the macro clock pins | 32.9 ps (sign-off); 37.6 ps at SS and 24.6 ps at FF with the macro clock pins | `clocks`, own checks |
+| Cells | about 50,000 (ceiling 100,000) | 89,153 after synthesis, 1,968 spares, 107,144 placed | the base's and 162 more (107,306 placed) | the base's, none added | `size` |
+| ECO size | under 150 gates, a few flops, at most 400 instances added or moved | | 119 gates and 8 flops; 170 instances added (8 of them spare flops renamed in place), 0 moved | 128 gates, 8 flops and 12 buffers, all spares; 0 added or moved | `frozen`, `runs/eco.rst` |
+| Line and branch coverage | at least 90% | 99.5% lines, 98.4% branches | 99.5% lines, 98.5% branches | 99.5% lines, 98.5% branches | `coverage` |
+| Mutants | sign-off's bars: 85%, and 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | `mutants` |
+| Routed netlist against the RTL | proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | own checks |
+| Scan shift through 8 chains | every chain shifts | pass | pass | pass | own checks |
+| No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | pass on RTL, synthesized and routed netlists | pass on the routed netlist | own checks |
+| Port traces against the freeze traces | cycle for cycle | 12 of 12 runs | 8 of 8 runs whose cases do not reach; 4 left out | the same RTL as the ECO revision | own checks |
 
 ## What is signed off and what is open
 
-In the release run of 1.1, sign-off's whole run gave SIGNOFF PASS for
-`bokaro` and for `bokaro_eco` (28 checks passed each), and every own check
-passed on each: 24 steps passed and 0 failed, in 2 h 17 min. Both revisions
-are signed off, and `signoff/pending` is empty. The ECO revision is the
-base's routed database with the patch of `eco/` laid out under the frozen
-rules, so both revisions share the outline, pins, power grid, clock tree
-and every base cell.
+Base 1.2 and the ECO revision gave SIGNOFF PASS in sign-off's whole run,
+and every own check passed on each. The metal-only revision does not close
+setup: sign-off gave "SIGNOFF OPEN bokaro_eco_metal (not signed off):
+26 passed; open: slack, electrical". Its pending rows are in
+`signoff/pending`. The ECO revision serves while the base layers can still
+change, and the metal-only revision is the form that could follow their
+release once it closes.
 
 Open:
 
+- The metal-only revision misses setup by 215.3 ps at SS. Its spares
+  lie 20 to 76 um from the logic that they join in the copy engine's
+  copy-issue terms, where the cells of the ECO revision stand at their
+  logic (`runs/eco.rst`). It is delivered with its figures and is not
+  signed off.
+- Release 1.2's run from a fresh clone with sign-off's release bars has
+  not been made.
 - The macros have typical timing views only, and every corner derates
   them by 10%. Every figure through a macro (setup, hold, skew at the macro
   clock pins, power and IR drop) is therefore an estimate.
-- Sign-off's DRC deck ran on 130 of the die's 650 windows in each run
-  ("the deck ran on 130 of the die's 650 windows; --seed draws others"), so
-  the DRC figures cover a fifth of the die.
+- Sign-off's DRC deck runs on 130 of the die's 650 windows in each run
+  ("the deck ran on 130 of the die's 650 windows; --seed draws others").
+  Four more seeds on the metal-only revision are recorded in
+  `runs/eco.rst`.
 - Sign-off compares the netlists with the scan enable low only ("compared
   only with scan_en = 0"). The scan path is covered by the own scan shift
   through every chain, not by a proof.
-- Sign-off's check of the synthesized netlist against the RTL rests on
-  random cycles at some compare points of `u_table_builder.cl_acc` ("not a
-  full proof: 10 of 68228 compare points rest on 20000 random cycles" for
-  the base). The own equivalence step proves each routed netlist equal to
-  its RTL at all 158 outputs and 1,510 macro pins from reset, which covers
-  cl_acc through everything that it feeds. It pairs no registers, so
-  cl_acc is not a compare point of its own there.
+- Sign-off's check of the routed netlist against the RTL rests on random
+  cycles at some compare points of `u_table_builder.cl_acc` ("not a full
+  proof: 24 of 68280 compare points rest on 20000 random cycles" for base
+  1.2). The own equivalence step proves each routed netlist equal to its
+  RTL at all 158 outputs and 1,510 macro pins from reset, which covers
+  cl_acc through everything that it feeds.
 - The cell count is about 1.8 times the estimate of 50,000. The copy width
   was set by measurement: 8 bytes saves 1.7% of the cells and gives 4.18
   bytes per cycle, under the 4.4 that the plan asks of the RTL, so it stays
   16 (`runs/copy_width.rst`, `doc/plan.rst` Floorplan).
-- The netlist needs 54.11% of the frozen core. The floorplan holds a
-  netlist to 54% to the whole percent (54.5%) and stops above it
-  (`doc/plan.rst`, Outline).
+- The netlist and the spares need 54.39% of the frozen core. The floorplan
+  holds them to 54% to the whole percent (54.5%) and stops above it
+  (`doc/plan.rst`, Outline and Spare cells).
 - At 16 bytes two terms of the parameterized copy engine are constant, so
   branch coverage is 98.3% where it was 98.4% (`runs/copy_width.rst`).
-- The ECO revision's port traces differ from the freeze traces in the runs
-  whose cases end far-reaching blocks with code 8, by design, and were not
-  compared.
+- The ECO revisions' port traces differ from the freeze traces in the four
+  runs whose cases hold a match that reaches before its block start
+  (`copy_hazards`, `ring`, `core_reset`, `fabric_reset`), by design.
 
 Records: the decode and pick loops, their structure, slack and history,
 are in `runs/loops.rst`, the ECO's attempts and figures in `runs/eco.rst`,
-and the timing exceptions in `runs/exceptions.rst`.
+the spare cells and base 1.2 in `runs/base_spares.rst`, and the timing
+exceptions in `runs/exceptions.rst`.
+
+## Since release 1.1
+
+- The base carries 1,968 spare cells in 70 groups on a 14 by 5 grid over
+  the core, with spare flops on both clocks in the scan chains
+  (`doc/plan.rst`, Spare cells). Its plan was reviewed (S1 to S6 in
+  `doc/design_review.rst`).
+- Each reset synchronizer's test-mode bypass is one AO22 cell in a wrapper,
+  so the second reset exception left `constraints/func.sdc` and sign-off
+  checks the reset crossing as a reset scheme (972 excepted endpoints fell
+  to 344).
+- `bokaro_eco_metal` makes the distance check from the base's spares alone
+  (`make metal`), with its own sign-off configuration, which holds the base
+  layers and the unchanged routing layers frozen, a layer-by-layer GDS
+  comparison (`make metal-layers`), and its own checks and views.
+- The ECO revisions' port traces are compared with the freeze traces on
+  the eight runs whose cases do not reach (`make eco-trace-compare`).
 
 ## Release 1.1
 
 Release 1.1 is the state of this repository at the release run's commit
-`c17a0db`. Later commits change only documents and run records.
+`c17a0db` (tag `v1.1`). The commits after it are the work toward 1.2
+above. Its figures are in `runs/release.rst`.
 
 Changed since 1.0:
 
@@ -157,8 +187,9 @@ tools, their versions and the step each one runs are listed in
 |---|---|
 | `make gds` | the base from its sources to the routed database and GDS |
 | `make eco` | the ECO revision: the patch of `eco/` applied to a copy, and the ECO stage on the routed base |
-| `make handoff` | both revisions' routed databases and views in `build/handoff/` (`doc/integration.rst`) |
-| `make signoff` | everything above, sign-off's whole run on each revision, one at a time, and every own check on each |
+| `make metal` | the metal-only revision: the same patch from the base's spare cells, rewired and routed on the routed base |
+| `make handoff` | the three configurations' routed databases and views in `build/handoff/` (`doc/integration.rst`) |
+| `make signoff` | everything above, sign-off's whole run on each configuration, one at a time, and every own check on each |
 | `make check` | the own checks of the base |
 | `make ci` | the test command |
 
@@ -174,6 +205,7 @@ sign-off checks on the placed layout. `.ci/run` installs what it needs and
 calls it.
 
 Sign-off uses the machine's `signoff` command, configured in
-`signoff/bokaro.toml` and, for the ECO revision, `signoff/bokaro_eco.toml`.
+`signoff/bokaro.toml` and, for the ECO revisions, `signoff/bokaro_eco.toml`
+and `signoff/bokaro_eco_metal.toml`.
 The project needs it installed. Only its SIGNOFF PASS counts as signed
 off.
