@@ -227,9 +227,10 @@ The view check is ``make check-views-base``, ``make check-views-eco`` or
        simulation of the routed netlist finds the same lengths and
        inversions.
 
-On the databases at hand (the base of its second whole sign-off and the
-ECO of its first, both SIGNOFF PASS), ``make handoff`` and the view checks
-ran for both revisions. They found the ports in agreement and setup met at
-the slow corner by 104.4 ps (base) and 29.8 ps (ECO). The ECO's own checks
-also ran on its layout and passed. ``make signoff`` as a whole has not been
-run on them yet. The sign-off figures are in ``runs/``.
+On the databases of base 1.2 and its two revisions in the working build,
+``make handoff`` and the view checks ran for all three. They found the
+ports in agreement in each, and setup at the slow corner met by 91.2 ps
+(base) and 31.3 ps (ECO revision) and missed by 241.5 ps for the
+metal-only revision,
+whose setup is pending (``runs/eco.rst``). The sign-off figures are in
+``runs/``.

@@ -151,13 +151,15 @@ Delivered:
 - the plan, interface, unit and integration notes, the design review, and
   the records in `runs/`, with both release runs in `runs/release.rst`
 
-To build and sign off both revisions from a clean clone, make `build/` an
-empty folder (or a link to one) and run `make signoff`. It needs the tools
-listed in `tools/README.rst` and the `signoff` command.
+What stayed open at 1.1: the estimates that rest on typical-only macro
+views, what sign-off's DRC and equivalence leave out, and the cell count
+against the estimate.
 
-What stays open is listed above: the estimates that rest on typical-only
-macro views, what sign-off's DRC and equivalence leave out, and the cell
-count against the estimate.
+To build and sign off the three configurations from a clean clone, make
+`build/` an empty folder (or a link to one) and run `make signoff`. It
+needs the tools listed in `tools/README.rst` and the `signoff` command. A
+release run adds `SIGNOFF_ARGS=--release` and, while the metal-only
+revision has pending rows, `METAL_SIGNOFF_ARGS=`.
 
 ## Layout of the repository
 
