@@ -13,6 +13,21 @@ build folder and signs them off, with one command:
 next runs to (``runs/signoff.csv``). Each run had 15 cores, 8 threads for
 each layout step and one whole sign-off at a time.
 
+Release 1.2 builds three configurations and is run with sign-off's release
+bars, which compare the figures with ``runs/signoff.csv`` and allow no open
+item, so the records are written in runs of their own first. Base 1.2 and
+both revisions were recorded by whole runs in the working build
+(``runs/base_spares.rst``, ``runs/eco.rst``). The metal-only revision has
+pending rows, so it is signed off without the bars:
+
+::
+
+   make signoff SIGNOFF_ARGS=--release METAL_SIGNOFF_ARGS=
+
+That run has not been made yet. On this machine it is expected to take
+about four hours, sign-off's whole run of each configuration being about
+an hour of it.
+
 Release 1.1
 -----------
 
