@@ -1,3 +1,22 @@
+# OPENING
+# Both revision stages open the routed base with both corners, read the edit
+# list of the netlist patch and time the base on its extracted wires. The
+# calling script names its stage in eco_stage.
+source flow/settings.tcl
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_corner_libraries
+read_db $::env(ECO_BASE)
+read_timing
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set results $::env(ECO_RESULTS)
+file mkdir $results
+
 # BEFORE
 # Worst setup slack at the registers that the copy issue and the symbol
 # queues load, and of the whole design, on the extracted base.
@@ -140,3 +159,97 @@ proc take_spare {class target reach} {
   return $best
 }
 
+# REGISTERS
+# A new register takes the spare flop named, which the clock tree and the
+# scan chains already hold: the spare is renamed, and its output net, which
+# carries its chain, now feeds the new logic too.
+proc take_register {name spare} {
+  global connections nets instances
+  foreach connection $connections {
+    lassign $connection owner pin net_name
+    if {$owner eq $name && $pin eq "QN"} {
+      dict set nets $net_name [[$spare findITerm QN] getNet]
+    }
+  }
+  $spare rename [string map {[ \\[ ] \\]} $name]
+  dict set instances $name $spare
+}
+
+# CONNECTIONS
+# The router records the routed state before the first edit. Every pin of the
+# edit list is then joined to its net: the D pin of a new register, whose
+# other pins stay on the spare flop's nets, and each pin of a gate. Each net
+# whose pins change is kept in touched.
+proc connect_edits {} {
+  global block connections instances registers nets touched signal_layers clock_layers layer_adjustments
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach connection $connections {
+    lassign $connection name pin net_name
+    set inst [dict get $instances $name]
+    if {[lsearch -exact $registers $name] >= 0 && $pin ne "D"} {
+      continue
+    }
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [odb::dbNet_create $block $net_name]
+    }
+    set net [dict get $nets $net_name]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      if {[$old getName] eq [$net getName]} {
+        continue
+      }
+      $iterm disconnect
+      dict set touched [$old getName] $old
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+}
+
+# ROUTING
+# Only the touched nets are routed again. Repair can remove a buffer and with
+# it a net collected before, so each net is found again by name.
+proc route_touched {} {
+  global block touched results eco_stage
+  dict for {name net} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset touched $name
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $results/${eco_stage}_congestion.rpt
+  detailed_route -output_drc $results/${eco_stage}_drc.rpt -verbose 1
+  puts "nets rerouted: [dict size $touched]"
+}
+
+# RESULTS
+# The database, DEF and netlist of the stage, and its timing on the wires
+# extracted again.
+proc write_results {label} {
+  global results eco_stage platform
+  write_db $results/$eco_stage.odb
+  write_def $results/$eco_stage.def
+  write_verilog $results/$eco_stage.v
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$eco_stage.spef
+  read_spef $results/$eco_stage.spef
+  issue_slack $label
+  corner_summary
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/${eco_stage}_base.spef
+read_spef $results/${eco_stage}_base.spef
+issue_slack "base"

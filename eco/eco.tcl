@@ -1,24 +1,5 @@
-source flow/settings.tcl
-source flow/common.tcl
-
-set ::clock_tree_built 1
-read_corner_libraries
-read_db $::env(ECO_BASE)
-read_timing
-set_thread_count $threads
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set results $::env(ECO_RESULTS)
-file mkdir $results
-
+set eco_stage 6_eco
 source eco/common.tcl
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_eco_base.spef
-read_spef $results/6_eco_base.spef
-issue_slack "base"
 
 # The spare tie nets are kept from repair. They give up the inputs of the
 # spares that are taken and are kept again once the new connections are made.
@@ -37,14 +18,7 @@ foreach name $registers {
   if {$spare eq ""} {
     error "no spare flop left for $name"
   }
-  foreach connection $connections {
-    lassign $connection owner pin net_name
-    if {$owner eq $name && $pin eq "QN"} {
-      dict set nets $net_name [[$spare findITerm QN] getNet]
-    }
-  }
-  $spare rename [string map {[ \\[ ] \\]} $name]
-  dict set instances $name $spare
+  take_register $name $spare
   dict set fixed $name [$spare getLocation]
   incr used_spares
 }
@@ -82,34 +56,7 @@ puts "spares used: $used_spares, cells made: [dict size $created]"
 # Fillers make room first, and the router records the routed state before the
 # first edit.
 remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-set touched {}
-foreach connection $connections {
-  lassign $connection name pin net_name
-  set inst [dict get $instances $name]
-  if {[lsearch -exact $registers $name] >= 0 && $pin ne "D"} {
-    continue
-  }
-  if {![dict exists $nets $net_name]} {
-    dict set nets $net_name [odb::dbNet_create $block $net_name]
-  }
-  set net [dict get $nets $net_name]
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    if {[$old getName] eq [$net getName]} {
-      continue
-    }
-    $iterm disconnect
-    dict set touched [$old getName] $old
-  }
-  $iterm connect $net
-  dict set touched [$net getName] $net
-}
+connect_edits
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
@@ -170,36 +117,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Repair can remove a buffer and with it a net collected above, so each net
-# is found again by name.
-dict for {name net} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    dict unset touched $name
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $results/6_eco_congestion.rpt
-detailed_route -output_drc $results/6_eco_drc.rpt -verbose 1
-puts "nets rerouted: [dict size $touched]"
+route_touched
 
 # FILL
 filler_placement [concat $decap_cells $fill_cells]
 check_placement -verbose
 connect_supplies
 
-write_db $results/6_eco.odb
-write_def $results/6_eco.def
-write_verilog $results/6_eco.v
-
-# AFTER
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_eco.spef
-read_spef $results/6_eco.spef
-issue_slack "after the ECO"
-corner_summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_results "after the ECO"

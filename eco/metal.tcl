@@ -1,24 +1,5 @@
-source flow/settings.tcl
-source flow/common.tcl
-
-set ::clock_tree_built 1
-read_corner_libraries
-read_db $::env(ECO_BASE)
-read_timing
-set_thread_count $threads
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set results $::env(ECO_RESULTS)
-file mkdir $results
-
+set eco_stage 6_metal
 source eco/common.tcl
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_metal_base.spef
-read_spef $results/6_metal_base.spef
-issue_slack "base"
 
 # Every instance with its place and master, to show at the end that the
 # change moved, resized, added and removed none
@@ -198,15 +179,8 @@ puts [format "half-perimeter of the patch's nets: %.1f um at the first choice, %
 set taken {}
 foreach name $registers {
   set spare [dict get $choice $name]
-  foreach connection $connections {
-    lassign $connection owner pin net_name
-    if {$owner eq $name && $pin eq "QN"} {
-      dict set nets $net_name [[$spare findITerm QN] getNet]
-    }
-  }
   lappend taken "[$spare getName] $name"
-  $spare rename [string map {[ \\[ ] \\]} $name]
-  dict set instances $name $spare
+  take_register $name $spare
 }
 dict for {name master} $cells {
   set spare [dict get $choice $name]
@@ -220,34 +194,7 @@ dict for {name master} $cells {
 }
 
 # CONNECTIONS
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-set touched {}
-foreach connection $connections {
-  lassign $connection name pin net_name
-  set inst [dict get $instances $name]
-  if {[lsearch -exact $registers $name] >= 0 && $pin ne "D"} {
-    continue
-  }
-  if {![dict exists $nets $net_name]} {
-    dict set nets $net_name [odb::dbNet_create $block $net_name]
-  }
-  set net [dict get $nets $net_name]
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    if {[$old getName] eq [$net getName]} {
-      continue
-    }
-    $iterm disconnect
-    dict set touched [$old getName] $old
-  }
-  $iterm connect $net
-  dict set touched [$net getName] $net
-}
+connect_edits
 # TIMING-DRIVEN PLACES
 # With parasitics estimated from the places, each net of the patch is
 # weighted by the setup slack at its driver, and the gates move again by the
@@ -406,28 +353,9 @@ if {$moved || $changed || $count != [dict size $start_cells]} {
 
 # ROUTING
 # Only the nets whose pins changed are routed again.
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $results/6_metal_congestion.rpt
-detailed_route -output_drc $results/6_metal_drc.rpt -verbose 1
-puts "nets rerouted: [dict size $touched]"
+route_touched
 
 set out [open $results/6_metal_spares.txt w]
 puts $out [join $taken \n]
 close $out
-write_db $results/6_metal.odb
-write_def $results/6_metal.def
-write_verilog $results/6_metal.v
-
-# AFTER
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_metal.spef
-read_spef $results/6_metal.spef
-issue_slack "after the metal-only change"
-corner_summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_results "after the metal-only change"
