@@ -132,7 +132,10 @@ $(RESULTS_DIR)/6_final.gds: $(SIG)/gds.sig | $(RESULTS_DIR)/6_final.odb
 # The full picture is cut to 1200 pixels and 32 colours for doc/layout.png.
 picture: $(BUILD)/picture/layout_doc.png
 
-$(BUILD)/picture/layout.png: $(RESULTS_DIR)/6_final.odb flow/picture.tcl
+$(SIG)/picture.sig: FORCE
+	$(call signature,flow/picture.tcl)
+
+$(BUILD)/picture/layout.png: $(RESULTS_DIR)/6_final.odb $(SIG)/picture.sig
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
@@ -356,19 +359,25 @@ eco-synth: $(ECO_NETLIST)
 # The patch: the distance check written as gates on base nets, which are
 # found by their signatures, and every sink that it reaches proved equal to
 # the copy's synthesis before it is written.
-$(ECO_DIR)/edits.txt: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) eco/distance_gates.py \
-  eco/patch_netlist.py
+$(SIG)/eco_patch.sig: FORCE
+	$(call signature,eco/distance_gates.py eco/patch_netlist.py)
+$(SIG)/eco_stage.sig: FORCE
+	$(call signature,eco/eco.tcl eco/common.tcl $(FLOW_COMMON))
+$(SIG)/eco_gds.sig: FORCE
+	$(call signature,eco/gds.tcl flow/gds.py)
+
+$(ECO_DIR)/edits.txt: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) $(SIG)/eco_patch.sig
 	python3 eco/distance_gates.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) \
 	  --def $(RESULTS_DIR)/6_final.def --edits $@ > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 
-$(ECO_RESULTS)/6_eco.odb: $(ECO_DIR)/edits.txt $(RESULTS_DIR)/6_final.odb eco/eco.tcl $(FLOW_COMMON)
+$(ECO_RESULTS)/6_eco.odb: $(ECO_DIR)/edits.txt $(RESULTS_DIR)/6_final.odb $(SIG)/eco_stage.sig
 	@mkdir -p $(@D)
 	ECO_BASE=$(RESULTS_DIR)/6_final.odb ECO_EDITS=$(ECO_DIR)/edits.txt ECO_RESULTS=$(ECO_RESULTS) \
 	  $(LAYOUT) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 
 $(ECO_RESULTS)/6_eco.def $(ECO_RESULTS)/6_eco.v: $(ECO_RESULTS)/6_eco.odb
 
-$(ECO_RESULTS)/6_eco.gds: $(ECO_RESULTS)/6_eco.odb eco/gds.tcl flow/gds.py
+$(ECO_RESULTS)/6_eco.gds: $(ECO_RESULTS)/6_eco.odb $(SIG)/eco_gds.sig
 	ECO_RESULTS=$(ECO_RESULTS) tclsh eco/gds.tcl > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
 # The frozen check compares the ECO layout with the base's final DEF.
@@ -396,20 +405,24 @@ METAL_EDITS := $(ECO_DIR)/edits_metal.txt
 
 metal: metal-gds
 
-$(METAL_EDITS): $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) eco/distance_gates.py \
-  eco/patch_netlist.py flow/settings.tcl
+$(SIG)/metal_patch.sig: FORCE
+	$(call signature,eco/distance_gates.py eco/patch_netlist.py flow/settings.tcl)
+$(SIG)/metal_stage.sig: FORCE
+	$(call signature,eco/metal.tcl eco/common.tcl $(FLOW_COMMON))
+
+$(METAL_EDITS): $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) $(SIG)/metal_patch.sig
 	python3 eco/distance_gates.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) \
 	  --def $(RESULTS_DIR)/6_final.def --spares flow/settings.tcl --edits $@ > $(ECO_DIR)/patch_metal.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/patch_metal.log; exit 1; }
 
-$(ECO_RESULTS)/6_metal.odb: $(METAL_EDITS) $(RESULTS_DIR)/6_final.odb eco/metal.tcl eco/common.tcl $(FLOW_COMMON)
+$(ECO_RESULTS)/6_metal.odb: $(METAL_EDITS) $(RESULTS_DIR)/6_final.odb $(SIG)/metal_stage.sig
 	@mkdir -p $(@D)
 	ECO_BASE=$(RESULTS_DIR)/6_final.odb ECO_EDITS=$(METAL_EDITS) ECO_RESULTS=$(ECO_RESULTS) \
 	  $(LAYOUT) eco/metal.tcl > $(ECO_DIR)/metal.log 2>&1 || { tail -30 $(ECO_DIR)/metal.log; exit 1; }
 
 $(ECO_RESULTS)/6_metal.def $(ECO_RESULTS)/6_metal.v: $(ECO_RESULTS)/6_metal.odb
 
-$(ECO_RESULTS)/6_metal.gds: $(ECO_RESULTS)/6_metal.odb eco/gds.tcl flow/gds.py
+$(ECO_RESULTS)/6_metal.gds: $(ECO_RESULTS)/6_metal.odb $(SIG)/eco_gds.sig
 	ECO_RESULTS=$(ECO_RESULTS) ECO_STAGE=6_metal tclsh eco/gds.tcl > $(ECO_DIR)/gds_metal.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/gds_metal.log; exit 1; }
 
@@ -459,23 +472,29 @@ ECO_CHECKS := eco-check-floorplan eco-check-scan eco-check-slvt eco-check-constr
 
 eco-check: $(ECO_CHECKS)
 
-eco-check-floorplan: $(ECO_RESULTS)/6_eco.odb
-	$(call floorplan_check,$(ECO_RESULTS),6_eco,$(ECO_CHECK_LOG))
+# $(1) prefix of the targets, $(2) stage, $(3) log folder, $(4) scan
+# simulation folder
+define revision_checks
+$(1)-check-floorplan: $(ECO_RESULTS)/$(2).odb
+	$$(call floorplan_check,$(ECO_RESULTS),$(2),$(3))
 
-eco-check-scan: $(ECO_RESULTS)/6_eco.odb
-	$(call scan_check,$(ECO_RESULTS),6_eco,$(ECO_CHECK_LOG))
+$(1)-check-scan: $(ECO_RESULTS)/$(2).odb
+	$$(call scan_check,$(ECO_RESULTS),$(2),$(3))
 
-eco-check-slvt: $(ECO_RESULTS)/6_eco.def
-	tclsh scripts/check_slvt.tcl $(ECO_RESULTS)/6_eco.def 28
+$(1)-check-slvt: $(ECO_RESULTS)/$(2).def
+	tclsh scripts/check_slvt.tcl $(ECO_RESULTS)/$(2).def 28
 
-eco-check-constraints: $(ECO_RESULTS)/6_eco.odb
-	$(call constraints_check,$(ECO_RESULTS),6_eco,$(ECO_SRC)/constraints,$(ECO_CHECK_LOG))
+$(1)-check-constraints: $(ECO_RESULTS)/$(2).odb
+	$$(call constraints_check,$(ECO_RESULTS),$(2),$(ECO_SRC)/constraints,$(3))
 
-eco-check-clock-tree: $(ECO_RESULTS)/6_eco.odb
-	$(call clock_tree_check,$(ECO_RESULTS),6_eco,$(ECO_CHECK_LOG))
+$(1)-check-clock-tree: $(ECO_RESULTS)/$(2).odb
+	$$(call clock_tree_check,$(ECO_RESULTS),$(2),$(3))
 
-eco-scan-sim: $(ECO_RESULTS)/6_eco.v
-	python3 scripts/scan_sim.py --simulate "$(SIMULATE)" --netlist $(ECO_RESULTS)/6_eco.v --work $(ECO_DIR)/scan_sim
+$(1)-scan-sim: $(ECO_RESULTS)/$(2).v
+	python3 scripts/scan_sim.py --simulate "$$(SIMULATE)" --netlist $(ECO_RESULTS)/$(2).v --work $(4)
+endef
+
+$(eval $(call revision_checks,eco,6_eco,$(ECO_CHECK_LOG),$(ECO_DIR)/scan_sim))
 
 eco-xcheck: $(ECO_NETLIST) $(ECO_RESULTS)/6_eco.v
 	@cd $(ECO_SRC) || exit 1; status=0; \
@@ -495,23 +514,7 @@ METAL_CHECKS := metal-check-floorplan metal-check-scan metal-check-slvt metal-ch
 
 metal-check: $(METAL_CHECKS)
 
-metal-check-floorplan: $(ECO_RESULTS)/6_metal.odb
-	$(call floorplan_check,$(ECO_RESULTS),6_metal,$(METAL_CHECK_LOG))
-
-metal-check-scan: $(ECO_RESULTS)/6_metal.odb
-	$(call scan_check,$(ECO_RESULTS),6_metal,$(METAL_CHECK_LOG))
-
-metal-check-slvt: $(ECO_RESULTS)/6_metal.def
-	tclsh scripts/check_slvt.tcl $(ECO_RESULTS)/6_metal.def 28
-
-metal-check-constraints: $(ECO_RESULTS)/6_metal.odb
-	$(call constraints_check,$(ECO_RESULTS),6_metal,$(ECO_SRC)/constraints,$(METAL_CHECK_LOG))
-
-metal-check-clock-tree: $(ECO_RESULTS)/6_metal.odb
-	$(call clock_tree_check,$(ECO_RESULTS),6_metal,$(METAL_CHECK_LOG))
-
-metal-scan-sim: $(ECO_RESULTS)/6_metal.v
-	python3 scripts/scan_sim.py --simulate "$(SIMULATE)" --netlist $(ECO_RESULTS)/6_metal.v --work $(ECO_DIR)/scan_sim_metal
+$(eval $(call revision_checks,metal,6_metal,$(METAL_CHECK_LOG),$(ECO_DIR)/scan_sim_metal))
 
 metal-xcheck: $(ECO_RESULTS)/6_metal.v
 	cd $(ECO_SRC) && python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist build/pnr/6_metal.v --work build/xcheck_metal
