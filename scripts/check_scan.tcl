@@ -1,16 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-set failures 0
-proc verdict {name ok detail} {
-  global failures
-  if {$ok} {
-    puts "PASS $name"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
+source scripts/verdict.tcl
 
 open_stage $::env(CHECK_STAGE)
 set block [ord::get_db_block]

@@ -1,16 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-set failures 0
-proc verdict {name ok detail} {
-  global failures
-  if {$ok} {
-    puts "PASS $name"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
+source scripts/verdict.tcl
 
 set name $::env(VIEW_NAME)
 set views $::env(VIEW_DIR)
