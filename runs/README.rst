@@ -270,3 +270,27 @@ check and of the DRC deck.
      - 0, and 0 in the deck
      - base's
 
+   * - `Release 1.2, base <release.rst>`_
+     - from a fresh clone: GDS and views, routed netlist proved, whole sign-off with the release bars, PASS; own checks PASS; routed DEF the same as the working build's
+     - +101.9 / +154.3 (router), +114.4 (sign-off)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0, and 0 in the deck
+     - 33,720 (56.7%)
+   * - `Release 1.2, ECO revision <release.rst>`_
+     - whole sign-off with the release bars, PASS; own checks PASS
+     - +31.3 (router), +47.6 (sign-off)
+     - 0
+     - +5.0 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,735 (56.7%)
+   * - `Release 1.2, metal-only revision <release.rst>`_
+     - whole sign-off without the release bars, OPEN (slack, electrical pending); own checks PASS but the view check
+     - −241.5 (router), −215.3 (sign-off)
+     - −26,930
+     - +5.0 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - base's

@@ -15,18 +15,267 @@ each layout step and one whole sign-off at a time.
 
 Release 1.2 builds three configurations and is run with sign-off's release
 bars, which compare the figures with ``runs/signoff.csv`` and allow no open
-item, so the records are written in runs of their own first. Base 1.2 and
-both revisions were recorded by whole runs in the working build
+item, so the records were written first by whole runs in the working build
 (``runs/base_spares.rst``, ``runs/eco.rst``). The metal-only revision has
-pending rows, so it is signed off without the bars:
+pending rows, so its sign-off runs without the bars.
+
+Release 1.2
+-----------
+
+The run of 1.2 built the three configurations from a fresh clone of commit
+``7cdb9ba`` (tag ``v1.2``) with an empty build folder:
 
 ::
 
+   git clone <repository> main && cd main && ln -s <empty folder> build
    make signoff SIGNOFF_ARGS=--release METAL_SIGNOFF_ARGS=
 
-That run has not been made yet. On this machine it is expected to take
-about four hours, sign-off's whole run of each configuration being about
-an hour of it.
+It started at 05:21:33 UTC and ended at 08:08:39 UTC: 2 h 47 min 6 s
+(10,026 s) on 15 cores, with 8 threads for each layout step and one whole
+sign-off at a time. ``make`` exited with status 2, because one step failed:
+the metal-only revision's view check, which is pending.
+
+Summary 1.2
+~~~~~~~~~~~
+
+::
+
+   PASS handoff-base
+   PASS equiv-base
+   PASS check-views-base
+   PASS base-signoff
+   PASS check-outline
+   PASS check-pin-access
+   PASS check-floorplan
+   PASS check-scan
+   PASS check-slvt
+   PASS check-constraints
+   PASS check-clock-tree
+   PASS scan-sim
+   PASS xcheck
+   PASS handoff-eco
+   PASS equiv-eco
+   PASS check-views-eco
+   PASS eco-signoff
+   PASS eco-check-floorplan
+   PASS eco-check-scan
+   PASS eco-check-slvt
+   PASS eco-check-constraints
+   PASS eco-check-clock-tree
+   PASS eco-scan-sim
+   PASS eco-xcheck
+   PASS eco-trace-compare
+   PASS handoff-metal
+   PASS equiv-metal
+   FAIL check-views-metal
+   PASS metal-layers
+   PASS metal-signoff
+   PASS metal-check-floorplan
+   PASS metal-check-scan
+   PASS metal-check-slvt
+   PASS metal-check-constraints
+   PASS metal-check-clock-tree
+   PASS metal-scan-sim
+   PASS metal-xcheck
+   36 steps passed, 1 failed
+
+``metal-signoff`` passes as a step because sign-off ran to its end and
+wrote its verdict; the verdict itself is SIGNOFF OPEN (below).
+
+Sign-off's lines
+~~~~~~~~~~~~~~~~
+
+::
+
+   SIGNOFF PASS bokaro: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup/func/SS 0.11441 ns, g_pipe[0].u_pipe.next_slot[0]$_SDFF_PP0_/QN to g_pipe[0].u_pipe.window[5]$_DFFE_PP_/D
+   figures: ... synth_cells=89153 die_area_um2=62339 core_area_um2=59680 cell_area_um2=15149 power_mw=49.735
+     setup_slack_ns=0.11441 hold_slack_ns=0.004994 timed_endpoints=91982 exceptions=16 excepted_endpoints=344
+
+   SIGNOFF PASS bokaro_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   setup/func/SS 0.047619 ns, u_copy.g_queue[6].u_queue.entry_q[0][2]$_DFFE_PP_/QN to u_copy.g_ctx[6].fault_q$_SDFFE_PP0P_/D
+   frozen: cells_added 170, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 455
+
+   SIGNOFF OPEN bokaro_eco_metal (not signed off): 27 passed; open: slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults
+   fail setup/func/SS: -0.21526 ns (at least 0), u_copy.g_queue[2].u_queue.entry_q[0][43]$_DFFE_PP_/QN to
+     u_copy.write_1_q[2]$_DFF_P_/D; 962 of 45829 endpoints miss, by 26.93 ns in all
+   fail slew/func/SS: 14 pins over; worst spare_62_OA21x2_0/B 0.3835 ns (at most 0.32), _121765_/Y 0.3833 ns (at most 0.32)
+   frozen: 10 of 10 items passed (base_layers, placement, clock_tree, pins, outline, V7, M8, V8, M9: 0 changes)
+
+The base and the ECO revision passed with ``--release``, whose ``record``
+check held their figures to ``runs/signoff.csv`` (20 of 20 items each). The
+metal-only revision's run had no ``--release``; its ``record`` check also
+passed 20 of 20 items, and its two open checks carry the reasons of their
+pending rows. ``lock`` is not applicable in the patched copy, which holds
+no locked limits of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.2
+     - ``bokaro_eco``
+     - ``bokaro_eco_metal``
+     - Base 1.1
+   * - Worst setup slack at SS, func
+     - +114.4 ps
+     - +47.6 ps
+     - −215.3 ps (962 endpoints)
+     - +60.7 ps
+   * - Worst setup slack at SS, shift
+     - +532.7 ps
+     - +532.7 ps
+     - +532.7 ps
+     - +534.0 ps
+   * - Worst hold slack, FF
+     - +5.0 ps
+     - +5.0 ps
+     - +5.0 ps
+     - +9.3 ps
+   * - Slew at SS
+     - met (worst 284.5 ps)
+     - met (worst 284.5 ps)
+     - 14 pins over 320 ps (worst 383.5 ps)
+     - met
+   * - IR drop, VDD and VSS
+     - 1.56%, 1.26%
+     - 1.56%, 1.26%
+     - 1.56%, 1.26%
+     - 1.73%, 1.62%
+   * - Clock skew (sign-off), port skew
+     - 32.8 ps, 8.9 ps
+     - 32.8 ps, 8.9 ps
+     - 32.9 ps, 8.9 ps
+     - 34.7 ps, 8.9 ps
+   * - Power at TT on the workload
+     - 49.74 mW
+     - 49.76 mW
+     - 49.78 mW
+     - 49.64 mW
+   * - Placed cells, utilization after routing
+     - 107,144, 56.7%
+     - 107,306, 56.7%
+     - 107,144, 56.7%
+     - 107,622, 56.6%
+   * - Changes against the base (frozen check)
+     -
+     - 170 added (8 renamed spare flops), 8 removed, 0 moved, 455 nets
+     - 8 renamed spare flops, 0 moved or resized, 462 nets
+     -
+   * - DRC (beyond stock classes), router violations, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+     - 0, 0, pass
+     - 0, 0, pass
+   * - Coverage, lines and branches
+     - 99.5%, 98.4%
+     - 99.5%, 98.5%
+     - 99.5%, 98.5%
+     - 99.5%, 98.3%
+   * - Mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - Bench, throughput on the workload
+     - 16 of 16 items, 4.57 bytes per cycle
+     - 16 of 16 items, 4.57 bytes per cycle
+     - 16 of 16 items, 4.57 bytes per cycle
+     - 16 of 16 items, 4.57 bytes per cycle
+   * - Excepted endpoints
+     - 344 (16 exceptions)
+     - 344 (16 exceptions)
+     - 344 (16 exceptions)
+     - 972 (18 exceptions)
+
+The figures in each run's report equal, key by key, those of the same
+configuration's whole run in the working build (``runs/base_spares.rst``,
+``runs/eco.rst``); only the run times differ. The frozen check counts 455
+rerouted nets for the ECO revision, where its stage's log counts 413 nets
+that the router routed again.
+
+Own checks 1.2
+~~~~~~~~~~~~~~
+
+The own checks of the run, with the lines that carry figures:
+
+::
+
+   equiv-base    PASS equivalence: 1764 proved, 0 failed, 0 undecided (EQUIVALENT, exit 0)
+   equiv-eco     PASS equivalence: 1764 proved, 0 failed, 0 undecided (EQUIVALENT, exit 0)
+   equiv-metal   PASS equivalence: 1764 proved, 0 failed, 0 undecided (EQUIVALENT, exit 0)
+   check-views-base   worst setup slack at slow, func: 91.2 ps
+   check-views-eco    worst setup slack at slow, func: 31.3 ps
+   check-views-metal  worst setup slack at slow, func: -241.5 ps / FAIL setup_slow: -241.5 ps
+   check-slvt         SLVT 5119 of 107144 cells, 4.8% (limit 28%)
+   eco-check-slvt     SLVT 5153 of 107306 cells, 4.8% (limit 28%)
+   metal-check-slvt   SLVT 5119 of 107144 cells, 4.8% (limit 28%)
+   scan-sim, eco-scan-sim, metal-scan-sim   PASS scan shift through 8 chains, 22246 flops
+   eco-trace-compare  PASS port traces compare: 8 of 8 runs, 4 left out, 15 s
+   metal-layers       changed layers: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+                      FROZEN PASS: well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
+                        M1 V7 M8 V8 M9 same, no placed instance added, removed or moved
+
+The clock-tree checks, core_clk over 21,144 sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Skew at SS
+     - Skew at FF
+   * - Base 1.2
+     - 37.5 ps (insertion 235.9 to 273.4 ps)
+     - 24.7 ps
+   * - ``bokaro_eco``
+     - 37.5 ps
+     - 25.0 ps
+   * - ``bokaro_eco_metal``
+     - 37.6 ps
+     - 24.6 ps
+
+fabric_clk had 14.4 ps at SS and 10.5 ps at FF over 1,132 sinks in all
+three. The four-state check passed on the RTL, the synthesized and the
+routed netlists of the base and the ECO revision, and on the metal-only
+revision's routed netlist.
+
+What sign-off left out in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   drc: the deck ran on 130 of the die's 650 windows; --seed draws others
+   equiv: compared only with scan_en = 0
+   rtl: not a full proof: 24 of 68280 compare points rest on 20000 random cycles
+        (u_table_builder.cl_acc[10], u_table_builder.cl_acc[11], u_table_builder.cl_acc[2] and 21 more)
+
+The revisions' runs gave the same DRC and scan_en notes; 8 of the
+metal-only revision's 68,296 compare points in ``u_table_builder.cl_acc``
+rest on random cycles. Four more DRC draws of the metal-only revision are
+recorded in ``runs/eco.rst`` (DRC seeds), all PASS. What the notes leave
+open is covered as in 1.1: the scan path by the own scan shift through
+every chain, and cl_acc by the own equivalence step, which proves each
+routed netlist equal to its RTL at every output and macro pin.
+
+What was not run in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The metal-only revision was not signed off with ``--release``, since it
+  has pending rows: its setup, its slew and its view check
+  (``signoff/pending``).
+- The release run did not run CI. Three commits after ``7cdb9ba`` change
+  sources of the flow without changing any result: ``028d593`` moves the
+  revision stages' shared steps into ``eco/common.tcl``, ``2fff5b8`` makes
+  the revision stages follow content signatures and writes their checks
+  from one template, and ``2f78110`` shares one verdict procedure among
+  four check scripts. Both revision stages were run again in the working
+  build after them and gave the same edit lists, DEFs and netlists, byte
+  for byte; the floorplan, scan, clock-tree and base view checks printed
+  the same lines; and ``make -n`` printed the same commands for the
+  revision checks. The routed DEFs of all three configurations from the
+  release run are the same as those of the working build, whose revision
+  stages had run with the later scripts. CI ran on a clean clone of the
+  final commit (``README.md``, Release 1.2).
 
 Release 1.1
 -----------

@@ -14,12 +14,11 @@ base's spare cells (`bokaro_eco_metal`).
 
 ## Targets and results
 
-The figures below are from the whole sign-off run of each configuration
-(`--record`) and the project's own checks, run one configuration after
-another in the working build at commit `55c07fb` (`runs/base_spares.rst`,
-`runs/eco.rst`); later commits change only documents and run records. Release 1.2's run from a fresh
-clone has not been made yet; the last release run is that of 1.1, below.
-"Own checks" are the project's scripts.
+The figures below are from release 1.2's run: `make signoff` from a fresh
+clone of commit `7cdb9ba` (tag `v1.2`) with an empty build folder, which
+signed off the base and the ECO revision with sign-off's release bars and
+the metal-only revision without them, and ran every own check on each
+(`runs/release.rst`, Release 1.2). "Own checks" are the project's scripts.
 
 | Target | Specification | Base 1.2 | ECO revision | Metal-only revision | Check |
 |---|---|---|---|---|---|
@@ -47,23 +46,23 @@ clone has not been made yet; the last release run is that of 1.1, below.
 
 ## What is signed off and what is open
 
-Base 1.2 and the ECO revision gave SIGNOFF PASS in sign-off's whole run,
-and every own check passed on each. The metal-only revision does not close
-setup: sign-off gave "SIGNOFF OPEN bokaro_eco_metal (not signed off):
-26 passed; open: slack, electrical". Its pending rows are in
-`signoff/pending`. The ECO revision serves while the base layers can still
-change, and the metal-only revision is the form that could follow their
-release once it closes.
+In release 1.2's run, base 1.2 and the ECO revision gave SIGNOFF PASS with
+the release bars ("SIGNOFF PASS bokaro: 29 passed", "SIGNOFF PASS
+bokaro_eco: 29 passed"), and every own check passed on each. The
+metal-only revision does not close setup: sign-off gave "SIGNOFF OPEN
+bokaro_eco_metal (not signed off): 27 passed; open: slack, electrical".
+Its pending rows are in `signoff/pending`. The ECO revision serves while
+the base layers can still change, and the metal-only revision is the form
+that could follow their release once it closes.
 
 Open:
 
-- The metal-only revision misses setup by 215.3 ps at SS. Its spares
-  lie 20 to 76 um from the logic that they join in the copy engine's
-  copy-issue terms, where the cells of the ECO revision stand at their
-  logic (`runs/eco.rst`). It is delivered with its figures and is not
-  signed off.
-- Release 1.2's run from a fresh clone with sign-off's release bars has
-  not been made.
+- The metal-only revision misses setup by 215.3 ps at SS on 962
+  endpoints, 14 pins miss the slew limit, and its view check fails at
+  -241.5 ps. Its spares lie 20 to 76 um from the logic that they join in
+  the copy engine's copy-issue terms, where the cells of the ECO revision
+  stand at their logic (`runs/eco.rst`). It is delivered with its figures
+  and is not signed off.
 - The macros have typical timing views only, and every corner derates
   them by 10%. Every figure through a macro (setup, hold, skew at the macro
   clock pins, power and IR drop) is therefore an estimate.
@@ -87,8 +86,9 @@ Open:
 - The netlist and the spares need 54.39% of the frozen core. The floorplan
   holds them to 54% to the whole percent (54.5%) and stops above it
   (`doc/plan.rst`, Outline and Spare cells).
-- At 16 bytes two terms of the parameterized copy engine are constant, so
-  branch coverage is 98.3% where it was 98.4% (`runs/copy_width.rst`).
+- At 16 bytes two terms of the parameterized copy engine are constant, and
+  their branches cannot be covered (`runs/copy_width.rst`); branch coverage
+  is 98.4% in the base and 98.5% in the revisions.
 - The ECO revisions' port traces differ from the freeze traces in the four
   runs whose cases hold a match that reaches before its block start
   (`copy_hazards`, `ring`, `core_reset`, `fabric_reset`), by design.
@@ -98,22 +98,63 @@ are in `runs/loops.rst`, the ECO's attempts and figures in `runs/eco.rst`,
 the spare cells and base 1.2 in `runs/base_spares.rst`, and the timing
 exceptions in `runs/exceptions.rst`.
 
-## Since release 1.1
+## Release 1.2
+
+Release 1.2 is the state of this repository at the release run's commit
+`7cdb9ba` (tag `v1.2`). Its run took 2 h 47 min on 15 cores: 36 steps
+passed and one failed, the metal-only revision's view check, which is
+pending (`runs/release.rst`). The commits after it share code among the
+revision stages and the check scripts and make the revision stages follow
+content signatures; the three routed layouts and the check outputs came
+out the same with them.
+
+Changed since 1.1:
 
 - The base carries 1,968 spare cells in 70 groups on a 14 by 5 grid over
   the core, with spare flops on both clocks in the scan chains
   (`doc/plan.rst`, Spare cells). Its plan was reviewed (S1 to S6 in
-  `doc/design_review.rst`).
+  `doc/design_review.rst`). Setup at SS rose from +60.7 to +114.4 ps;
+  hold fell from +9.3 to +5.0 ps at FF (`runs/base_spares.rst`).
 - Each reset synchronizer's test-mode bypass is one AO22 cell in a wrapper,
   so the second reset exception left `constraints/func.sdc` and sign-off
   checks the reset crossing as a reset scheme (972 excepted endpoints fell
-  to 344).
+  to 344, `runs/exceptions.rst`).
 - `bokaro_eco_metal` makes the distance check from the base's spares alone
   (`make metal`), with its own sign-off configuration, which holds the base
   layers and the unchanged routing layers frozen, a layer-by-layer GDS
   comparison (`make metal-layers`), and its own checks and views.
 - The ECO revisions' port traces are compared with the freeze traces on
   the eight runs whose cases do not reach (`make eco-trace-compare`).
+- `make signoff` builds and signs off the three configurations.
+
+Which revision serves when:
+
+- Before the base layers are released, the distance check ships as
+  `bokaro_eco`: 119 gates and 8 flops, 170 instances added and 0 moved,
+  signed off (+47.6 ps of setup). It changes the base layers, so it needs
+  a full mask set.
+- After the base layers are released, only a metal-only change can be
+  made. `bokaro_eco_metal` is that form: it changes M2 to M7 and V1 to V6
+  and nothing else, but it is not signed off, so it cannot serve as it
+  stands.
+
+Delivered:
+
+- the RTL of the base with its testbench, reference model and cases; the
+  distance check as a patch in `eco/` with its gate script and the two
+  revision stages; each configuration's sign-off configuration
+- constraints per mode and the flow scripts from synthesis to GDS, with
+  the spare cells placed after global placement
+- `make handoff`, which builds for each configuration the routed database,
+  GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
+  SDC per mode and the scan chain file (`doc/integration.rst`)
+- the plan, interface, unit and integration notes, the design review, and
+  the records in `runs/`, with the release runs in `runs/release.rst`
+
+What stays open at 1.2 is listed above: the metal-only revision's setup,
+slew and view check, the estimates that rest on typical-only macro views,
+what sign-off's DRC and equivalence leave out, and the cell count against
+the estimate.
 
 ## Release 1.1
 
@@ -175,6 +216,7 @@ revision has pending rows, `METAL_SIGNOFF_ARGS=`.
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `doc/` | Plan, interface, unit interfaces, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `eco/` | The distance check as an RTL patch, the gate script that writes it on the routed base, and the stages of the ECO and metal-only revisions |
 | `tools/` | Tool-specific make include, synthesis script and notes |
 
 ## Building
