@@ -106,7 +106,8 @@ passed and one failed, the metal-only revision's view check, which is
 pending (`runs/release.rst`). The commits after it share code among the
 revision stages and the check scripts and make the revision stages follow
 content signatures; the three routed layouts and the check outputs came
-out the same with them.
+out the same with them. The test command (`.ci/run`) on a clean clone of
+`547c7ee` with an empty HOME gave 8 passed, 0 failed, in 483 s.
 
 Changed since 1.1:
 
