@@ -44,5 +44,6 @@ on the same routed database) gave:
 
 The power figures now rest on the specified macro power and on a workload
 simulation without cell delays, so they are estimates. A whole sign-off run
-with the copies has not been made yet, so ``runs/signoff.csv`` still holds
-the figures of the run before.
+with the copies had not been made at the time, so ``runs/signoff.csv`` still
+held the figures of the run before. Every release run since, from 1.0 on,
+signs off with the copies (``runs/release.rst``).
