@@ -400,13 +400,8 @@ def main():
     failed = [key for key in reached if not patch.proves(key)]
     print(f"proof of the {len(reached)} sinks that the gates or the new registers reach: "
           f"{len(failed)} differ " + " ".join(failed[:12]))
-    verdict = 1 if failed else 0
-    for seed in (101, 102, 103, 104):
-        changed = patch.simulate(seed)
-        print(f"check with seed {seed}: {len(changed)} sinks differ")
-        if changed:
-            verdict = 1
-            print("  " + " ".join(changed[:12]))
+    agree = patch.seed_checks()
+    verdict = 1 if failed or not agree else 0
     patch.prover.close()
 
     flops = len(patch.registers)

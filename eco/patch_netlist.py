@@ -575,6 +575,17 @@ class Patch:
 
     # SIMULATION
 
+    def seed_checks(self, seeds=(101, 102, 103, 104)):
+        """Compare the patched base with the revised netlist under further seeds; True when no sink differs."""
+        agree = True
+        for seed in seeds:
+            changed = self.simulate(seed)
+            print(f"check with seed {seed}: {len(changed)} sinks differ")
+            if changed:
+                agree = False
+                print("  " + " ".join(changed[:12]))
+        return agree
+
     def simulate(self, seed):
         """Signatures of the patched base and the revised netlist, and the sinks that differ."""
         self.base = Design(self.netlist, self.library)
@@ -1138,13 +1149,8 @@ def main():
     print(f"{patch.unproved} signature matches failed the proof and were copied instead")
 
     # CHECK
-    verdict = 1 if failed else 0
-    for seed in (101, 102, 103, 104):
-        changed = patch.simulate(seed)
-        print(f"check with seed {seed}: {len(changed)} sinks differ")
-        if changed:
-            verdict = 1
-            print("  " + " ".join(changed[:12]))
+    agree = patch.seed_checks()
+    verdict = 1 if failed or not agree else 0
     patch.prover.close()
     counts = defaultdict(int)
     for master in patch.added.values():
