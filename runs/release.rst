@@ -263,12 +263,13 @@ What was not run in 1.2
 - The metal-only revision was not signed off with ``--release``, since it
   has pending rows: its setup, its slew and its view check
   (``signoff/pending``).
-- The release run did not run CI. Three commits after ``7cdb9ba`` change
+- The release run did not run CI. Four commits after ``7cdb9ba`` change
   sources of the flow without changing any result: ``028d593`` moves the
   revision stages' shared steps into ``eco/common.tcl``, ``2fff5b8`` makes
   the revision stages follow content signatures and writes their checks
-  from one template, and ``2f78110`` shares one verdict procedure among
-  four check scripts. Both revision stages were run again in the working
+  from one template, ``2f78110`` shares one verdict procedure among four
+  check scripts, and ``dec234d`` shares the seed check of the two patch
+  scripts, whose runs again wrote the same edit lists and logs. Both revision stages were run again in the working
   build after them and gave the same edit lists, DEFs and netlists, byte
   for byte; the floorplan, scan, clock-tree and base view checks printed
   the same lines; and ``make -n`` printed the same commands for the

@@ -104,8 +104,8 @@ Release 1.2 is the state of this repository at the release run's commit
 `7cdb9ba` (tag `v1.2`). Its run took 2 h 47 min on 15 cores: 36 steps
 passed and one failed, the metal-only revision's view check, which is
 pending (`runs/release.rst`). The commits after it share code among the
-revision stages and the check scripts and make the revision stages follow
-content signatures; the three routed layouts and the check outputs came
+revision stages, the patch scripts and the check scripts, and make the
+revision stages follow content signatures; the three routed layouts and the check outputs came
 out the same with them. The test command (`.ci/run`) on a clean clone of
 `547c7ee` with an empty HOME gave 8 passed, 0 failed, in 483 s.
 
