@@ -107,7 +107,7 @@ pending (`runs/release.rst`). The commits after it share code among the
 revision stages, the patch scripts and the check scripts, and make the
 revision stages follow content signatures; the three routed layouts and the check outputs came
 out the same with them. The test command (`.ci/run`) on a clean clone of
-`547c7ee` with an empty HOME gave 8 passed, 0 failed, in 483 s.
+`de9132e` with an empty HOME gave 8 passed, 0 failed, in 524 s.
 
 Changed since 1.1:
 
