@@ -366,9 +366,21 @@ $(SIG)/eco_stage.sig: FORCE
 $(SIG)/eco_gds.sig: FORCE
 	$(call signature,eco/gds.tcl flow/gds.py)
 
-$(ECO_DIR)/edits.txt: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) $(SIG)/eco_patch.sig
+$(SIG)/net_slack.sig: FORCE
+	$(call signature,eco/net_slack.tcl $(FLOW_COMMON))
+
+# Setup slack of each base net, by which the gate script chooses among nets
+# that carry one term.
+ECO_SLACK := $(ECO_DIR)/base_slack.txt
+$(ECO_SLACK): $(RESULTS_DIR)/6_final.odb $(SIG)/net_slack.sig
+	@mkdir -p $(@D)
+	ECO_BASE=$(RESULTS_DIR)/6_final.odb ECO_SLACK=$@ \
+	  $(LAYOUT) eco/net_slack.tcl > $(ECO_DIR)/net_slack.log 2>&1 || { tail -20 $(ECO_DIR)/net_slack.log; exit 1; }
+
+$(ECO_DIR)/edits.txt: $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) $(ECO_SLACK) $(SIG)/eco_patch.sig
 	python3 eco/distance_gates.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) \
-	  --def $(RESULTS_DIR)/6_final.def --edits $@ > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	  --def $(RESULTS_DIR)/6_final.def --slack $(ECO_SLACK) --edits $@ > $(ECO_DIR)/patch.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 
 $(ECO_RESULTS)/6_eco.odb: $(ECO_DIR)/edits.txt $(RESULTS_DIR)/6_final.odb $(SIG)/eco_stage.sig
 	@mkdir -p $(@D)
@@ -410,9 +422,10 @@ $(SIG)/metal_patch.sig: FORCE
 $(SIG)/metal_stage.sig: FORCE
 	$(call signature,eco/metal.tcl eco/common.tcl $(FLOW_COMMON))
 
-$(METAL_EDITS): $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) $(SIG)/metal_patch.sig
+$(METAL_EDITS): $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIST) $(ECO_SLACK) $(SIG)/metal_patch.sig
 	python3 eco/distance_gates.py $(RESULTS_DIR)/6_final.v $(ECO_NETLIST) --liberty $(ECO_LIBS) \
-	  --def $(RESULTS_DIR)/6_final.def --spares flow/settings.tcl --edits $@ > $(ECO_DIR)/patch_metal.log 2>&1 \
+	  --def $(RESULTS_DIR)/6_final.def --slack $(ECO_SLACK) --spares flow/settings.tcl --edits $@ \
+	  > $(ECO_DIR)/patch_metal.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/patch_metal.log; exit 1; }
 
 $(ECO_RESULTS)/6_metal.odb: $(METAL_EDITS) $(RESULTS_DIR)/6_final.odb $(SIG)/metal_stage.sig

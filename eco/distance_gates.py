@@ -11,6 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import patch_netlist as pn  # noqa: E402
 
 CONTEXTS = 8
+# Setup slack, in ps, that a base net keeps for the wire of a spare
+SLACK_KEPT = 150.0
 CELL = "{}_ASAP7_75t_R"
 
 
@@ -127,6 +129,18 @@ def placements(path):
     return where
 
 
+def read_slacks(path):
+    """Setup slack in ps of each base net, from lines of NET SLACK."""
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            name, value = line.split()
+            slacks[name.replace("\\", "")] = float(value)
+    if not slacks:
+        raise RuntimeError(f"{path} holds no slack")
+    return slacks
+
+
 def pack(bits):
     return np.packbits((np.asarray(bits) & 1).astype(np.uint8)).view(np.uint64)
 
@@ -157,27 +171,32 @@ SPARE_FORMS = {
 
 
 class Gates:
-    def __init__(self, patch, terms, where, kinds=None):
+    def __init__(self, patch, terms, where, kinds=None, slacks=None):
         self.patch = patch
         self.terms = terms
         self.where = where
         self.kinds = kinds
+        self.slacks = slacks or {}
         self.near = None
         self.count = defaultdict(int)
 
     def net(self, bits, label, inverted=False):
         """A base net carrying the term, or its complement with inverted set.
-        Where several do (the buffered copies of a reset, say), the one whose
-        driver lies nearest the logic being built is taken."""
+        Where several do (the buffered copies of a reset, say), a net whose
+        base paths keep SLACK_KEPT of setup slack is taken before one that
+        does not, since a spare's wire slows every reader of the net, and
+        among those the one whose driver lies nearest the logic being built."""
         signature = pack(bits)
         if inverted:
             signature = ~signature
         nets = self.patch.table.get(pn.digest(signature), [])
         if not nets:
             raise RuntimeError(f"no base net carries {'~' if inverted else ''}{label}")
-        if self.near is None or len(nets) == 1:
+        if len(nets) == 1:
             return nets[0]
-        return min(nets, key=self.distance)
+        return min(nets, key=lambda net: (self.slacks.get(net, SLACK_KEPT) < SLACK_KEPT,
+                                          self.distance(net) if self.near is not None else 0,
+                                          -self.slacks.get(net, SLACK_KEPT)))
 
     def distance(self, net):
         driver = self.patch.base.driver.get(net)
@@ -221,14 +240,38 @@ class Gates:
         return output
 
 
-def build(patch, terms, where, kinds):
-    gates = Gates(patch, terms, where, kinds)
-    pops, grants = terms.pops()
-    faults = []
+def build(patch, terms, where, kinds, slacks):
+    gates = Gates(patch, terms, where, kinds, slacks)
+    pops, _ = terms.pops()
 
-    # The readers of each context's record bit 43 that take the kind view are
-    # judged first, while the simulation still matches the netlist.
-    views = [view_readers(patch, c) for c in range(CONTEXTS)]
+    # The readers of each context's PREPARE decode and record bit 35 that
+    # take the fault are judged first, while the simulation still matches
+    # the netlist.
+    bits = lambda net: np.unpackbits(patch.signatures[net].view(np.uint8)).astype(np.int64)
+    prepare_readers = []
+    code_readers = []
+    for c in range(CONTEXTS):
+        fault = 1 - bits(f"u_copy.g_ctx[{c}].fault_q_qn")
+        prepare = terms.context(c)["prepare"]
+        cut = pack(prepare & (1 - fault))
+        readers = []
+        for inverted in (False, True):
+            signature = ~pack(prepare) if inverted else pack(prepare)
+            for net in patch.table.get(pn.digest(signature), []):
+                readers += readers_taking(patch, net, inverted, cut)
+        if not readers:
+            raise RuntimeError(f"no reader of the PREPARE decode of context {c} takes the fault")
+        prepare_readers.append(sorted(set(readers)))
+
+        queue = f"u_copy.g_queue[{c}].u_queue"
+        register = patch.base.registers[f"{queue}.entry_q[0][35]"]
+        rec_44 = 1 - bits(patch.netlist.pins[patch.base.registers[f"{queue}.entry_q[0][44]"]]["QN"])
+        rec_35_n = patch.netlist.pins[register]["QN"]
+        readers = readers_taking(patch, rec_35_n, True, pack((1 - bits(rec_35_n)) | (fault & rec_44)),
+                                 own=patch.sink_of.get((register, "D")))
+        if not readers:
+            raise RuntimeError(f"no reader of record bit 35 of context {c} takes code bit 3")
+        code_readers.append(readers)
 
     for c in range(CONTEXTS):
         t = terms.context(c)
@@ -237,14 +280,7 @@ def build(patch, terms, where, kinds):
         gates.around(f"u_copy.g_ctx[{c}].state_q[1]")
         key = f"u_copy.g_ctx[{c}].fault_q"
         fault_n = f"{key}_qn"
-        fault = gates.gate("INVxp67", A=fault_n)
-        faults.append(fault)
-
-        # Borrow: the carry out of bit 11, from the chain's carry into it
-        no_borrow = gates.gate("MAJx2",
-                               A=gates.net(bit(t["position"], 11), "position[11]"),
-                               B=gates.net(rec(11), "data[11]", inverted=True),
-                               C=gates.net(t["carry"](11), "carry into bit 11"))
+        reset = gates.net(terms.engine_reset, "copy engine reset")
 
         # Short distance: position[3:0] < data[3:0], as the borrow of a chain
         p = lambda index, inverted=False: gates.net(bit(t["position"], index), f"position[{index}]", inverted)
@@ -260,102 +296,64 @@ def build(patch, terms, where, kinds):
         short_clear = gates.gate("OA211x2", A1=p(4), A2=carry_4,
                                  B=gates.net(bit(t["load_distance"], 4), "load_distance[4]"),
                                  C=d(4, True))
-        reach = gates.gate("OAI21xp5", A1=no_borrow, A2=short_clear,
-                           B=gates.net(rec(12), "data[12]", inverted=True))
 
-        # Fault flag: set by a reaching load, held to the block end. The
-        # block end is the pop of an end record (bit 44 set).
-        hold_n = gates.gate("AOI222xp33",
-                            A1=gates.net(t["load"], "load"), A2=reach,
-                            B1=fault, B2=gates.net(pops[c], "pop", inverted=True),
-                            C1=fault, C2=gates.net(rec(44), "record bit 44", inverted=True))
-        reset = gates.net(terms.engine_reset, "copy engine reset")
-        patch.netlist.pins[patch.registers[key]]["D"] = gates.gate("NOR2xp33", A=reset, B=hold_n)
+        # Every term but the borrow is joined first, so that the borrow, the
+        # last to arrive, passes two gates only: a load that a borrow makes
+        # reach (armed_n low), and the flag that holds or is set without one
+        # (held_n low). The block end is the pop of an end record.
+        allowed = gates.gate("NOR2xp67", A=reset, B=short_clear)
+        armed_n = gates.gate("NAND2xp5", A=gates.net(t["load"], "load"), B=allowed)
+        holding = gates.gate("AOI21xp5", A1=gates.net(pops[c], "pop"), A2=gates.either(rec(44), "record bit 44"),
+                             B=fault_n)
+        kept_n = gates.gate("AOI21xp5", A1=gates.net(t["load"], "load"), A2=gates.either(rec(12), "data[12]"),
+                            B=holding)
+        held_n = gates.gate("OR2x2", A=reset, B=kept_n)
+        no_borrow = gates.gate("MAJx2",
+                               A=gates.net(bit(t["position"], 11), "position[11]"),
+                               B=gates.net(rec(11), "data[11]", inverted=True),
+                               C=gates.net(t["carry"](11), "carry into bit 11"))
+        patch.netlist.pins[patch.registers[key]]["D"] = gates.gate("OAI21xp5", A1=no_borrow, A2=armed_n,
+                                                                    B=held_n)
 
-        # PREPARE goes back to IDLE under a fault
-        state = patch.base.registers[f"u_copy.g_ctx[{c}].state_q[1]"]
-        next_state = patch.netlist.pins[state]["D"]
-        patch.move(state, "D", gates.gate("OA21x2", A1=fault_n,
-                                          A2=gates.net(t["prepare"], "PREPARE", inverted=True), B=next_state))
-
-        # Kind view: under a fault a literal reads as a match
-        rec_44_n = gates.qn(f"u_copy.g_queue[{c}].u_queue.entry_q[0][44]")
-        rec_43 = gates.either(rec(43), "record bit 43")
-        for flipped, kind in ((False, "AO21x1"), (True, "AOI21xp5")):
-            readers = [(instance, pin) for instance, pin, side in views[c] if side == flipped]
+        # A faulted PREPARE loads nothing and goes back to IDLE: the PREPARE
+        # decode that the state and chunk registers read is cut by the flag.
+        # The decode comes from the state register, well ahead of the late
+        # terms of the next state.
+        prepare = gates.net(t["prepare"], "PREPARE")
+        for flipped, kind in ((False, "AND2x2"), (True, "NAND2xp5")):
+            readers = [(instance, pin) for instance, pin, side in prepare_readers[c] if side == flipped]
             if readers:
-                view = gates.gate(kind, A1=fault, A2=rec_44_n, B=rec_43)
+                cut = gates.gate(kind, A=prepare, B=fault_n)
                 for instance, pin in readers:
-                    patch.move(instance, pin, view)
-        print(f"context {c}: kind view to {len(views[c])} readers of record bit 43")
+                    patch.move(instance, pin, cut)
+        print(f"context {c}: PREPARE cut at {len(prepare_readers[c])} readers")
 
-    # COMPLETION CODE
-    # push_data[7:0] feeds the output entries and the write pipe. The side
-    # pushing an end record takes code 8 when its granted context has a
-    # fault; side 1 goes before side 0, as in the RTL.
-    engine = terms.sides
-    gates.around("u_copy.g_out_entry[0].data_q[3]")
-    side_fault = []
-    for s in range(2):
-        grant = [gates.net(grants[4 * s + i], f"grant {s}.{i}") for i in range(4)]
-        three = gates.gate("AO222x2", A1=grant[0], A2=faults[4 * s], B1=grant[1], B2=faults[4 * s + 1],
-                           C1=grant[2], C2=faults[4 * s + 2])
-        side_fault.append(gates.gate("AO21x1", A1=grant[3], A2=faults[4 * s + 3], B=three))
-    end_0 = gates.gate("AND2x2", A=gates.net(engine["end"][0], "side 0 end push"), B=side_fault[0])
-    code_n = gates.gate("AOI32xp33", A1=gates.net(engine["end"][1], "side 1 end push", inverted=True),
-                        A2=gates.net(engine["row"][1], "side 1 row push", inverted=True), A3=end_0,
-                        B1=gates.net(engine["end"][1], "side 1 end push"), B2=side_fault[1])
-    code = gates.gate("INVxp67", A=code_n)
-    for index in range(8):
-        register = patch.base.registers[f"u_copy.g_out_entry[0].data_q[{index}]"]
-        push = patch.netlist.pins[register]["D"]
-        readers = set(patch.readers[push])
-
-        # Synthesis may give a register of the write pipe or of an entry its
-        # own copy of push_data. A copy that carries the same signature is
-        # left without readers, and its register reads the shared net.
-        for key in [f"u_copy.g_out_entry[{entry}].data_q[{index}]" for entry in range(1, 4)] \
-                + [f"u_copy.write_1_q[{index}]"]:
-            other = patch.base.registers[key]
-            net = patch.netlist.pins[other]["D"]
-            if net != push:
-                if not np.array_equal(patch.signatures[net], patch.signatures[push]):
-                    raise RuntimeError(f"{key} does not read push_data[{index}]")
-                readers.add((other, "D"))
-        if index == 3:
-            value = gates.gate("OR2x2", A=push, B=code)
-        else:
-            value = gates.gate("AND2x2", A=push, B=code_n)
-        for instance, pin in sorted(readers):
-            patch.move(instance, pin, value)
+        # Code bit 3: an end record of a faulted context reads bit 35 set.
+        # Its readers come before the side grants, off their late terms.
+        rec_35_n = gates.qn(f"u_copy.g_queue[{c}].u_queue.entry_q[0][35]")
+        rec_44_n = gates.qn(f"u_copy.g_queue[{c}].u_queue.entry_q[0][44]")
+        for flipped, kind in ((False, "OAI21xp5"), (True, "OA21x2")):
+            readers = [(instance, pin) for instance, pin, side in code_readers[c] if side == flipped]
+            if readers:
+                code = gates.gate(kind, A1=fault_n, A2=rec_44_n, B=rec_35_n)
+                for instance, pin in readers:
+                    patch.move(instance, pin, code)
+        print(f"context {c}: code bit 3 to {len(code_readers[c])} readers of record bit 35")
     return gates
 
 
-def view_readers(patch, c):
-    """Readers of record bit 43 in the context's load and literal terms. Each is
-    judged by simulation: it takes the view where its sinks come nearer the
-    revised netlist and none moves away. A reader with the flag set reads the
-    bit inverted."""
-    queue = f"u_copy.g_queue[{c}].u_queue"
-    register = patch.base.registers[f"{queue}.entry_q[0][43]"]
-    own = patch.sink_of.get((register, "D"))
-    bits = lambda net: np.unpackbits(patch.signatures[net].view(np.uint8)).astype(np.int64)
-    fault = 1 - bits(f"u_copy.g_ctx[{c}].fault_q_qn")
-    rec_44 = 1 - bits(patch.netlist.pins[patch.base.registers[f"{queue}.entry_q[0][44]"]]["QN"])
-    rec_43_n = patch.netlist.pins[register]["QN"]
-    view = pack((1 - bits(rec_43_n)) | (fault & (1 - rec_44)))
-    leaves = [(instance, pin, flipped) for instance, pin, flipped in patch.leaves(rec_43_n, flipped=True)
-              if own is None or not patch.reaches_only(instance, own)]
-    override = {(instance, pin): ~view if flipped else view for instance, pin, flipped in leaves}
-    chosen = leaves
-    if patch.effect(override)[1]:
-        chosen = []
-        for instance, pin, flipped in leaves:
-            improved, broken = patch.effect({(instance, pin): override[(instance, pin)]})
-            if sum(bits for _, bits in broken) < sum(bits for _, bits in improved):
-                chosen.append((instance, pin, flipped))
-    if not chosen:
-        raise RuntimeError(f"no reader of record bit 43 of context {c} takes the kind view")
+def readers_taking(patch, net, inverted, view, own=None):
+    """Loads of a base net, followed through buffers and inverters, that take a
+    changed view of it: each one whose sinks come nearer the revised netlist
+    and none moves away. inverted says that the net carries the complement,
+    and a load with the flag set reads the view inverted."""
+    chosen = []
+    for instance, pin, flipped in patch.leaves(net, flipped=inverted):
+        if own is not None and patch.reaches_only(instance, own):
+            continue
+        improved, broken = patch.effect({(instance, pin): ~view if flipped else view})
+        if improved and not broken:
+            chosen.append((instance, pin, flipped))
     return chosen
 
 
@@ -367,6 +365,7 @@ def main():
     parser.add_argument("--def", dest="placed", help="placed base DEF, to take the nearest of equal nets")
     parser.add_argument("--edits", help="write the edit list for the layout script here")
     parser.add_argument("--spares", help="floorplan settings: build only from the kinds of spare gates they place")
+    parser.add_argument("--slack", help="setup slack of each base net, from the routed base, to choose among equal nets")
     args = parser.parse_args()
 
     library = pn.read_liberty(args.liberty)
@@ -392,7 +391,8 @@ def main():
     terms.engine_reset = engine_reset(terms)
     terms.sides = side_pushes(terms)
     kinds = spare_kinds(args.spares) if args.spares else None
-    gates = build(patch, terms, placements(args.placed) if args.placed else {}, kinds)
+    slacks = read_slacks(args.slack) if args.slack else {}
+    gates = build(patch, terms, placements(args.placed) if args.placed else {}, kinds, slacks)
 
     # PROOF
     patch.simulate(1)
