@@ -428,9 +428,9 @@ $(METAL_EDITS): $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(ECO_NETLIS
 	  > $(ECO_DIR)/patch_metal.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/patch_metal.log; exit 1; }
 
-$(ECO_RESULTS)/6_metal.odb: $(METAL_EDITS) $(RESULTS_DIR)/6_final.odb $(SIG)/metal_stage.sig
+$(ECO_RESULTS)/6_metal.odb: $(METAL_EDITS) $(RESULTS_DIR)/6_final.odb $(ECO_SLACK) $(SIG)/metal_stage.sig
 	@mkdir -p $(@D)
-	ECO_BASE=$(RESULTS_DIR)/6_final.odb ECO_EDITS=$(METAL_EDITS) ECO_RESULTS=$(ECO_RESULTS) \
+	ECO_BASE=$(RESULTS_DIR)/6_final.odb ECO_EDITS=$(METAL_EDITS) ECO_RESULTS=$(ECO_RESULTS) ECO_SLACK=$(ECO_SLACK) \
 	  $(LAYOUT) eco/metal.tcl > $(ECO_DIR)/metal.log 2>&1 || { tail -30 $(ECO_DIR)/metal.log; exit 1; }
 
 $(ECO_RESULTS)/6_metal.def $(ECO_RESULTS)/6_metal.v: $(ECO_RESULTS)/6_metal.odb

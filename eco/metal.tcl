@@ -90,7 +90,21 @@ dict for {net_name names} $movers {
   dict set movers $net_name [lsort -unique $names]
 }
 
-set weights {}
+# Base nets that the patch reads with little setup slack on the routed base
+# (the base's slack file) weigh more from the first choice on, since a
+# spare's wire on them slows base paths that the estimates see only in part.
+set base_weights {}
+set in [open $::env(ECO_SLACK)]
+while {[gets $in line] >= 0} {
+  lassign $line net_name slack
+  set net_name [string map {\\ {}} $net_name]
+  if {[dict exists $movers $net_name] && ![string match eco_net_* $net_name] && $slack < 200.0} {
+    dict set base_weights $net_name [expr {1.0 + (200.0 - $slack) / 50.0}]
+  }
+}
+close $in
+puts "base nets read with under 200 ps of slack: [dict size $base_weights]"
+set weights $base_weights
 proc net_length {net_name moving where} {
   global boxes movers place weights
   set box [dict get $boxes $net_name]
@@ -196,10 +210,12 @@ dict for {name master} $cells {
 # CONNECTIONS
 connect_edits
 # TIMING-DRIVEN PLACES
-# With parasitics estimated from the places, each net of the patch is
-# weighted by the setup slack at its driver, and the gates move again by the
-# weighted wire length, for three rounds. A move hands every connection of a
-# gate from one spare to another of the same cell and ties the inputs of the
+# With parasitics estimated from the places, each net of the patch whose
+# driver keeps less than 100 ps of setup slack, or sees more than 250 ps of
+# slew, is weighted up, and the gates move again by the weighted wire
+# length, for three rounds. The margins stand for what routing and the
+# extraction add to the estimates. A move hands every connection of a gate
+# from one spare to another of the same cell and ties the inputs of the
 # first spare again.
 proc hand_over {from to} {
   global touched
@@ -227,10 +243,14 @@ proc hand_over {from to} {
   dict set touched [$tie getName] $tie
 }
 
+set slack_margin 100.0
+set slew_margin 250.0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set weights {}
   set worst 0.0
+  set short 0
+  set slow 0
   foreach net_name [dict keys $movers] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -240,14 +260,28 @@ for {set round 0} {$round < 3} {incr round} {
     if {$driver eq ""} {
       continue
     }
-    set slack [get_property [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] slack_max]
-    if {$slack < 0} {
-      dict set weights $net_name [expr {1.0 - $slack / 50.0}]
+    set pin [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    set weight 1.0
+    if {$slack < $slack_margin} {
+      set weight [expr {1.0 + ($slack_margin - $slack) / 25.0}]
       set worst [expr {min($worst, $slack)}]
+      incr short
+    }
+    if {$slew > $slew_margin} {
+      set weight [expr {max($weight, 1.0 + ($slew - $slew_margin) / 10.0)}]
+      incr slow
+    }
+    if {[dict exists $base_weights $net_name]} {
+      set weight [expr {max($weight, [dict get $base_weights $net_name])}]
+    }
+    if {$weight > 1.0} {
+      dict set weights $net_name $weight
     }
   }
-  puts [format "timing round %d: %d of the patch's nets miss setup, the worst by %.1f ps" \
-    $round [dict size $weights] $worst]
+  puts [format "timing round %d: %d of the patch's nets under %.0f ps of slack, the worst %.1f ps; %d over %.0f ps of slew" \
+    $round $short $slack_margin $worst $slow $slew_margin]
   set moved_cells {}
   improve "timing round $round"
   foreach {name from to} $moved_cells {
@@ -273,7 +307,6 @@ dict for {name master} $cells {
 puts [format "spares taken: %d flops and %d gates, the farthest %.1f um from the mean place of its pins" \
   [llength $registers] [dict size $cells] [expr {$distance / double($dbu)}]]
 
-# BUFFERS
 # BUFFERS
 # A new cell whose loads spread over more than 25 um drives them through a
 # free spare BUFx4, the one nearest to the cell, so that the cell's own drive
@@ -321,6 +354,151 @@ foreach name [concat $registers [lsort [dict keys $cells]]] {
 }
 
 puts "spare buffers taken: $buffers"
+
+# TAPS
+# A base net that a spare gate reads from far away carries the whole wire on
+# its base driver, which slows the base paths through that driver and its
+# slew. Where the spare readers lie more than 25 um from the driver and the
+# driver's estimated slew or slack shows it, the readers move to a net of
+# their own:
+# - A weak inverter or buffer of the base (a drive below x1) whose input
+#   comes from a flop, or off the critical paths from a cell of x2 or more,
+#   is copied by a spare of its function beside the readers, so that the
+#   stronger cell drives the long wire.
+# - Otherwise a free spare BUFx4 on the way drives them: the one nearest to
+#   the driver among those within 70% of the readers' distance from it that
+#   add at most 60% to the wire.
+proc weak_drive {master} {
+  regexp {x(p[0-9]+|[0-9]+)f?_ASAP7} $master -> drive
+  return [string match p* $drive]
+}
+
+proc flop {master} {
+  return [regexp {^(SDF|DFF)} $master]
+}
+
+proc strong_drive {master} {
+  regexp {x(p[0-9]+|[0-9]+)f?_ASAP7} $master -> drive
+  return [expr {![string match p* $drive] && $drive >= 2}]
+}
+
+proc branch_readers {net_name cell input_net label} {
+  global block tap_readers touched taken
+  $cell setDoNotTouch 0
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+    }
+  }
+  set branch [odb::dbNet_create $block ${net_name}_tap]
+  foreach iterm [dict get $tap_readers $net_name] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$cell findITerm A] connect $input_net
+  [$cell findITerm Y] connect $branch
+  $cell setDoNotTouch 1
+  dict set touched [$branch getName] $branch
+  dict set touched $net_name [$block findNet $net_name]
+  dict set touched [$input_net getName] $input_net
+  lappend taken "[$cell getName] $label $net_name"
+}
+
+estimate_parasitics -placement
+set new_cells {}
+dict for {name master} $cells {
+  dict set new_cells [[dict get $instances $name] getName] 1
+}
+foreach name $registers {
+  dict set new_cells [[dict get $instances $name] getName] 1
+}
+set tap_readers {}
+dict for {name master} $cells {
+  foreach iterm [[dict get $instances $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match spare_*_tie_lo_* [$net getName]]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $new_cells [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend tap_readers [$net getName] $iterm
+  }
+}
+set taps 0
+set copies 0
+foreach net_name [lsort [dict keys $tap_readers]] {
+  set net [$block findNet $net_name]
+  set driver [driver_of $net]
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] dx dy
+  set reach 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [dict get $tap_readers $net_name] {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$reach <= $buffer_span} {
+    continue
+  }
+  set pin [get_pins [string map {\\ {}} "[$driver_inst getName]/[[$driver getMTerm] getName]"]]
+  set slew [get_property $pin slew_max]
+  set slack [get_property $pin slack_max]
+  if {$slew <= 120.0 && $slack >= 150.0} {
+    continue
+  }
+  set note [format "tap on %s: %.1f um, slew %.1f ps, slack %.1f ps at its driver" \
+    $net_name [expr {$reach / double($dbu)}] $slew $slack]
+
+  # copy of a weak inverter or buffer
+  set master [[$driver_inst getMaster] getName]
+  set class [cell_class $master]
+  set input [$driver_inst findITerm A]
+  if {$class in {INV BUF} && [weak_drive $master] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+    set source [driver_of [$input getNet]]
+    set source_master [expr {$source eq "" ? "" : [[[$source getInst] getMaster] getName]}]
+    if {$source ne "" && ([flop $source_master] || ($slack >= 100.0 && [strong_drive $source_master]))} {
+      set count [llength [dict get $tap_readers $net_name]]
+      set copy [take_spare $class [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] 1e12]
+      if {$copy ne ""} {
+        branch_readers $net_name $copy [$input getNet] "copy of [$driver_inst getName] for the tap of"
+        puts "$note, copied by [$copy getName]"
+        incr copies
+        continue
+      }
+    }
+  }
+
+  # buffer on the way
+  set buffer ""
+  set best_distance [expr {0.7 * $reach}]
+  foreach spare [dict get $spares BUF] {
+    lassign [$spare getLocation] bx by
+    set near [expr {abs($bx - $dx) + abs($by - $dy)}]
+    set far 0
+    foreach iterm [dict get $tap_readers $net_name] {
+      lassign [[$iterm getInst] getLocation] x y
+      set far [expr {max($far, abs($x - $bx) + abs($y - $by))}]
+    }
+    if {$near <= $best_distance && $near + $far <= 1.6 * $reach} {
+      set buffer $spare
+      set best_distance $near
+    }
+  }
+  if {$buffer eq ""} {
+    puts "$note, no spare buffer on the way"
+    continue
+  }
+  dict set spares BUF [lsearch -all -inline -not -exact [dict get $spares BUF] $buffer]
+  branch_readers $net_name $buffer $net "buffer on the tap of"
+  puts "$note, buffered by [$buffer getName]"
+  incr taps
+}
+puts "spare buffers taken on taps: $taps; weak drivers copied: $copies"
 
 foreach net $tie_nets {
   $net setDoNotTouch 1
