@@ -567,21 +567,27 @@ Distance-check ECO
 The ECO revision ``bokaro_eco`` reports a match that reaches before the
 start of its 4 KB block as corrupt. A match of distance d loaded at output
 position p of its block (the bytes already output, below 4096 at any load)
-reaches back when d is greater than p. It copies nothing, the block ends
-with code 8 and output length p, and the records after it up to the block
-end are dropped. A block with such a match ends with code 8 whatever the
-decoder finds after it. A match that would also overflow ends the block
-with code 6, because the decoder stops before it pushes the match. Only the
-end of the 4 KB block clears the fault, since a DEFLATE block that is not
-final ends in a new header, not in an end record. Reset clears it too.
+reaches back when d is greater than p. It copies nothing, and neither does
+any later match of the block, while the block's literals are still written.
+The completion carries code 8, or 8 plus the code of an error that the
+decoder finds later in the block (9 to 15), and the output length counts
+the bytes written. No byte of stale history leaves the block. A match that
+would also overflow ends the block with code 6, because the decoder stops
+before it pushes the match. Only the end of the 4 KB block clears the
+fault, since a DEFLATE block that is not final ends in a new header, not in
+an end record. Reset clears it too.
 
 The compare sits in the copy engine, at the load of a match record into
 its context's issue state, beside the subtraction that forms the source
 address. That keeps it out of the copy pick and off the issue stage, which
-is already the engine's critical path. A context that has a fault keeps
-its fault flag until the block end and takes every record as a match that
-it drops, so no chunk of the block issues after the fault. The completion
-record takes code 8 from the flag of the context that sends it.
+is already the engine's critical path. The borrow of the subtraction is the
+last term to arrive, so every other term of the flag is joined before it.
+A context that has a fault leaves its next PREPARE for IDLE and loads no
+chunk register, so no chunk of the block issues after the fault. The
+record kinds are left alone, because they start the engine's grant and
+push paths, and literals go on. The decoder's codes stay below 8, so the
+fault sets bit 3 of the completion code, on the record bit that carries it
+in each context's queue head, ahead of the side grants.
 
 The change is made on the routed base database (``eco/``), with the
 requirements' frozen rules:
@@ -593,10 +599,8 @@ requirements' frozen rules:
 The base carries spare cells over its whole area (next section). The new
 flags take spare flops, so the tree and chain lengths stay as they are. The
 requirements estimate the change at under 150 gates and a few flops. It is
-written as gates on the routed base netlist, 119 gates and 8 spare flops.
-The borrow comes from each context's own subtraction, and code 8 is set on
-the one ``push_data`` net a bit that the output entries and the write pipe
-share. The per-context compare and its alternatives are recorded in
+written as gates on the routed base netlist, 128 gates and 8 spare flops.
+The per-context compare and its alternatives are recorded in
 ``runs/eco.rst``.
 
 Two revisions carry the change. ``bokaro_eco`` takes spares where they lie
