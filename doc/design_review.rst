@@ -393,3 +393,58 @@ after the first clock in reset.
        the constraints).
      - The floorplan stage's utilization report
 
+
+The second form of the metal-only change, in which a fault no longer drops
+literals, was reviewed from the requirements, the plan's ECO and spare cell
+sections, the interface's error codes, the revised RTL, model and case
+generator, and the reasons for the form. The reviewer worked ten cases
+through the RTL and the model and checked the reach compare against
+d > p for every position and distance. Its findings are M1 to M4. The cases
+with no fault: a failing match just before the end record, a legal
+multi-chunk match after a fault, a fault in one context while another
+copies, short and far distances, a match at position 0, two DEFLATE blocks
+in one packet, core and fabric resets after a fault, and no stale byte
+leaving a block unmarked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan still said that a fault drops every record to the block end
+       and ends the block with output length p. For literals "ABCDEFGH",
+       a match of distance 9, "xy", a match of distance 2 and "z", the RTL
+       and the model give code 8 with "ABCDEFGHxyz", the plan "ABCDEFGH".
+     - Medium
+     - The plan's ECO section now gives the revised behaviour.
+     - The revision's bench, whose cases the model and a token-level
+       expectation both produce
+   * - M2
+     - Code bit 3 as a flag gave codes 9 to 15 where the requirements add
+       one error code. A reach followed by symbol 286 completed with 12.
+     - Medium
+     - An end record of a faulted context reads its low four code bits as
+       8, so the completion is 8 whatever the decoder finds later (four
+       gates a context, 144 in all).
+     - The five decoder errors after a reach in the ``errors`` run
+   * - M3
+     - The interface gave code 6 for a match that overflows and reaches
+       back, and also a code for an overflow after a fault, which disagree
+       when an earlier match has failed.
+     - Low
+     - Each rule is stated once: code 6 needs no earlier failing match, and
+       the decoder's count for code 6 includes the dropped matches.
+     - The later overflow after a reach in the ``ring`` run
+   * - M4
+     - The decoder can decode one symbol from the marked beat's first word
+       before the framing error stops it, so code 8 can replace code 7
+       for a failing match inside the marked beat too. No case has a
+       marked packet with a reach.
+     - Low
+     - The interface says so. No case was added: the model treats a marked
+       block with a reach as ambiguous, so the bench holds none.
+     - Not covered

@@ -83,7 +83,7 @@ Views
 The three configurations have the same cell name (``bokaro``), ports,
 outline, pins, power grid and clock tree, so the views of any of them can
 stand in the same place in the chip. The ECO revisions add the distance
-compare and error codes 8 to 15 and keep every base cell where it is. The
+compare and error code 8 and keep every base cell where it is. The
 metal-only revision also adds no cell, so it differs from the base only in
 the masks M2 to M7 and V1 to V6. ``make handoff`` writes each
 configuration's views into a folder of its own in the build folder. The
