@@ -42,11 +42,14 @@ proc issue_slack {label} {
   report_tns -digits 1
 }
 # EDIT LIST
-# Lines of the netlist patch: register NAME MASTER, add NAME MASTER and
-# connect INSTANCE PIN NET. Names come without the escapes of the database.
+# Lines of the netlist patch: register NAME MASTER, add NAME MASTER,
+# connect INSTANCE PIN NET and weight NET FACTOR, the last for the wires
+# that the patch knows to be late. Names come without the escapes of the
+# database.
 set registers {}
 set cells {}
 set connections {}
+set late_weights {}
 set in [open $::env(ECO_EDITS)]
 while {[gets $in line] >= 0} {
   set words [split $line]
@@ -54,6 +57,7 @@ while {[gets $in line] >= 0} {
     register { lappend registers [lindex $words 1] }
     add { dict set cells [lindex $words 1] [lindex $words 2] }
     connect { lappend connections [lrange $words 1 3] }
+    weight { dict set late_weights [lindex $words 1] [lindex $words 2] }
   }
 }
 close $in

@@ -13,6 +13,9 @@ import patch_netlist as pn  # noqa: E402
 CONTEXTS = 8
 # Setup slack, in ps, that a base net keeps for the wire of a spare
 SLACK_KEPT = 150.0
+# Weight of the wires after the late carry, as the layout's timing rounds
+# weigh a net 75 ps short of meeting setup
+LATE_WEIGHT = 8.0
 CELL = "{}_ASAP7_75t_R"
 
 
@@ -185,7 +188,10 @@ class Gates:
         Where several do (the buffered copies of a reset, say), a net whose
         base paths keep SLACK_KEPT of setup slack is taken before one that
         does not, since a spare's wire slows every reader of the net, and
-        among those the one whose driver lies nearest the logic being built."""
+        among those the one whose driver lies nearest the logic being built.
+        A net whose driver is a cell of a drive below x1 (xp2 to xp67) is
+        taken last: on a spare's wire of tens of um such a driver's slew
+        reaches several hundred ps."""
         signature = pack(bits)
         if inverted:
             signature = ~signature
@@ -194,9 +200,16 @@ class Gates:
             raise RuntimeError(f"no base net carries {'~' if inverted else ''}{label}")
         if len(nets) == 1:
             return nets[0]
-        return min(nets, key=lambda net: (self.slacks.get(net, SLACK_KEPT) < SLACK_KEPT,
+        return min(nets, key=lambda net: (self.weak(net),
+                                          self.slacks.get(net, SLACK_KEPT) < SLACK_KEPT,
                                           self.distance(net) if self.near is not None else 0,
                                           -self.slacks.get(net, SLACK_KEPT)))
+
+    def weak(self, net):
+        driver = self.patch.base.driver.get(net)
+        if not driver:
+            return False
+        return re.search(r"xp(2|25|33|67)_", self.patch.netlist.cells.get(driver[0], "")) is not None
 
     def distance(self, net):
         driver = self.patch.base.driver.get(net)
@@ -263,14 +276,30 @@ def build(patch, terms, where, kinds, slacks):
             raise RuntimeError(f"no reader of the PREPARE decode of context {c} takes the fault")
         prepare_readers.append(sorted(set(readers)))
 
+        # An end record's code bits 3:0 (record bits 35:32) read as 8. Bits
+        # 32 to 34 are cleared on end records only, since their readers also
+        # carry other records' fields. Bit 35 is set without the record kind
+        # where its readers take that too, since the kind bit leads the
+        # queue's shift paths and each wire to a spare slows them.
         queue = f"u_copy.g_queue[{c}].u_queue"
-        register = patch.base.registers[f"{queue}.entry_q[0][35]"]
         rec_44 = 1 - bits(patch.netlist.pins[patch.base.registers[f"{queue}.entry_q[0][44]"]]["QN"])
-        rec_35_n = patch.netlist.pins[register]["QN"]
-        readers = readers_taking(patch, rec_35_n, True, pack((1 - bits(rec_35_n)) | (fault & rec_44)),
-                                 own=patch.sink_of.get((register, "D")))
-        if not readers:
-            raise RuntimeError(f"no reader of record bit 35 of context {c} takes code bit 3")
+        readers = {}
+        plain_35 = False
+        for index in range(32, 36):
+            register = patch.base.registers[f"{queue}.entry_q[0][{index}]"]
+            value_n = patch.netlist.pins[register]["QN"]
+            value = 1 - bits(value_n)
+            own = patch.sink_of.get((register, "D"))
+            if index == 35:
+                marked = readers_taking(patch, value_n, True, pack(value | (fault & rec_44)), own=own)
+                plain = readers_taking(patch, value_n, True, pack(value | fault), own=own)
+                plain_35 = bool(plain) and set(plain) == set(marked)
+                readers[index] = plain if plain_35 else marked
+            else:
+                readers[index] = readers_taking(patch, value_n, True, pack(value & (1 - (fault & rec_44))), own=own)
+        if not readers[35]:
+            raise RuntimeError(f"no reader of record bit 35 of context {c} takes code 8")
+        readers = (plain_35, readers)
         code_readers.append(readers)
 
     for c in range(CONTEXTS):
@@ -299,21 +328,32 @@ def build(patch, terms, where, kinds, slacks):
 
         # Every term but the borrow is joined first, so that the borrow, the
         # last to arrive, passes two gates only: a load that a borrow makes
-        # reach (armed_n low), and the flag that holds or is set without one
-        # (held_n low). The block end is the pop of an end record.
-        allowed = gates.gate("NOR2xp67", A=reset, B=short_clear)
-        armed_n = gates.gate("NAND2xp5", A=gates.net(t["load"], "load"), B=allowed)
-        holding = gates.gate("AOI21xp5", A1=gates.net(pops[c], "pop"), A2=gates.either(rec(44), "record bit 44"),
-                             B=fault_n)
-        kept_n = gates.gate("AOI21xp5", A1=gates.net(t["load"], "load"), A2=gates.either(rec(12), "data[12]"),
-                            B=holding)
-        held_n = gates.gate("OR2x2", A=reset, B=kept_n)
+        # reach (armed_n low), and the flag's own gate, which also holds the
+        # flag (kept_n low) unless the engine is in reset. The block end is
+        # the pop of an end record. The load is read in one form only, its
+        # complement, which the hold reads too: a spare's wire on each of the
+        # two nets in series that carry the load slows the queue's shift
+        # paths twice.
+        refused = gates.gate("OR2x2", A=reset, B=short_clear)
+        armed_n = gates.gate("OR2x2", A=gates.net(t["load"], "load", inverted=True), B=refused)
+        holding_n = gates.gate("AO21x1", A1=gates.net(pops[c], "pop"), A2=gates.either(rec(44), "record bit 44"),
+                               B=fault_n)
+        kept_n = gates.gate("OA21x2", A1=gates.net(t["load"], "load", inverted=True),
+                            A2=gates.net(rec(12), "data[12]", inverted=True), B=holding_n)
         no_borrow = gates.gate("MAJx2",
                                A=gates.net(bit(t["position"], 11), "position[11]"),
                                B=gates.net(rec(11), "data[11]", inverted=True),
                                C=gates.net(t["carry"](11), "carry into bit 11"))
-        patch.netlist.pins[patch.registers[key]]["D"] = gates.gate("OAI21xp5", A1=no_borrow, A2=armed_n,
-                                                                    B=held_n)
+        # The reset joins the hold in the flag's own gate.
+        flag = gates.gate("OAI22xp5", A1=no_borrow, A2=armed_n, B1=reset, B2=kept_n)
+        patch.netlist.pins[patch.registers[key]]["D"] = flag
+        # The carry into bit 11 arrives 1,000 to 1,200 ps after the clock
+        # edge on the routed base, so its net, the majority's output and the
+        # flag's input are the patch's latest wires. The layout weighs them
+        # as it weighs a net well short of its slack, so that the flag's
+        # spare flop and both gates stand by the carry's full adder.
+        for net in (gates.net(t["carry"](11), "carry into bit 11"), no_borrow, flag):
+            patch.late[net] = LATE_WEIGHT
 
         # A faulted PREPARE loads nothing and goes back to IDLE: the PREPARE
         # decode that the state and chunk registers read is cut by the flag.
@@ -328,17 +368,32 @@ def build(patch, terms, where, kinds, slacks):
                     patch.move(instance, pin, cut)
         print(f"context {c}: PREPARE cut at {len(prepare_readers[c])} readers")
 
-        # Code bit 3: an end record of a faulted context reads bit 35 set.
-        # Its readers come before the side grants, off their late terms.
-        rec_35_n = gates.qn(f"u_copy.g_queue[{c}].u_queue.entry_q[0][35]")
+        # Code 8: an end record of a faulted context reads bits 35:32 as 8.
+        # Their readers come before the side grants, off their late terms.
+        # Each bit is read from its queue head register, beside the readers.
+        # Bit 35 is set through the flag's complement, and bits 32 to 34 are
+        # cleared through the faulted end term, one gate a context.
+        plain_35, bit_readers = code_readers[c]
         rec_44_n = gates.qn(f"u_copy.g_queue[{c}].u_queue.entry_q[0][44]")
-        for flipped, kind in ((False, "OAI21xp5"), (True, "OA21x2")):
-            readers = [(instance, pin) for instance, pin, side in code_readers[c] if side == flipped]
-            if readers:
-                code = gates.gate(kind, A1=fault_n, A2=rec_44_n, B=rec_35_n)
-                for instance, pin in readers:
-                    patch.move(instance, pin, code)
-        print(f"context {c}: code bit 3 to {len(code_readers[c])} readers of record bit 35")
+        marked = None
+        for index, readers in bit_readers.items():
+            value_n = gates.qn(f"u_copy.g_queue[{c}].u_queue.entry_q[0][{index}]")
+            for flipped in (False, True):
+                chosen = [(instance, pin) for instance, pin, side in readers if side == flipped]
+                if not chosen:
+                    continue
+                if index == 35 and plain_35:
+                    view = gates.gate("AND2x2" if flipped else "NAND2xp5", A=value_n, B=fault_n)
+                elif index == 35:
+                    view = gates.gate("OA21x2" if flipped else "OAI21xp5", A1=fault_n, A2=rec_44_n, B=value_n)
+                else:
+                    if marked is None:
+                        marked = gates.gate("NOR2x1", A=fault_n, B=rec_44_n)
+                    view = gates.gate("OR2x2" if flipped else "NOR2x1", A=value_n, B=marked)
+                for instance, pin in chosen:
+                    patch.move(instance, pin, view)
+        print(f"context {c}: code 8 ({'bit 35 on every record' if plain_35 else 'on end records'}) to "
+              + ", ".join(f"{len(readers)} readers of record bit {index}" for index, readers in bit_readers.items()))
     return gates
 
 

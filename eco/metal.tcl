@@ -104,6 +104,14 @@ while {[gets $in line] >= 0} {
 }
 close $in
 puts "base nets read with under 200 ps of slack: [dict size $base_weights]"
+# The wires that the patch names late weigh at least as it says.
+dict for {net_name weight} $late_weights {
+  if {[dict exists $movers $net_name]} {
+    set before [expr {[dict exists $base_weights $net_name] ? [dict get $base_weights $net_name] : 1.0}]
+    dict set base_weights $net_name [expr {max($before, $weight)}]
+  }
+}
+puts "late nets weighted: [dict size $late_weights]"
 set weights $base_weights
 proc net_length {net_name moving where} {
   global boxes movers place weights

@@ -516,6 +516,7 @@ class Patch:
         self.functions = functions
         self.added = {}              # new instance to master, in the order made
         self.original = {}           # (instance, pin) of a base instance to its net in the base
+        self.late = {}               # net to the weight that the layout gives its wire
         self.registers = {}          # new register key to its instance
         self.readers = defaultdict(set)
         self.zero = np.zeros(WORDS, np.uint64)
@@ -1078,6 +1079,8 @@ def write_edits(path, patch):
     for (instance, pin), old in sorted(patch.original.items()):
         if instance in patch.netlist.cells and patch.netlist.pins[instance][pin] != old:
             lines.append(f"connect {instance} {pin} {patch.netlist.pins[instance][pin]}")
+    for net, weight in sorted(patch.late.items()):
+        lines.append(f"weight {net} {weight:g}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
