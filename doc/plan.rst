@@ -569,10 +569,10 @@ start of its 4 KB block as corrupt. A match of distance d loaded at output
 position p of its block (the bytes already output, below 4096 at any load)
 reaches back when d is greater than p. It copies nothing, and neither does
 any later match of the block, while the block's literals are still written.
-The completion carries code 8, or 8 plus the code of an error that the
-decoder finds later in the block (9 to 15), and the output length counts
-the bytes written. No byte of stale history leaves the block. A match that
-would also overflow ends the block with code 6, because the decoder stops
+The completion carries code 8, whatever error the decoder finds later in
+the block, and the output length counts the bytes written. No byte of stale
+history leaves the block. A match that would also overflow, with no failing
+match before it, ends the block with code 6, because the decoder stops
 before it pushes the match. Only the end of the 4 KB block clears the
 fault, since a DEFLATE block that is not final ends in a new header, not in
 an end record. Reset clears it too.
@@ -586,8 +586,8 @@ A context that has a fault leaves its next PREPARE for IDLE and loads no
 chunk register, so no chunk of the block issues after the fault. The
 record kinds are left alone, because they start the engine's grant and
 push paths, and literals go on. The decoder's codes stay below 8, so the
-fault sets bit 3 of the completion code, on the record bit that carries it
-in each context's queue head, ahead of the side grants.
+fault sets the low four bits of an end record's code to 8 where each
+context's queue head holds them, ahead of the side grants.
 
 The change is made on the routed base database (``eco/``), with the
 requirements' frozen rules:
@@ -599,7 +599,7 @@ requirements' frozen rules:
 The base carries spare cells over its whole area (next section). The new
 flags take spare flops, so the tree and chain lengths stay as they are. The
 requirements estimate the change at under 150 gates and a few flops. It is
-written as gates on the routed base netlist, 128 gates and 8 spare flops.
+written as gates on the routed base netlist, 144 gates and 8 spare flops.
 The per-context compare and its alternatives are recorded in
 ``runs/eco.rst``.
 
@@ -715,7 +715,9 @@ stretch of the south edge.
 Distance check. The metal-only revision builds the check from the spare
 kinds only. AOI222 becomes AO22 and AOI21, AOI32 becomes AO32 and INV, and
 the other gates take the spare of their function at another drive
-strength. That gives 128 gates and 8 flops.
+strength. That gives 128 gates and 8 flops. The form of the second
+metal-only attempt, with code 8 alone, takes 144 gates and 8 flops from the
+same kinds (``runs/eco.rst``, Code 8 alone).
 
 .. list-table::
    :header-rows: 1
