@@ -786,3 +786,128 @@ The spares draw no switching power beyond the clock pins of their flops.
 The outline stays frozen at 62,338.9 um2 of die. Power, IR drop and clock
 skew of the base with spares are recorded against release 1.1 in
 ``runs/base_spares.rst``.
+
+Base 1.3: spares for the pending change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements say that the customer's approval of the distance check is
+pending when the base ships, so the base's spare plan provides for that
+change as it would for any known pending change. Two metal-only attempts on
+base 1.2 did not close (``runs/eco.rst``): the spares that the check took
+stood 20 to 160 um from the copy-issue logic that they join, and each wire
+cost a base path 20 to 60 ps. Base 1.3 keeps the RTL, the outline, the
+macros, the pins, the power grid and the rule of 54% to the whole percent,
+and changes only the spare plan and the implementation settings below. This
+part was written before the first layout run of base 1.3; its figures come
+from base 1.2's routed database and from the runs of ``runs/eco.rst``.
+
+Groups by register density. In base 1.2, 18 of the 70 groups are the
+nearest group to no register at all: the columns at x = 17 and 52 um and
+at x = 436 and 471 um, west and east of the registers, which span x = 73.5
+to 419.2 um between the bank macros (two more, at (401, 96) and (436,
+63) um, are the nearest group to 4 and 11 registers). Base 1.3 keeps 70
+general groups with the same mix, but their centres are the k-means centres
+of the placed registers of both clocks after global placement (Lloyd's
+iterations, a fixed number, started from the grid's centres, so the result
+repeats), each moved to the nearest free place clear of the macros and
+their halos as now. A group then serves about the same number of registers
+(22,184 / 70, about 317), so empty stretches get none and dense units get
+more. The 50 um reach bar of every register to a spare flop of its clock
+stays, and so does the choice of the eight fabric flops. The placement stage
+prints each clock's reach to its nearest and eighth nearest spare flop;
+base 1.2's are 29.8 and 88.0 um (core_clk) and 34.6 and 219.5 um
+(fabric_clk), and base 1.3's go into ``runs/`` beside them, with the reach
+of the units away from the copy engine, which must keep theirs.
+
+Reserve at the copy engine. Eight more groups, one a context, hold one
+context's share of the distance check as the second attempt builds it (144
+gates and 8 flops in all, ``runs/eco.rst``, Code 8 alone), with room for its
+taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells per reserve group
+     - Count
+     - For
+   * - MAJx2, MAJIxp5
+     - 2 each
+     - the short-distance chain and the borrow
+   * - OR2x2
+     - 4
+     - the armed term and the code bits
+   * - NAND2x2, NOR2x2, AND2x2
+     - 2 each
+     - the compare's first stage, the code bits, the ``PREPARE`` cut
+   * - AO21x2, OA21x2, OA211x2, OAI21x1, OAI22x1, AO222x2
+     - 1 each
+     - the hold, the short-distance clear and the flag's own gate, in both
+       of the forms that runs 27 and 32 used
+   * - BUFx4, INVx2
+     - 2 each
+     - taps on base nets and copies of weak inverters
+   * - SDFHx1 on core_clk
+     - 1
+     - the context's flag
+   * - TIELOx1
+     - 1
+     - ties
+
+That is 26 cells a group, where the second attempt's form needs 18 gates
+and a flop a context, so each context keeps a spare of every kind it uses
+and room for a second form. Drives are x2 where the kit has one (MAJI only
+at xp5, OAI22 at x1), one step above the general groups, so that a gate
+drives its wire to the base logic beside it with a slew under 100 ps at SS.
+The reserve's gates and buffers take the SLVT flavour (its flops stay RVT,
+like every spare flop): 8 x 25 = 200 cells move the SLVT share from 4.8% by
+about 0.2 points, against the 28% cap. Each reserve group stands
+at the free place nearest the centroid of its context's issue state
+(``state_q``, ``position_q``) and queue head (``entry_q[0]``), so that the
+check's gates find a spare of their kind about as near as ``bokaro_eco``'s
+new cells stand (within about 10 um of their logic).
+
+Margin for the change. The check joins the copy-issue paths at the queue
+heads (record bits 32 to 35 and 44, ``free``, ``count_q``), at the issue
+state (the ``PREPARE`` decode, ``state_q``, ``position_q``), at the
+subtraction's carry into bit 11 (``source_address_q``, ``remain_q``) and at
+the output entries that the completion code reaches. Attempt 1's paths put
+the cost of its form at 150 to 300 ps at those endpoints, with wires of 20
+to 76 um; the second attempt's form, which base 1.3 carries, cost them 20 to
+60 ps with wires of 30 to 110 um, and its flag needs the carry about 65 ps
+earlier than base 1.2 gives it (the kept run's −28.8 ps, plus about 35 ps
+for the weaker last gate of the 144-gate form). The flow therefore holds the
+D pins of ``u_copy.g_ctx*.source_address_q``, ``remain_q``, ``state_q`` and
+``position_q``, of ``u_copy.g_queue*.u_queue`` entries, ``free`` and
+``count_q``, and of the output entries' data, 65 ps tighter than the clock
+during placement, repair, clock tree and routing. The margin is a constraint
+file of the flow's own, read after the functional SDC by the layout stages
+only; sign-off's constraints, the hand-off SDC and the own checks do not
+read it, and the design review checks that.
+
+Budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base 1.2
+     - Base 1.3, planned
+   * - Spare groups
+     - 70 general
+     - 70 general by register density, 8 reserve
+   * - Spare cells
+     - 1,968 (2.2% of 89,153)
+     - about 2,176 (2.4%)
+   * - Starting utilization (limit 54.5%)
+     - 54.39%
+     - about 54.44% (the reserve adds about 26 um2, at 0.37% per
+       216 um2 as base 1.2's spares gave)
+   * - Clock sinks, core_clk
+     - 21,062 + 70
+     - 21,062 + 78
+   * - SLVT share (cap 28%)
+     - 4.8%
+     - about 5.0%
+   * - Copy-issue endpoints in layout
+     - the clock
+     - the clock, 65 ps tighter; sign-off unchanged
