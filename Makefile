@@ -37,7 +37,7 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) flow/margin.sdc
 
 $(SIG)/synth.sig: FORCE
 	$(call signature,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) design.json)

@@ -137,11 +137,14 @@ proc clock_source {net} {
 # floorplan and after placement, so the floorplan can count the spares.
 # The cells of one group: its gates, enough ties for their inputs and the
 # flops' D pins, and room for a flop of each clock.
-proc spare_group {} {
+proc spare_group {{gates ""}} {
   global spare_gates spare_flop spare_tie spare_tie_fanout
+  if {$gates eq ""} {
+    set gates $spare_gates
+  }
   set db [ord::get_db]
   set inputs 2
-  foreach {cell number} $spare_gates {
+  foreach {cell number} $gates {
     foreach mterm [[$db findMaster $cell] getMTerms] {
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
         incr inputs $number
@@ -149,14 +152,14 @@ proc spare_group {} {
     }
   }
   set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-  concat $spare_gates [list $spare_tie $ties]
+  concat $gates [list $spare_tie $ties]
 }
 
-proc spare_group_width {} {
+proc spare_group_width {{gates ""}} {
   global spare_flop spare_rows_per_group
   set db [ord::get_db]
   set width [expr {2 * [[$db findMaster $spare_flop] getWidth]}]
-  foreach {cell number} [spare_group] {
+  foreach {cell number} [spare_group $gates] {
     incr width [expr {$number * [[$db findMaster $cell] getWidth]}]
   }
   expr {$width / $spare_rows_per_group}
@@ -236,4 +239,63 @@ proc spare_sites {} {
     }
   }
   return $sites
+}
+
+# The free place nearest a point for a group of the given width, clear of
+# every macro with its halo and of the places already taken, searched in a
+# window that widens until one is found. Places are (x, first row) as
+# spare_sites gives them.
+proc spare_site_near {cx cy width taken} {
+  global spare_rows_per_group halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set rows [row_levels]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set height [expr {$spare_rows_per_group * $row_height}]
+  set keep [expr {round($halo * $dbu)}]
+  set boxes $taken
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+        [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
+    }
+  }
+  set stride [expr {20 * $site_width}]
+  for {set window [expr {20 * $dbu}]} {$window < 1000 * $dbu} {set window [expr {2 * $window}]} {
+    set best ""
+    set best_distance ""
+    for {set r 0} {$r + $spare_rows_per_group <= [llength $rows]} {incr r} {
+      set y [lindex $rows $r 0]
+      if {abs($y + $height / 2 - $cy) > $window || $y + $height > [$core yMax]} {
+        continue
+      }
+      set x0 [expr {max([$core xMin], $cx - $window)}]
+      set x0 [expr {$x0 - ($x0 - [$core xMin]) % $site_width}]
+      for {set x $x0} {$x <= $cx + $window && $x + $width <= [$core xMax]} {incr x $stride} {
+        set distance [expr {abs($x + $width / 2 - $cx) + abs($y + $height / 2 - $cy)}]
+        if {$best ne "" && $distance >= $best_distance} {
+          continue
+        }
+        set clear 1
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $height > $by0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $x $r]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  error "no free place for a spare group near ([expr {$cx / double($dbu)}], [expr {$cy / double($dbu)}]) um"
 }

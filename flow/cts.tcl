@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 open_stage_corners 3_3_place_detail
+read_sdc $margin_sdc
 set_thread_count $threads
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -240,6 +241,7 @@ register_latency
 # only exists once the tree is built.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+read_sdc $margin_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -corner slow -digits 1

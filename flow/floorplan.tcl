@@ -191,7 +191,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # The spare groups that placement will add count in the starting
 # utilization: one group for each free grid cell, a core_clk flop in each
 # and fabric_clk flops in proportion to the clock's registers, at least
-# spare_fabric_least.
+# spare_fabric_least, and the reserve groups of the copy engine.
 set registers {core_clk 0 fabric_clk 0}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -207,9 +207,16 @@ foreach {cell number} [spare_group] {
   set master [$db findMaster $cell]
   set spare_area [expr {$spare_area + $groups * $number * [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+set spare_area [expr {$spare_area + $spare_reserve_contexts * [microns [$flop_master getWidth]] * [microns [$flop_master getHeight]]}]
+dict for {part gates} $spare_reserve_parts {
+  foreach {cell number} [spare_group $gates] {
+    set master [$db findMaster $cell]
+    set spare_area [expr {$spare_area + $spare_reserve_contexts * $number * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
 set starting_utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "spares: %d groups and %d fabric_clk flops, %.1f um2; starting utilization %.4f with them" \
-  $groups $fabric_flops $spare_area $starting_utilization]
+puts [format "spares: %d groups, %d reserve parts and %d fabric_clk flops, %.1f um2; starting utilization %.4f with them" \
+  $groups [expr {$spare_reserve_contexts * [dict size $spare_reserve_parts]}] $fabric_flops $spare_area $starting_utilization]
 
 # OUTLINE REPORT
 # On request the script stops here, after printing the sign-off figures that

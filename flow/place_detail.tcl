@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 open_stage 3_2_scan_stitch
+read_sdc $margin_sdc
 set_thread_count $threads
 
 # REPAIR

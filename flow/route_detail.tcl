@@ -3,6 +3,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 open_stage_corners 5_1_route_global
+read_sdc $margin_sdc
 set_thread_count $threads
 
 # DETAILED ROUTE

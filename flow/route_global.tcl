@@ -3,6 +3,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 open_stage_corners 4_1_cts
+read_sdc $margin_sdc
 set_thread_count $threads
 
 # LAYERS

@@ -118,6 +118,35 @@ set spare_flop SDFHx1_ASAP7_75t_R
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 36
 set spare_reach 50.0   ;# um from any register to a spare flop of its clock
+set spare_rounds 50    ;# at most, k-means rounds that place the groups by register density
+
+# Reserve for the pending distance check, in three parts at each copy-engine
+# context: the flag's part at the full adder that gives the carry into bit
+# 11 of the source-address subtraction, the code's part at the queue head's
+# code and kind bits, and the PREPARE cut's part at the issue state. Gates
+# and buffers are SLVT, and x2 where the general groups have x1; the flag's
+# flop stays RVT, like every spare flop. Each part holds the kinds that the
+# context needing the most of them takes.
+set spare_reserve_contexts 8
+set spare_reserve_parts {
+  flag {
+    MAJx2_ASAP7_75t_SL 2 MAJIxp5_ASAP7_75t_SL 2 NAND2x2_ASAP7_75t_SL 1 OA211x2_ASAP7_75t_SL 1
+    OR2x2_ASAP7_75t_SL 2 AO21x2_ASAP7_75t_SL 1 OA21x2_ASAP7_75t_SL 1 OAI22x1_ASAP7_75t_SL 1
+    OAI21x1_ASAP7_75t_SL 1 AO222x2_ASAP7_75t_SL 1 BUFx4_ASAP7_75t_SL 1 INVx2_ASAP7_75t_SL 1
+  }
+  code {
+    NOR2x2_ASAP7_75t_SL 3 OR2x2_ASAP7_75t_SL 3 NAND2x2_ASAP7_75t_SL 2 AND2x2_ASAP7_75t_SL 1
+    OA21x2_ASAP7_75t_SL 1 OAI21x1_ASAP7_75t_SL 1 BUFx4_ASAP7_75t_SL 1 INVx2_ASAP7_75t_SL 1
+  }
+  prepare {
+    AND2x2_ASAP7_75t_SL 1 NAND2x2_ASAP7_75t_SL 1 INVx2_ASAP7_75t_SL 1
+  }
+}
+set spare_reserve_code_bits {32 33 34 35 44}
+
+# Layout-only margin for the pending change at the copy-issue endpoints
+# where the check joins; sign-off, the views and the own checks never read it
+set margin_sdc flow/margin.sdc
 
 # POWER GRID
 set rail_width 0.018
