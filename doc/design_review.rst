@@ -448,3 +448,118 @@ leaving a block unmarked.
      - The interface says so. No case was added: the model treats a marked
        block with a reach as ambiguous, so the bench holds none.
      - Not covered
+
+The plan of base 1.3's spares (``doc/plan.rst``, Base 1.3) was reviewed as
+first written, from the requirements, the plan's ECO and spare cell
+sections and the first metal-only attempt's paths. The reviewer worked the
+cases on base 1.2's routed database: the k-means placement and the reach of
+every unit, the joins of each gate of the kept second-attempt form against
+the reserve, the margin's endpoints and the files that read constraints,
+and the reserve's area from the kit's LEF. Its findings are B1 to B11. Each
+fix went into the plan and the flow, and base 1.3 was laid out with them
+(``runs/base13.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - One reserve group a context, at the centroid of its issue state and
+       queue head, left only 40 of the 144 gates with every joined pin within
+       10 um. The borrow's majority stood 14 to 29 um from the carry's full
+       adder and the ``PREPARE`` cut 16 to 35 um from its loads.
+     - High
+     - The reserve is split in three parts a context: the flag's part at the
+       full adder that gives the carry into bit 11 (found back from
+       ``source_address_q[11]``), the code's part at the queue head's code
+       and kind bits, and the cut's part at the issue state.
+     - Placement stage of base 1.3 (each part within 0.6 um of its target);
+       the metal-only trial, farthest spare 29.1 um from the mean place of
+       its pins where base 1.2 gave 158.5 um
+   * - B2
+     - The reserve held OR2 4, NOR2 2 and NAND2 2, where the kept form
+       takes OR2 3 to 5, NOR2 1 to 3 and NAND2 2 to 3 a context, so 12 gates
+       had to come from elsewhere.
+     - High
+     - Each part holds the kinds of the context that needs the most: OR2 5,
+       NOR2 3, NAND2 4, AND2 2 over the three parts, and an OAI21 and an
+       AO222 for the flag's other form.
+     - The metal-only trial on base 1.3 (144 gates, all from spares)
+   * - B3
+     - The listed endpoints kept 121 to 201 ps of slack in base 1.2, so a
+       65 ps offset changed no repair. The figure also counted the weaker
+       flag gate twice, since run 27's −28.8 ps already holds it.
+     - High
+     - The amount comes from a trial of the change on base 1.3's first
+       layout, where the change cost the copy-issue groups at most 17.3 ps
+       (queue heads). The margin is 20 ps. With the reserve the carry's wire
+       is short, so the flag needs no earlier carry.
+     - First and second layouts of base 1.3 with their metal-only trials
+       (distance fault +163.3 and +192.9 ps)
+   * - B4
+     - The list reached 24 of the 1,196 registers that the check's driven
+       pins reach. The chunk registers, ``combiner_q``, ``write_1_q`` and the
+       copy pick were missing, and ``count_q`` named only the queue's.
+     - Medium
+     - The list holds every register group that the check's nets reach,
+       5,079 endpoints on base 1.3.
+     - The stage logs' "layout margin" line
+   * - B5
+     - A margin read in ``read_timing`` would reach both revision stages,
+       the gate script's slack file, the loop record and three own checks.
+       A pattern that matches nothing would pass silently.
+     - Medium
+     - The margin file (``flow/margin.sdc``) is read only by the layout
+       stage scripts, once more after the clock tree's second read of the
+       functional SDC, and is in the stages' signatures. It stops when it
+       matches no endpoint (seen once with the patterns renamed). Its
+       1,122.8 ps exception lies over the specification's 1.0 ns bar on
+       max_delay, so a leak into sign-off's constraints would break that bar.
+     - The stage logs; sign-off's ``sdc`` and ``exceptions`` checks on base
+       1.3
+   * - B6
+     - Lloyd's update never moves a centre with no registers, so 20 groups
+       stayed in the register-free columns.
+     - Medium
+     - An empty group moves to the register farthest from its centre, and
+       the rounds stop when no centre moves by 1 um (27 rounds on base 1.3).
+     - Placement stage of base 1.3
+   * - B7
+     - The plan asked the units away from the copy engine to keep their
+       reach with no figure, and some eighth-flop and third-group distances
+       grew by 2 to 8 um in the reviewer's model.
+     - Medium
+     - The placement stage prints each unit's worst register distance to the
+       nearest and eighth spare flop and to the nearest and third group, and
+       ``runs/base13.rst`` sets them beside base 1.2's.
+     - ``runs/base13.rst``
+   * - B8
+     - A reserve group of 59 inputs needs two ties, not one.
+     - Low
+     - The tie count follows each part's inputs (the flow computes it).
+     - Placement stage's tie check
+   * - B9
+     - The floorplan counted groups from the grid and the general mix only.
+     - Low
+     - The floorplan counts 70 general groups and the reserve's parts by
+       number, each with its own cells.
+     - Floorplan stage: 248.2 um2 of spares, starting utilization 54.44%
+   * - B10
+     - The reserve's leakage and its larger input load were not in the
+       budget.
+     - Low
+     - The budget names them. The gate script already takes a net from a
+       weak driver last.
+     - Base 1.3's sign-off power figure
+   * - B11
+     - The 1.2 cost table gave 4 more fabric flops where there are 8, the
+       issue state spans 32 x 42 um, not 30 x 20 um, and "third attempt"
+       clashed with the ECO's attempt 3.
+     - Low
+     - Text corrected. The metal-only attempts are named first, second and
+       third metal-only attempt.
+     - Text

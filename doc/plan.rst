@@ -748,7 +748,7 @@ same kinds (``runs/eco.rst``, Code 8 alone).
      - 70
 
 The issue state (``state_q``, ``position_q``) of the eight contexts lies
-within about 30 x 20 um around (270, 100) um, and the rest of each
+within about 32 x 42 um around (273, 103) um, and the rest of each
 context's registers spread over about 90 x 50 um around (230, 95) um. Two
 groups lie within 20 um of the issue state (49 and 63) and seven within
 55 um, against about one group's worth for each context. The completion
@@ -768,7 +768,7 @@ synthesized from the RTL of release 1.2, and from the Liberty views.
      - With spares
    * - Cells
      - 89,153 synthesized (sign-off's count)
-     - 1,968 more (2.2%), 70 groups of 28 and 4 more fabric flops
+     - 1,968 more (2.2%), 70 groups of 28 and 8 fabric flops
    * - Starting utilization (limit 54.5%)
      - 54.02%
      - 54.39% (216.2 um2 of spares)
@@ -797,92 +797,75 @@ base 1.2 did not close (``runs/eco.rst``): the spares that the check took
 stood 20 to 160 um from the copy-issue logic that they join, and each wire
 cost a base path 20 to 60 ps. Base 1.3 keeps the RTL, the outline, the
 macros, the pins, the power grid and the rule of 54% to the whole percent,
-and changes only the spare plan and the implementation settings below. This
-part was written before the first layout run of base 1.3; its figures come
-from base 1.2's routed database and from the runs of ``runs/eco.rst``.
+and changes only the spare plan and the implementation settings below. A
+first version of this part was written before base 1.3's first layout and
+reviewed (findings B1 to B11 in ``doc/design_review.rst``); this is the
+version after the review.
 
 Groups by register density. In base 1.2, 18 of the 70 groups are the
 nearest group to no register at all: the columns at x = 17 and 52 um and
 at x = 436 and 471 um, west and east of the registers, which span x = 73.5
-to 419.2 um between the bank macros (two more, at (401, 96) and (436,
-63) um, are the nearest group to 4 and 11 registers). Base 1.3 keeps 70
-general groups with the same mix, but their centres are the k-means centres
-of the placed registers of both clocks after global placement (Lloyd's
-iterations, a fixed number, started from the grid's centres, so the result
-repeats), each moved to the nearest free place clear of the macros and
-their halos as now. A group then serves about the same number of registers
-(22,184 / 70, about 317), so empty stretches get none and dense units get
-more. The 50 um reach bar of every register to a spare flop of its clock
-stays, and so does the choice of the eight fabric flops. The placement stage
-prints each clock's reach to its nearest and eighth nearest spare flop;
-base 1.2's are 29.8 and 88.0 um (core_clk) and 34.6 and 219.5 um
-(fabric_clk), and base 1.3's go into ``runs/`` beside them, with the reach
-of the units away from the copy engine, which must keep theirs.
+to 419.2 um between the bank macros. Base 1.3 keeps 70 general groups with
+the same mix, placed after global placement at the k-means centres of the
+registers of both clocks (counted in 2 um bins). The rounds start from the
+grid's centres, a group that no register is nearest to moves to the register
+farthest from its own centre, and the rounds stop when no centre moves by
+1 um, so the result repeats. Each centre then takes the nearest free place
+clear of the macros, their halos and the groups already placed. The 50 um
+reach bar of every register to a spare flop of its clock stays, and so does
+the choice of the eight fabric flops. The placement stage prints each
+clock's reach and, for each unit, its worst register's distance to the
+nearest and eighth nearest spare flop of its clock and to the nearest and
+third nearest group. ``runs/base13.rst`` sets them beside base 1.2's.
 
-Reserve at the copy engine. Eight more groups, one a context, hold one
-context's share of the distance check as the second attempt builds it (144
-gates and 8 flops in all, ``runs/eco.rst``, Code 8 alone), with room for its
-taps:
+Reserve at the copy engine. Each of the eight contexts gets a reserve in
+three parts, each at the logic that its gates join:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cells per reserve group
-     - Count
-     - For
-   * - MAJx2, MAJIxp5
-     - 2 each
-     - the short-distance chain and the borrow
-   * - OR2x2
-     - 4
-     - the armed term and the code bits
-   * - NAND2x2, NOR2x2, AND2x2
-     - 2 each
-     - the compare's first stage, the code bits, the ``PREPARE`` cut
-   * - AO21x2, OA21x2, OA211x2, OAI21x1, OAI22x1, AO222x2
-     - 1 each
-     - the hold, the short-distance clear and the flag's own gate, in both
-       of the forms that runs 27 and 32 used
-   * - BUFx4, INVx2
-     - 2 each
-     - taps on base nets and copies of weak inverters
-   * - SDFHx1 on core_clk
-     - 1
-     - the context's flag
-   * - TIELOx1
-     - 1
-     - ties
+   * - Part
+     - Place
+     - Cells
+   * - Flag
+     - the full adder whose carry enters bit 11 of the context's
+       source-address subtraction, found back from ``source_address_q[11]``
+     - MAJx2 2, MAJIxp5 2, NAND2x2, OA211x2, OR2x2 2, AO21x2, OA21x2,
+       OAI22x1, OAI21x1, AO222x2, BUFx4, INVx2, SDFHx1 on core_clk
+   * - Code
+     - the queue head's code and kind bits (``entry_q[0]`` bits 32 to 35
+       and 44)
+     - NOR2x2 3, OR2x2 3, NAND2x2 2, AND2x2, OA21x2, OAI21x1, BUFx4, INVx2
+   * - Cut
+     - the issue state (``state_q``)
+     - AND2x2, NAND2x2, INVx2
 
-That is 26 cells a group, where the second attempt's form needs 18 gates
-and a flop a context, so each context keeps a spare of every kind it uses
-and room for a second form. Drives are x2 where the kit has one (MAJI only
-at xp5, OAI22 at x1), one step above the general groups, so that a gate
-drives its wire to the base logic beside it with a slew under 100 ps at SS.
-The reserve's gates and buffers take the SLVT flavour (its flops stay RVT,
-like every spare flop): 8 x 25 = 200 cells move the SLVT share from 4.8% by
-about 0.2 points, against the 28% cap. Each reserve group stands
-at the free place nearest the centroid of its context's issue state
-(``state_q``, ``position_q``) and queue head (``entry_q[0]``), so that the
-check's gates find a spare of their kind about as near as ``bokaro_eco``'s
-new cells stand (within about 10 um of their logic).
+Each part also holds the ties that its inputs need. The parts hold the kinds
+of the context that takes the most of them in the second metal-only
+attempt's form (144 gates and 8 flops, ``runs/eco.rst``, Code 8 alone), and
+the flag's part holds an OAI21 and an AO222 for the flag's other form. Gates
+and buffers are SLVT, at x2 where the kit has it, so that a gate drives its
+wire to the base logic beside it with a slew under 100 ps at SS. The flop
+stays RVT, like every spare flop. The x2 inputs double the load on the base
+nets that a gate taps, which the gate script limits by taking a net from a
+weak driver last.
 
-Margin for the change. The check joins the copy-issue paths at the queue
-heads (record bits 32 to 35 and 44, ``free``, ``count_q``), at the issue
-state (the ``PREPARE`` decode, ``state_q``, ``position_q``), at the
-subtraction's carry into bit 11 (``source_address_q``, ``remain_q``) and at
-the output entries that the completion code reaches. Attempt 1's paths put
-the cost of its form at 150 to 300 ps at those endpoints, with wires of 20
-to 76 um; the second attempt's form, which base 1.3 carries, cost them 20 to
-60 ps with wires of 30 to 110 um, and its flag needs the carry about 65 ps
-earlier than base 1.2 gives it (the kept run's −28.8 ps, plus about 35 ps
-for the weaker last gate of the 144-gate form). The flow therefore holds the
-D pins of ``u_copy.g_ctx*.source_address_q``, ``remain_q``, ``state_q`` and
-``position_q``, of ``u_copy.g_queue*.u_queue`` entries, ``free`` and
-``count_q``, and of the output entries' data, 65 ps tighter than the clock
-during placement, repair, clock tree and routing. The margin is a constraint
-file of the flow's own, read after the functional SDC by the layout stages
-only; sign-off's constraints, the hand-off SDC and the own checks do not
-read it, and the design review checks that.
+Margin for the change. A trial of the change on base 1.3's first layout,
+with the reserve in place, cost the copy-issue groups 12.0 to 17.3 ps of
+setup slack (issue state, copy pick, queue heads). Attempt 1's paths put the
+cost of its own form at 150 to 300 ps, with wires of 20 to 76 um that the
+reserve removes, so they do not apply to this form. The flow therefore
+holds every register group that the check's nets reach 20 ps inside the
+clock during placement, repair, clock tree and routing: the context's
+subtraction, chunk, combiner and issue-state registers, the queues, the copy
+pick, the write pipe and the output entries, 5,079 endpoints. The margin is
+a constraint file of the flow's own (``flow/margin.sdc``), a max-delay of
+the period less 20 ps that keeps the clock latencies, uncertainty and setup
+of a clocked check. Only the layout stage scripts read it, once more after
+the clock tree's second read of the functional SDC, and it stops a stage
+when it matches no endpoint. Sign-off's constraints, the hand-off SDC, both
+revision stages and the own checks do not read it. The stage reports from
+placement to detailed routing include it.
 
 Budget:
 
@@ -894,20 +877,22 @@ Budget:
      - Base 1.3, planned
    * - Spare groups
      - 70 general
-     - 70 general by register density, 8 reserve
+     - 70 general by register density, 24 reserve parts
    * - Spare cells
      - 1,968 (2.2% of 89,153)
-     - about 2,176 (2.4%)
-   * - Starting utilization (limit 54.5%)
-     - 54.39%
-     - about 54.44% (the reserve adds about 26 um2, at 0.37% per
-       216 um2 as base 1.2's spares gave)
+     - about 2,260 (2.5%)
+   * - Spare area and starting utilization (limit 54.5%)
+     - 216.2 um2, 54.39%
+     - about 248 um2, 54.44%
    * - Clock sinks, core_clk
      - 21,062 + 70
      - 21,062 + 78
    * - SLVT share (cap 28%)
      - 4.8%
      - about 5.0%
+   * - Spare leakage
+     - 0.27 uW at TT, 3.7 uW at SS
+     - about 1.5 uW more at TT and 9 uW more at SS, from the SLVT reserve
    * - Copy-issue endpoints in layout
      - the clock
-     - the clock, 65 ps tighter; sign-off unchanged
+     - the clock less 20 ps; sign-off unchanged
