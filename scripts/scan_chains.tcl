@@ -41,7 +41,7 @@ proc clock_port {net} {
 # NEXT ON THE CHAIN
 # Scan inputs and output ports that a net reaches through buffers and
 # inverters, each with the inverters passed on the way. Repair may have put
-# either kind into a chain.
+# either kind into a chain, clock inverters too.
 proc reached {net} {
   set found {}
   set queue [list $net 0]
@@ -55,10 +55,10 @@ proc reached {net} {
       set cell [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $cell -> kind]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell -> kind]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet] [expr {$inversions + ($kind eq "INV")}]
+          lappend queue [$output getNet] [expr {$inversions + ($kind in {INV CKINV})}]
         }
       }
     }

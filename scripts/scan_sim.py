@@ -123,7 +123,7 @@ def trace_chains(instances, assigns, outputs):
                 net = pins.get("SI")
             elif master.startswith(("BUF", "HB")):
                 net = pins.get("A")
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = pins.get("A")
             else:
