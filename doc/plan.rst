@@ -619,13 +619,14 @@ flops over the whole standard-cell area. The reserve is sized for a change
 of the distance check's size, about 130 gates and 8 flops, at about 2% of
 the base's cells.
 
-Placement. The core is cut into a grid of 14 by 5 cells (34.9 x 24.4 um).
+Placement. In base 1.2 the core is cut into a grid of 14 by 5 cells (34.9 x 24.4 um).
 Each grid cell gets one group at the free place nearest its centre, clear of
 every macro and its 2 um halo, so groups also stand in the bank channels and
 between the staging RAMs. A group fills three rows, about 4.6 um wide. The
 groups are made after global placement, placed legally on the rows and fixed
 (``FIRM``), so that detailed placement moves the logic around them and no
-later stage moves them. Gates and tie cells are kept from repair
+later stage moves them. Base 1.3 places the same 70 groups by register density and adds a
+reserve at the copy engine (Base 1.3, below). Gates and tie cells are kept from repair
 (``dont_touch``). The same search runs in the floorplan stage, which counts
 the groups in the starting utilization before any is made.
 

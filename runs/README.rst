@@ -294,3 +294,35 @@ check and of the DRC deck.
      - not measured
      - 0, and 0 in the deck
      - base's
+   * - `Metal-only revision on base 1.2, second attempt, runs 18 to 33 <eco.rst>`_
+     - spares only, routed, code 8 alone; run 27 kept, not signed off
+     - −28.8 (router)
+     - −136.8
+     - +6.5
+     - not measured
+     - 0 (router)
+     - base's
+   * - `Base 1.3, spares for the pending change <base13.rst>`_
+     - GDS and views, routed netlist proved, whole sign-off, PASS; own checks PASS with the scan check fixed
+     - +109.4 (router, core_clk), +118.1 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 2 gcell edges 2 tracks over, then 0 edges short of tracks
+     - 0, and 0 in the deck
+     - 33,775 (56.8%)
+   * - `ECO revision on base 1.3 <base13.rst>`_
+     - ECO with added cells, GDS and views, whole sign-off, PASS; own checks PASS with the scan check fixed
+     - +109.4 (router), +118.1 (sign-off)
+     - 0
+     - +5.8 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,780 (56.8%)
+   * - `Metal-only revision on base 1.3, third attempt <eco.rst>`_
+     - spares only, GDS and views, routed netlist proved, whole sign-off, PASS; own checks PASS with the scan check fixed
+     - +109.4 (router), +118.1 (sign-off)
+     - 0
+     - +5.8 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - base's
