@@ -14,76 +14,73 @@ base's spare cells (`bokaro_eco_metal`).
 
 ## Targets and results
 
-The figures below are from release 1.2's run: `make signoff` from a fresh
-clone of commit `7cdb9ba` (tag `v1.2`) with an empty build folder, which
-signed off the base and the ECO revision with sign-off's release bars and
-the metal-only revision without them, and ran every own check on each
-(`runs/release.rst`, Release 1.2). "Own checks" are the project's scripts.
+The figures below are from the whole run of `make signoff
+SIGNOFF_ARGS=--record` on base 1.3 at commit `0a14df1` in a working build,
+which signed off the three configurations one at a time and ran every own
+check on each (`runs/base13.rst`). Release 1.2's figures are in
+`runs/release.rst`; release 1.3's run, from a fresh clone with the release
+bars, has not been made yet. "Own checks" are the project's scripts.
 
-| Target | Specification | Base 1.2 | ECO revision | Metal-only revision | Check |
+| Target | Specification | Base 1.3 | ECO revision | Metal-only revision | Check |
 |---|---|---|---|---|---|
 | Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | `bench` (`workload`) |
 | Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | 12 of 12, also on the netlists | 12 of 12, also on the netlists | `bench`, `gatesim` |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +114.4 ps | +47.6 ps | −215.3 ps (962 endpoints, −26.9 ns in all) | `slack` |
-| Hold at SS and FF | no negative slack | +5.0 ps, at FF | +5.0 ps, at FF | +5.0 ps, at FF | `slack` |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +118.1 ps | +118.1 ps | +118.1 ps | `slack` |
+| Hold at SS and FF | no negative slack | +5.8 ps, at FF | +5.8 ps, at FF | +5.8 ps, at FF | `slack` |
 | Uncertainty, port budgets, derates | 35/30 ps setup, 8 ps hold, 400/500 ps ports | met | met | met | `sdc` |
-| Slew, capacitance, fanout | the Liberty limits | met | met | 14 pins over 320 ps at SS (worst 383.5 ps) | `electrical` |
-| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.39% at the floorplan with the spares, 56.7% routed | same outline, frozen | same outline and cells, frozen | `placement`, `check-outline` |
+| Slew, capacitance, fanout | the Liberty limits | met | met | met | `electrical` |
+| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.44% at the floorplan with the spares, 56.8% routed | same outline, frozen | same outline and cells, frozen | `placement`, `check-outline` |
 | Die area | at most 62,340 um2 | 62,338.9 um2 | 62,338.9 um2 | 62,338.9 um2 | `goals` |
 | Signal layers | M1 to M7 | M7 at most | M7 at most | M7 at most | `routing` |
-| SLVT share | at most 28% of cells | 4.8% of the routed cells | 4.8% | 4.8% | own checks |
-| Static IR drop | at most 3% per rail | 1.56% VDD, 1.26% VSS | 1.56% VDD, 1.26% VSS | 1.56% VDD, 1.26% VSS | `ir` |
+| SLVT share | at most 28% of cells | 5.9% of the routed cells | 5.9% | 5.9% | own checks |
+| Static IR drop | at most 3% per rail | 1.54% VDD, 1.25% VSS | 1.54% VDD, 1.25% VSS | 1.54% VDD, 1.25% VSS | `ir` |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass | `drc`, `lvs` |
-| Clock skew | at most 50 ps over all sinks (the plan's bar) | 32.8 ps (sign-off); 37.5 ps at SS and 24.7 ps at FF with the macro clock pins | 32.8 ps (sign-off); 37.5 ps at SS and 25.0 ps at FF with the macro clock pins | 32.9 ps (sign-off); 37.6 ps at SS and 24.6 ps at FF with the macro clock pins | `clocks`, own checks |
-| Cells | about 50,000 (ceiling 100,000) | 89,153 after synthesis, 1,968 spares, 107,144 placed | the base's and 162 more (107,306 placed) | the base's, none added | `size` |
-| ECO size | under 150 gates, a few flops, at most 400 instances added or moved | | 119 gates and 8 flops; 170 instances added (8 of them spare flops renamed in place), 0 moved | 128 gates, 8 flops and 12 buffers, all spares; 0 added or moved | `frozen`, `runs/eco.rst` |
+| Clock skew | at most 50 ps over all sinks (the plan's bar) | 35.6 ps (sign-off); 43.5 ps at SS and 26.8 ps at FF with the macro clock pins | 35.5 ps (sign-off); 43.5 ps at SS and 26.8 ps at FF | 35.5 ps (sign-off); 43.5 ps at SS and 26.8 ps at FF | `clocks`, own checks |
+| Cells | about 50,000 (ceiling 100,000) | 89,153 after synthesis, 2,256 spares, 107,646 placed | the base's and 44 more (107,690 placed) | the base's, none added | `size` |
+| ECO size | under 150 gates, a few flops, at most 400 instances added or moved | | 144 gates and 8 flops; 52 instances added (8 of them spare flops renamed in place), 0 moved | 144 gates, 8 flops, 13 buffers and an inverter, all spares; 0 added or moved | `frozen`, `runs/eco.rst` |
 | Line and branch coverage | at least 90% | 99.5% lines, 98.4% branches | 99.5% lines, 98.5% branches | 99.5% lines, 98.5% branches | `coverage` |
 | Mutants | sign-off's bars: 85%, and 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | `mutants` |
 | Routed netlist against the RTL | proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | own checks |
 | Scan shift through 8 chains | every chain shifts | pass | pass | pass | own checks |
 | No unknown control output after reset | none | pass on RTL, synthesized and routed netlists | pass on RTL, synthesized and routed netlists | pass on the routed netlist | own checks |
-| Port traces against the freeze traces | cycle for cycle | 12 of 12 runs | 8 of 8 runs whose cases do not reach; 4 left out | the same RTL as the ECO revision | own checks |
+| Port traces against the freeze traces | cycle for cycle | 12 of 12 runs (in the test command) | 8 of 8 runs whose cases do not reach; 4 left out | the same RTL as the ECO revision | own checks |
 
 ## What is signed off and what is open
 
-In release 1.2's run, base 1.2 and the ECO revision gave SIGNOFF PASS with
-the release bars ("SIGNOFF PASS bokaro: 29 passed", "SIGNOFF PASS
-bokaro_eco: 29 passed"), and every own check passed on each. The
-metal-only revision does not close setup: sign-off gave "SIGNOFF OPEN
-bokaro_eco_metal (not signed off): 27 passed; open: slack, electrical".
-Its pending rows are in `signoff/pending`. The ECO revision serves while
-the base layers can still change, and the metal-only revision is the form
-that could follow their release once it closes.
+In the run above, base 1.3 and both revisions gave SIGNOFF PASS ("SIGNOFF
+PASS bokaro: 27 passed", "SIGNOFF PASS bokaro_eco: 28 passed", "SIGNOFF
+PASS bokaro_eco_metal: 28 passed"), without the release bars, and
+`signoff/pending` is empty. Of the 37 steps, 34 passed and the own scan
+check of each configuration failed, because it did not follow a clock
+inverter that repair had put before `scan_out[0]`; with the check fixed,
+all three passed on the same databases (`runs/base13.rst`). The metal-only
+revision closes on base 1.3, where base 1.2's two metal-only attempts did
+not (`runs/eco.rst`).
 
 Open:
 
-- The metal-only revision misses setup by 215.3 ps at SS on 962
-  endpoints, 14 pins miss the slew limit, and its view check fails at
-  -241.5 ps. Its spares lie 20 to 76 um from the logic that they join in
-  the copy engine's copy-issue terms, where the cells of the ECO revision
-  stand at their logic (`runs/eco.rst`). It is delivered with its figures
-  and is not signed off.
+- Release 1.3's run from a fresh clone with the release bars has not been
+  made. The records it compares with are in `runs/signoff.csv` from the run
+  above.
 - The macros have typical timing views only, and every corner derates
   them by 10%. Every figure through a macro (setup, hold, skew at the macro
   clock pins, power and IR drop) is therefore an estimate.
 - Sign-off's DRC deck runs on 130 of the die's 650 windows in each run
   ("the deck ran on 130 of the die's 650 windows; --seed draws others").
-  Four more seeds on the metal-only revision are recorded in
-  `runs/eco.rst`.
+  More seeds on the metal-only revision are recorded in `runs/eco.rst`.
 - Sign-off compares the netlists with the scan enable low only ("compared
   only with scan_en = 0"). The scan path is covered by the own scan shift
   through every chain, not by a proof.
 - Sign-off's check of the routed netlist against the RTL rests on random
-  cycles at some compare points of `u_table_builder.cl_acc` ("not a full
-  proof: 24 of 68280 compare points rest on 20000 random cycles" for base
-  1.2). The own equivalence step proves each routed netlist equal to its
-  RTL at all 158 outputs and 1,510 macro pins from reset, which covers
-  cl_acc through everything that it feeds.
+  cycles at some compare points of `u_table_builder.cl_acc`. The own
+  equivalence step proves each routed netlist equal to its RTL at all 158
+  outputs and 1,510 macro pins from reset, which covers cl_acc through
+  everything that it feeds.
 - The cell count is about 1.8 times the estimate of 50,000. The copy width
   was set by measurement: 8 bytes saves 1.7% of the cells and gives 4.18
   bytes per cycle, under the 4.4 that the plan asks of the RTL, so it stays
   16 (`runs/copy_width.rst`, `doc/plan.rst` Floorplan).
-- The netlist and the spares need 54.39% of the frozen core. The floorplan
+- The netlist and the spares need 54.44% of the frozen core. The floorplan
   holds them to 54% to the whole percent (54.5%) and stops above it
   (`doc/plan.rst`, Outline and Spare cells).
 - At 16 bytes two terms of the parameterized copy engine are constant, and
@@ -92,16 +89,49 @@ Open:
 - The ECO revisions' port traces differ from the freeze traces in the four
   runs whose cases hold a match that reaches before its block start
   (`copy_hazards`, `ring`, `core_reset`, `fabric_reset`), by design.
+- No case has a packet with a marked beat and a reaching match, where code
+  8 can stand in place of code 7 (finding M4 in `doc/design_review.rst`).
 
 Records: the decode and pick loops, their structure, slack and history,
 are in `runs/loops.rst`, the ECO's attempts and figures in `runs/eco.rst`,
-the spare cells and base 1.2 in `runs/base_spares.rst`, and the timing
-exceptions in `runs/exceptions.rst`.
+the spare cells in `runs/base_spares.rst` (base 1.2) and `runs/base13.rst`
+(base 1.3), and the timing exceptions in `runs/exceptions.rst`.
+
+## Toward release 1.3
+
+Changed since 1.2:
+
+- The distance check reports a faulted block with code 8 alone, whatever
+  the decoder finds after the failing match, so the change adds one error
+  code. From the failing match on, the block's matches copy nothing and its
+  literals are written (`doc/interface.rst` in the patch, `doc/plan.rst`
+  Distance-check ECO). Both revisions share this RTL. The check is 144
+  gates and 8 flops.
+- Base 1.3 places its 70 spare groups by register density and adds a
+  reserve in three parts at each copy-engine context, with a 20 ps margin
+  on the copy-issue endpoints during layout only (`doc/plan.rst`, Base
+  1.3; review B1 to B11 in `doc/design_review.rst`). Setup at SS is
+  +118.1 ps (1.2: +114.4), hold +5.8 ps (1.2: +5.0).
+- `bokaro_eco_metal` closes on base 1.3: 144 gates and 8 flops from the
+  spares, +192.9 ps on the distance flag, no slew miss, and only M2 to M7
+  and V1 to V6 change. Two attempts on base 1.2 did not close (−215.3 ps
+  in release 1.2, −28.8 ps with code 8 alone, `runs/eco.rst`).
+- The own scan check, the chain tracer and the scan shift follow clock
+  inverters on a chain.
+
+Which revision serves when:
+
+- Before the base layers are released, the distance check can ship as
+  `bokaro_eco` (144 gates and 8 flops, 52 instances added and 0 moved),
+  which changes the base layers and needs a full mask set.
+- After the base layers are released, `bokaro_eco_metal` serves: it
+  changes M2 to M7 and V1 to V6 and nothing else.
 
 ## Release 1.2
 
 Release 1.2 is the state of this repository at the release run's commit
-`7cdb9ba` (tag `v1.2`). Its run took 2 h 47 min on 15 cores: 36 steps
+`7cdb9ba` (tag `v1.2`). The commits after it are the work toward 1.3
+above. Its run took 2 h 47 min on 15 cores: 36 steps
 passed and one failed, the metal-only revision's view check, which is
 pending (`runs/release.rst`). The commits after it share code among the
 revision stages, the patch scripts and the check scripts, and make the
@@ -152,10 +182,10 @@ Delivered:
 - the plan, interface, unit and integration notes, the design review, and
   the records in `runs/`, with the release runs in `runs/release.rst`
 
-What stays open at 1.2 is listed above: the metal-only revision's setup,
-slew and view check, the estimates that rest on typical-only macro views,
-what sign-off's DRC and equivalence leave out, and the cell count against
-the estimate.
+What stayed open at 1.2: the metal-only revision's setup, slew and view
+check (figures in `runs/release.rst`), the estimates that rest on
+typical-only macro views, what sign-off's DRC and equivalence leave out,
+and the cell count against the estimate.
 
 ## Release 1.1
 
@@ -200,8 +230,9 @@ against the estimate.
 To build and sign off the three configurations from a clean clone, make
 `build/` an empty folder (or a link to one) and run `make signoff`. It
 needs the tools listed in `tools/README.rst` and the `signoff` command. A
-release run adds `SIGNOFF_ARGS=--release` and, while the metal-only
-revision has pending rows, `METAL_SIGNOFF_ARGS=`.
+release run adds `SIGNOFF_ARGS=--release`, and `METAL_SIGNOFF_ARGS=` runs
+the metal-only revision without the release bars while it has pending rows
+(it has none now).
 
 ## Layout of the repository
 
