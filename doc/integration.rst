@@ -227,10 +227,8 @@ The view check is ``make check-views-base``, ``make check-views-eco`` or
        simulation of the routed netlist finds the same lengths and
        inversions.
 
-On the databases of base 1.2 and its two revisions in the working build,
+On the databases of base 1.3 and its two revisions in the working build,
 ``make handoff`` and the view checks ran for all three. They found the
-ports in agreement in each, and setup at the slow corner met by 91.2 ps
-(base) and 31.3 ps (ECO revision) and missed by 241.5 ps for the
-metal-only revision,
-whose setup is pending (``runs/eco.rst``). The sign-off figures are in
+ports in agreement in each, and setup at the slow corner met by 109.4 ps
+in each of the three (``runs/base13.rst``). The sign-off figures are in
 ``runs/``.
