@@ -119,6 +119,10 @@ Changed since 1.2:
 - The own scan check, the chain tracer and the scan shift follow clock
   inverters on a chain.
 
+The test command (`.ci/run`) on a clean clone of `0f885e7` with an empty
+HOME gave 8 passed, 0 failed, in 314 s; the commits after it change only
+documents.
+
 Which revision serves when:
 
 - Before the base layers are released, the distance check can ship as
