@@ -132,6 +132,13 @@ timer reads them behind the clock tree. The Liberty models hold no path
 exception with ``-through`` or ``-to``, so they can be slightly
 pessimistic.
 
+Hold inside the block has +5.8 ps at FF in sign-off of the block alone
+(base 1.3). The block has not been timed flat inside a chip here. A chip's
+flat timing sees the block's clock tree behind the chip's own, and its
+hold inside the block can read a few picoseconds worse than alone, so the
+chip should time the block flat, with the block's netlist and SPEF, before
+it relies on the Liberty models for hold.
+
 Scan chain file
 ~~~~~~~~~~~~~~~
 
