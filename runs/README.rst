@@ -304,7 +304,7 @@ check and of the DRC deck.
      - base's
    * - `Base 1.3, spares for the pending change <base13.rst>`_
      - GDS and views, routed netlist proved, whole sign-off, PASS; own checks PASS with the scan check fixed
-     - +109.4 (router, core_clk), +118.1 (sign-off)
+     - +109.7 / +153.9 (router), +118.1 (sign-off)
      - 0
      - +5.8 at FF
      - 2 gcell edges 2 tracks over, then 0 edges short of tracks
@@ -320,6 +320,30 @@ check and of the DRC deck.
      - 33,780 (56.8%)
    * - `Metal-only revision on base 1.3, third attempt <eco.rst>`_
      - spares only, GDS and views, routed netlist proved, whole sign-off, PASS; own checks PASS with the scan check fixed
+     - +109.4 (router), +118.1 (sign-off)
+     - 0
+     - +5.8 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - base's
+   * - `Release 1.3, base <release.rst>`_
+     - from a fresh clone: GDS and views, routed netlist proved, whole sign-off with the release bars, PASS; own checks PASS; routed DEF the same as the working build's
+     - +109.7 / +153.9 (router), +118.1 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 2 gcell edges 2 tracks over, then 0 edges short of tracks
+     - 0, and 0 in the deck
+     - 33,775 (56.8%)
+   * - `Release 1.3, ECO revision <release.rst>`_
+     - whole sign-off with the release bars, PASS; own checks PASS
+     - +109.4 (router), +118.1 (sign-off)
+     - 0
+     - +5.8 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,780 (56.8%)
+   * - `Release 1.3, metal-only revision <release.rst>`_
+     - whole sign-off with the release bars, PASS; own checks PASS
      - +109.4 (router), +118.1 (sign-off)
      - 0
      - +5.8 at FF

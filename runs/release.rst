@@ -13,11 +13,282 @@ build folder and signs them off, with one command:
 next runs to (``runs/signoff.csv``). Each run had 15 cores, 8 threads for
 each layout step and one whole sign-off at a time.
 
-Release 1.2 builds three configurations and is run with sign-off's release
-bars, which compare the figures with ``runs/signoff.csv`` and allow no open
-item, so the records were written first by whole runs in the working build
-(``runs/base_spares.rst``, ``runs/eco.rst``). The metal-only revision has
-pending rows, so its sign-off runs without the bars.
+Releases 1.2 and 1.3 build three configurations and are run with
+sign-off's release bars, which compare the figures with
+``runs/signoff.csv`` and allow no open item, so the records were written
+first by whole runs in the working build (``runs/base_spares.rst``,
+``runs/base13.rst``, ``runs/eco.rst``). In 1.2 the metal-only revision had
+pending rows, so its sign-off ran without the bars; in 1.3 nothing is
+pending and all three run with them.
+
+Release 1.3
+-----------
+
+The run of 1.3 built the three configurations from a fresh clone of commit
+``a235f3f`` (tag ``v1.3``) with an empty build folder:
+
+::
+
+   git clone <repository> main && cd main && ln -s <empty folder> build
+   make signoff SIGNOFF_ARGS=--release
+
+It started at 17:57:24 UTC and ended at 19:36:12 UTC: 1 h 38 min 48 s
+(5,928 s) on 15 cores, with 8 threads for each layout step and one whole
+sign-off at a time. ``make`` exited with status 0: all 37 steps passed.
+
+Summary 1.3
+~~~~~~~~~~~
+
+::
+
+   PASS handoff-base
+   PASS equiv-base
+   PASS check-views-base
+   PASS base-signoff
+   PASS check-outline
+   PASS check-pin-access
+   PASS check-floorplan
+   PASS check-scan
+   PASS check-slvt
+   PASS check-constraints
+   PASS check-clock-tree
+   PASS scan-sim
+   PASS xcheck
+   PASS handoff-eco
+   PASS equiv-eco
+   PASS check-views-eco
+   PASS eco-signoff
+   PASS eco-check-floorplan
+   PASS eco-check-scan
+   PASS eco-check-slvt
+   PASS eco-check-constraints
+   PASS eco-check-clock-tree
+   PASS eco-scan-sim
+   PASS eco-xcheck
+   PASS eco-trace-compare
+   PASS handoff-metal
+   PASS equiv-metal
+   PASS check-views-metal
+   PASS metal-layers
+   PASS metal-signoff
+   PASS metal-check-floorplan
+   PASS metal-check-scan
+   PASS metal-check-slvt
+   PASS metal-check-constraints
+   PASS metal-check-clock-tree
+   PASS metal-scan-sim
+   PASS metal-xcheck
+   37 steps passed, 0 failed
+
+Sign-off's lines
+~~~~~~~~~~~~~~~~
+
+::
+
+   SIGNOFF PASS bokaro: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup/func/SS 0.1181 ns, u_table_builder.bld_slot[1]$_SDFFE_PP0P_/QN to g_pipe[0].u_pipe.count[30]$_SDFFE_PP0P_/D
+   hold/func/FF 0.005808 ns, s_axis_tdata[27] to u_input_fabric.skid_beat[47]$_DFFE_PP_/D
+   figures: ... synth_cells=89153 die_area_um2=62339 core_area_um2=59680 cell_area_um2=15204 power_mw=49.831
+     setup_slack_ns=0.1181 hold_slack_ns=0.005808 timed_endpoints=91998 exceptions=16 excepted_endpoints=344
+
+   SIGNOFF PASS bokaro_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   frozen: cells_added 52, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 429
+
+   SIGNOFF PASS bokaro_eco_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   frozen: 10 of 10 items passed (base_layers, placement, clock_tree, pins, outline, V7, M8, V8, M9: 0 changes)
+
+The base's ``lock`` check held ``signoff/bokaro.limits.toml`` to the
+locked limits (2 of 2 items passed). ``lock`` is not applicable in the
+patched copy, which holds no locked limits of its own.
+
+A first run of the same command at the same commit, from a clone in a
+folder beside which sign-off finds no locked limits, started at 16:10:13
+UTC and took 1 h 43 min 44 s (6,224 s). All 37 steps passed and its three
+reports hold the same figures, key by key, but its base's ``lock`` check
+was not applicable, since it found no locked limits to compare. The run
+was therefore made again from a clone where the lock check applies; that
+second run is the release run above.
+
+In all three the worst setup path at SS is the base's, from the table
+builder's slot register to a decode pipeline's counter; the distance flag
+has more slack (``runs/base13.rst``, ``runs/eco.rst``). Each ``record``
+check held its configuration's figures to ``runs/signoff.csv``, 20 of 20
+items each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.3
+     - ``bokaro_eco``
+     - ``bokaro_eco_metal``
+     - Base 1.2
+   * - Worst setup slack at SS, func
+     - +118.1 ps
+     - +118.1 ps
+     - +118.1 ps
+     - +114.4 ps
+   * - Worst setup slack at SS, shift
+     - +567.5 ps
+     - +567.5 ps
+     - +567.5 ps
+     - +532.7 ps
+   * - Worst hold slack, FF
+     - +5.8 ps
+     - +5.8 ps
+     - +5.8 ps
+     - +5.0 ps
+   * - Slew at SS
+     - met (worst 281.3 ps)
+     - met (worst 281.3 ps)
+     - met (worst 281.3 ps)
+     - met (worst 284.5 ps)
+   * - IR drop, VDD and VSS
+     - 1.54%, 1.25%
+     - 1.54%, 1.25%
+     - 1.54%, 1.25%
+     - 1.56%, 1.26%
+   * - Clock skew (sign-off), port skew
+     - 35.6 ps, 12.0 ps
+     - 35.5 ps, 12.0 ps
+     - 35.5 ps, 12.0 ps
+     - 32.8 ps, 8.9 ps
+   * - Power at TT on the workload
+     - 49.83 mW
+     - 49.85 mW
+     - 49.86 mW
+     - 49.74 mW
+   * - Placed cells, utilization after routing
+     - 107,646, 56.8%
+     - 107,690, 56.8%
+     - 107,646, 56.8%
+     - 107,144, 56.7%
+   * - Changes against the base (frozen check)
+     -
+     - 52 added (8 renamed spare flops), 8 removed, 0 moved, 429 nets
+     - 8 renamed spare flops, 0 moved or resized, 445 nets
+     -
+   * - DRC (beyond stock classes), router violations, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+     - 0, 0, pass
+     - 0, 0, pass
+   * - Coverage, lines and branches
+     - 99.5%, 98.4%
+     - 99.5%, 98.5%
+     - 99.5%, 98.5%
+     - 99.5%, 98.4%
+   * - Mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Bench, throughput on the workload
+     - 16 of 16 items, 4.57 bytes per cycle
+     - 16 of 16 items, 4.57 bytes per cycle
+     - 16 of 16 items, 4.57 bytes per cycle
+     - 16 of 16 items, 4.57 bytes per cycle
+   * - Excepted endpoints
+     - 344 (16 exceptions)
+     - 344 (16 exceptions)
+     - 344 (16 exceptions)
+     - 344 (16 exceptions)
+
+The figures in each of the three reports equal, key by key, those of the
+first run and of the working build's whole run at ``0a14df1``
+(``runs/base13.rst``); only the simulator's run times differ. The routed
+DEFs of the three configurations are the same, byte for byte, as the
+working build's.
+
+Own checks 1.3
+~~~~~~~~~~~~~~
+
+The own checks of the run, with the lines that carry figures:
+
+::
+
+   check-outline      frozen: core 489.024 x 122.040 um, die 493.344 x 126.360 um, starting utilization 0.5402
+                      spares: 70 groups, 24 reserve parts and 8 fabric_clk flops, 248.2 um2;
+                        starting utilization 0.5444 with them
+   check-pin-access   2726 of 2726 macro pins have an access point
+   equiv-base    PASS equivalence: 1764 proved, 0 failed, 0 undecided (EQUIVALENT, exit 0)
+   equiv-eco     PASS equivalence: 1764 proved, 0 failed, 0 undecided (EQUIVALENT, exit 0)
+   equiv-metal   PASS equivalence: 1764 proved, 0 failed, 0 undecided (EQUIVALENT, exit 0)
+   check-views-base   worst setup slack at slow, func: 109.4 ps
+   check-views-eco    worst setup slack at slow, func: 109.4 ps
+   check-views-metal  worst setup slack at slow, func: 109.4 ps
+   check-slvt         SLVT 6404 of 107646 cells, 5.9% (limit 28%)
+   eco-check-slvt     SLVT 6404 of 107690 cells, 5.9% (limit 28%)
+   metal-check-slvt   SLVT 6404 of 107646 cells, 5.9% (limit 28%)
+   scan-sim, eco-scan-sim, metal-scan-sim   PASS scan shift through 8 chains, 22254 flops
+   eco-trace-compare  PASS port traces compare: 8 of 8 runs, 4 left out
+   metal-layers       changed layers: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+                      FROZEN PASS: well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
+                        M1 V7 M8 V8 M9 same, no placed instance added, removed or moved
+
+The scan checks passed on all three with the fix for clock inverters on a
+chain (``890a866``), which the working build's run had been missing. The
+clock-tree checks, over the sinks with the macro clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - core_clk at SS (21,152 sinks)
+     - core_clk at FF
+     - fabric_clk at SS (1,132 sinks)
+     - fabric_clk at FF
+   * - Base 1.3
+     - 43.5 ps (insertion 235.0 to 278.5 ps)
+     - 26.8 ps
+     - 16.5 ps
+     - 11.7 ps
+   * - ``bokaro_eco``
+     - 43.5 ps
+     - 26.8 ps
+     - 16.5 ps
+     - 11.7 ps
+   * - ``bokaro_eco_metal``
+     - 43.5 ps
+     - 26.8 ps
+     - 16.5 ps
+     - 11.7 ps
+
+The four-state check passed on the RTL, the synthesized and the routed
+netlists of the base and the ECO revision, and on the metal-only
+revision's routed netlist. The router's own figures for the base were
++109.7 ps on core_clk and +153.9 ps on fabric_clk, with 0 violations; the
+revision stages' timing reports gave +109.4 ps of setup and +6.8 ps of
+hold on each revision.
+
+What sign-off left out in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   drc: the deck ran on 130 of the die's 650 windows; --seed draws others
+   equiv: compared only with scan_en = 0
+   rtl: not a full proof: 10 of 68305 compare points rest on 20000 random cycles
+        (u_table_builder.cl_acc[10], u_table_builder.cl_acc[11], u_table_builder.cl_acc[2] and 7 more)
+
+The revisions' runs gave the same DRC and scan_en notes; 7 of
+``bokaro_eco``'s and 10 of ``bokaro_eco_metal``'s 68,321 compare points in
+``u_table_builder.cl_acc`` rest on random cycles. Four more DRC draws of
+the metal-only revision, on the same database, are recorded in
+``runs/eco.rst`` (DRC seeds), all PASS 3 of 3. What the notes leave open is
+covered as in 1.2: the scan path by the own scan shift through every
+chain, and cl_acc by the own equivalence step, which proves each routed
+netlist equal to its RTL at every output and macro pin.
+
+What was not run in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release run did not run CI. ``.ci/run`` (``make ci``) ran on a clean
+  clone of the later commit ``276dd41``, which changes only a document,
+  with an empty HOME: 8 passed, 0 failed, in 273 s.
+- The DRC seeds were drawn on the working build's metal-only database,
+  whose routed DEF is the same, byte for byte, as the release run's.
+- The block was not timed flat inside a chip (``doc/integration.rst``).
 
 Release 1.2
 -----------

@@ -14,12 +14,11 @@ base's spare cells (`bokaro_eco_metal`).
 
 ## Targets and results
 
-The figures below are from the whole run of `make signoff
-SIGNOFF_ARGS=--record` on base 1.3 at commit `0a14df1` in a working build,
-which signed off the three configurations one at a time and ran every own
-check on each (`runs/base13.rst`). Release 1.2's figures are in
-`runs/release.rst`; release 1.3's run, from a fresh clone with the release
-bars, has not been made yet. "Own checks" are the project's scripts.
+The figures below are from release 1.3's run: `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of commit `a235f3f` (tag `v1.3`)
+with an empty build folder, which signed off the three configurations one
+at a time with the release bars and ran every own check on each
+(`runs/release.rst`, Release 1.3). "Own checks" are the project's scripts.
 
 | Target | Specification | Base 1.3 | ECO revision | Metal-only revision | Check |
 |---|---|---|---|---|---|
@@ -47,21 +46,18 @@ bars, has not been made yet. "Own checks" are the project's scripts.
 
 ## What is signed off and what is open
 
-In the run above, base 1.3 and both revisions gave SIGNOFF PASS ("SIGNOFF
-PASS bokaro: 27 passed", "SIGNOFF PASS bokaro_eco: 28 passed", "SIGNOFF
-PASS bokaro_eco_metal: 28 passed"), without the release bars, and
-`signoff/pending` is empty. Of the 37 steps, 34 passed and the own scan
-check of each configuration failed, because it did not follow a clock
-inverter that repair had put before `scan_out[0]`; with the check fixed,
-all three passed on the same databases (`runs/base13.rst`). The metal-only
-revision closes on base 1.3, where base 1.2's two metal-only attempts did
-not (`runs/eco.rst`).
+In release 1.3's run, base 1.3 and both revisions gave SIGNOFF PASS with
+the release bars ("SIGNOFF PASS bokaro: 29 passed", "SIGNOFF PASS
+bokaro_eco: 29 passed", "SIGNOFF PASS bokaro_eco_metal: 29 passed"), all
+37 steps of `make signoff` passed, and `signoff/pending` is empty. The
+metal-only revision closes on base 1.3, where the two metal-only attempts
+on base 1.2 did not (`runs/eco.rst`).
 
 Open:
 
-- Release 1.3's run from a fresh clone with the release bars has not been
-  made. The records it compares with are in `runs/signoff.csv` from the run
-  above.
+- Hold inside the block is +5.8 ps at FF, timed in the block alone. The
+  block has not been timed flat inside a chip (`doc/integration.rst`,
+  Views).
 - The macros have typical timing views only, and every corner derates
   them by 10%. Every figure through a macro (setup, hold, skew at the macro
   clock pins, power and IR drop) is therefore an estimate.
@@ -97,7 +93,14 @@ are in `runs/loops.rst`, the ECO's attempts and figures in `runs/eco.rst`,
 the spare cells in `runs/base_spares.rst` (base 1.2) and `runs/base13.rst`
 (base 1.3), and the timing exceptions in `runs/exceptions.rst`.
 
-## Toward release 1.3
+## Release 1.3
+
+Release 1.3 is the state of this repository at the release run's commit
+`a235f3f` (tag `v1.3`). Its run took 1 h 39 min on 15 cores: all 37 steps
+passed, and the three configurations gave SIGNOFF PASS with the release
+bars (`runs/release.rst`). The commits after it change only documents. The
+test command (`.ci/run`) on a clean clone of `276dd41`, whose sources are
+those of the tag, with an empty HOME gave 8 passed, 0 failed, in 273 s.
 
 Changed since 1.2:
 
@@ -106,36 +109,44 @@ Changed since 1.2:
   code. From the failing match on, the block's matches copy nothing and its
   literals are written (`doc/interface.rst` in the patch, `doc/plan.rst`
   Distance-check ECO). Both revisions share this RTL. The check is 144
-  gates and 8 flops.
-- Base 1.3 places its 70 spare groups by register density and adds a
-  reserve in three parts at each copy-engine context, with a 20 ps margin
-  on the copy-issue endpoints during layout only (`doc/plan.rst`, Base
-  1.3; review B1 to B11 in `doc/design_review.rst`). Setup at SS is
-  +118.1 ps (1.2: +114.4), hold +5.8 ps (1.2: +5.0).
+  gates and 8 flops, where 1.2's was 119 gates and 8 flops.
+- Base 1.3 has the RTL, outline, macros, pins and power grid of 1.2 and a
+  new spare plan: its 70 spare groups are placed by register density, each
+  copy-engine context has a reserve in three parts at its distance flag,
+  code path and issue state, and the copy-issue endpoints are held 20 ps
+  tighter during layout only (`doc/plan.rst`, Base 1.3; review B1 to B11 in
+  `doc/design_review.rst`; `runs/base13.rst`). Setup at SS is +118.1 ps
+  (1.2: +114.4), hold +5.8 ps (1.2: +5.0), 2,256 spare cells (1.2: 1,968),
+  54.44% at the floorplan (1.2: 54.39%), SLVT 5.9% (1.2: 4.8%).
 - `bokaro_eco_metal` closes on base 1.3: 144 gates and 8 flops from the
-  spares, +192.9 ps on the distance flag, no slew miss, and only M2 to M7
-  and V1 to V6 change. Two attempts on base 1.2 did not close (−215.3 ps
-  in release 1.2, −28.8 ps with code 8 alone, `runs/eco.rst`).
+  spares, +192.9 ps on the distance flag by the router, no slew miss, and
+  only M2 to M7 and V1 to V6 change. On base 1.2 it missed by 215.3 ps in
+  release 1.2, and by 28.8 ps by the router with code 8 alone; those two
+  attempts are recorded in `runs/eco.rst`.
 - The own scan check, the chain tracer and the scan shift follow clock
   inverters on a chain.
-
-The test command (`.ci/run`) on a clean clone of `0f885e7` with an empty
-HOME gave 8 passed, 0 failed, in 314 s; the commits after it change only
-documents.
 
 Which revision serves when:
 
 - Before the base layers are released, the distance check can ship as
-  `bokaro_eco` (144 gates and 8 flops, 52 instances added and 0 moved),
-  which changes the base layers and needs a full mask set.
-- After the base layers are released, `bokaro_eco_metal` serves: it
-  changes M2 to M7 and V1 to V6 and nothing else.
+  `bokaro_eco` on base 1.3 (144 gates and 8 flops, 52 instances added, 8 of
+  them spare flops renamed in place, and 0 moved), which changes the base
+  layers and needs a full mask set.
+- After base 1.3's base layers are released, `bokaro_eco_metal` serves: it
+  changes M2 to M7 and V1 to V6 and nothing else, and is signed off.
+- Base 1.2's base layers have no signed-off metal-only form of the check.
+
+What stays open at 1.3 is listed above under "What is signed off and what
+is open": the estimates that rest on typical-only macro views, the part of
+the die that each DRC run covers, the scan enable held low in sign-off's
+netlist compare, the cell count against the estimate, the case that
+finding M4 asks for, and flat timing in a chip.
 
 ## Release 1.2
 
 Release 1.2 is the state of this repository at the release run's commit
-`7cdb9ba` (tag `v1.2`). The commits after it are the work toward 1.3
-above. Its run took 2 h 47 min on 15 cores: 36 steps
+`7cdb9ba` (tag `v1.2`). The commits after it, up to release 1.3, are the
+work described there. Its run took 2 h 47 min on 15 cores: 36 steps
 passed and one failed, the metal-only revision's view check, which is
 pending (`runs/release.rst`). The commits after it share code among the
 revision stages, the patch scripts and the check scripts, and make the
