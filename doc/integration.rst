@@ -237,5 +237,7 @@ The view check is ``make check-views-base``, ``make check-views-eco`` or
 On the databases of base 1.3 and its two revisions in the working build,
 ``make handoff`` and the view checks ran for all three. They found the
 ports in agreement in each, and setup at the slow corner met by 109.4 ps
-in each of the three (``runs/base13.rst``). The sign-off figures are in
+in each of the three (``runs/base13.rst``). Release 1.3's run made the
+views again from a fresh clone, and its view checks gave the same lines
+(``runs/release.rst``, Release 1.3). The sign-off figures are in
 ``runs/``.
