@@ -51,7 +51,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=pointer_sweep"
+      "+test=pointer_sweep",
+      "+test=config_order",
+      "+test=config_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,6 +26,7 @@ module bokaro_tb;
   localparam int RELEASE_EDGES = 6;         // fabric edge, after both resets rise, at which input may open
   localparam int FABRIC_RESET_EDGES = 3;    // fewest fabric edges that fabric_rst_n is held low
   localparam int ROW_BYTES = 16;
+  localparam int ANSWER_HOLD_CYCLES = 3000;  // m_axis_tready low while config_order's packets are taken
 
   // RECORD TYPES
   localparam logic [3:0] TYPE_COMPLETION = 4'd1;
@@ -97,7 +98,7 @@ module bokaro_tb;
   string test_name;
   bit follow_room;                          // every run but whole_packets
   bit interleave_anyway;                    // +interleave: whole_packets opens each packet early, a bad source
-  bit reset_run;                            // core_reset, fabric_reset, pointer_sweep
+  bit reset_run;                            // core_reset, fabric_reset, pointer_sweep, config_reset
   bit paced_run;                            // the cases hold a packet that must run alone
   int copy_width;                           // bytes, from +copy_width, 16 by default
   bit failed;
@@ -1209,19 +1210,20 @@ module bokaro_tb;
     exp_stall[ctx].push_back(1'b0);
   endtask
 
-  // Appends a configuration packet of one optional OUT_LIMIT write and reads of the given
+  // Appends a configuration packet of one optional OUT_LIMIT write and reads of the first given
   // registers, with the responses that the bench expects for them.
   task automatic add_register_packet(input int ctx, input bit write_limit, input logic [31:0] limit,
-                                     input logic [7:0] address [4], input logic [31:0] value [4]);
+                                     input logic [7:0] address [4], input logic [31:0] value [4],
+                                     input int reads = 4);
     int beats;
     int k;
 
-    beats = 4 + int'(write_limit);
+    beats = reads + int'(write_limit);
     k = packet_start[ctx].size();
     packet_start[ctx].push_back(in_list[ctx].size());
     packet_beats[ctx].push_back(beats + 1);
     packet_block[ctx].push_back(1'b0);
-    packet_units[ctx].push_back(4);
+    packet_units[ctx].push_back(reads);
     packet_epoch[ctx].push_back(-1);
     packet_done[ctx].push_back(1'b0);
     packet_lost[ctx].push_back(1'b0);
@@ -1230,8 +1232,8 @@ module bokaro_tb;
     push_input(ctx, 1'b0, 16'hffff, {64'd0, 32'd0, 16'(16 * beats), 16'h0001});
     if (write_limit)
       push_input(ctx, 1'b0, 16'hffff, {64'd0, limit, 16'h0000, REG_OUT_LIMIT, 8'h01});
-    for (int i = 0; i < 4; i++) begin
-      push_input(ctx, i == 3, 16'hffff, {64'd0, 32'd0, 16'h0000, address[i], 8'h02});
+    for (int i = 0; i < reads; i++) begin
+      push_input(ctx, i == reads - 1, 16'hffff, {64'd0, 32'd0, 16'h0000, address[i], 8'h02});
       push_expected(ctx, k, 1'b1, 16'hffff, {64'd0, value[i], 8'h00, address[i], 8'h00, 8'h02});
     end
     packet_exp_end[ctx].push_back(exp_list[ctx].size());
@@ -1404,6 +1406,45 @@ module bokaro_tb;
     wait_all_done();
   endtask
 
+  // ANSWERS BEHIND A STALLED OUTPUT
+  // The cases start once the first reset's abort beats are out, with m_axis_tready held low, so
+  // that a context's last answer still waits in the design when its next packet starts.
+  task automatic stalled_start();
+    wait_aborts();
+    ready_policy = READY_HOLD;
+    source_pause = 1'b0;
+  endtask
+
+  task automatic answer_order();
+    stalled_start();
+    repeat (ANSWER_HOLD_CYCLES) @(posedge core_clk);
+    ready_policy = READY_HIGH;
+  endtask
+
+  // A fabric reset catches context 1's configuration packet with five answers in the output queue,
+  // one in the design and more to run. After it only the queued five, the abort beats and the
+  // answers of a new packet may come.
+  task automatic answer_reset();
+    logic [7:0] address [4];
+    logic [31:0] value [4];
+
+    stalled_start();
+    while (!failed && src_packet[1] == 0)
+      @(posedge core_clk);
+    repeat ($urandom_range(300, 600)) @(posedge core_clk);
+    if (failed)
+      return;
+    assert_reset(1'b0);
+    wait_edges(1'b0, FABRIC_RESET_EDGES);
+    release_reset(1'b0);
+    repeat (20) @(posedge core_clk);
+    ready_policy = READY_HIGH;
+    address = '{REG_ID, REG_ERRORS, REG_ID, REG_ID};
+    value = '{ID_VALUE, 32'd0, ID_VALUE, ID_VALUE};
+    add_register_packet(1, 1'b0, 32'd0, address, value, 2);
+    wait_all_done();
+  endtask
+
   // MAIN
   initial begin : main
     // state at time zero, also for runs that start from random values
@@ -1485,7 +1526,9 @@ module bokaro_tb;
       fail($sformatf("+copy_width=%0d, expected 8 or 16", copy_width));
     row_cycles = 2 * ROW_BYTES / copy_width;
     interleave_anyway = $test$plusargs("interleave");
-    reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep";
+    reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep" ||
+                test_name == "config_reset";
+    source_pause = test_name == "config_order" || test_name == "config_reset";
     if (!failed)
       load_cases();
     open_limit = test_name == "pointer_sweep" ? 1 : MAX_BEATS;
@@ -1526,6 +1569,8 @@ module bokaro_tb;
       end
       "fabric_reset": single_reset(1'b0);
       "pointer_sweep": sweep_resets();
+      "config_order": answer_order();
+      "config_reset": answer_reset();
       default: ;
     endcase
     wait_all_done();
