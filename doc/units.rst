@@ -22,7 +22,7 @@ Reset domains
    * - ``core_flush``
      - ``core_rst_n`` or ``fabric_rst_n``
      - ``bk_input_core``, ``bk_table_builder``, ``bk_decode_pipe``,
-       ``bk_copy_engine`` (scheduler included)
+       ``bk_copy_engine`` (scheduler included), ``rsp_valid`` of ``bk_config``
    * - ``fabric_flush``
      - ``core_rst_n`` or ``fabric_rst_n``
      - ``bk_input_fabric`` (on ``fabric_clk``), except its open-packet flags
@@ -193,7 +193,11 @@ Configuration (``bk_input_core``, ``bk_config``, ``bk_output_packer``)
   ``cfg_data``, ``cfg_err``: one operation beat, taken when both are high.
   ``cfg_err`` marks a beat with a framing error.
 - ``rsp_valid``, ``rsp_ready``, ``rsp_ctx``, ``rsp_status``, ``rsp_addr``,
-  ``rsp_data``: a configuration response for the packer.
+  ``rsp_data``: a configuration response for the packer. ``core_flush``
+  clears ``rsp_valid``, so a reset drops an answer that has not reached the
+  packer. The packer takes a waiting response ahead of a copy beat, because
+  ``bk_input_core`` starts a context's next packet once its last operation
+  is taken.
 - ``out_limit[13c +: 13]``: OUT_LIMIT of context c, clamped to 4096.
 - ``cmp_queued``, ``cmp_queued_err``: completion events for BLOCKS and
   ERRORS.

@@ -4,6 +4,7 @@ module bk_config
 (
   input  logic         core_clk,
   input  logic         rst,
+  input  logic         flush,
 
   // OPERATIONS
   input  logic         cfg_valid,
@@ -104,8 +105,9 @@ module bk_config
   end
 
   // RESPONSE
+  // Either reset drops a waiting answer with the rest of its packet.
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       rsp_valid <= 1'b0;
     end else if (do_respond) begin
       rsp_valid <= 1'b1;

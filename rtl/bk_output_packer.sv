@@ -48,7 +48,6 @@ module bk_output_packer
   } beat_t;
 
   logic [7:0]  abort_q;         // contexts still owed an abort beat
-  logic        prefer_rsp_q;
   logic [AW:0] count_q;         // beats in storage and output register
   logic        room;
   logic        open;
@@ -62,11 +61,15 @@ module bk_output_packer
 
   // ADMISSION
   // Abort beats go first once flush has fallen, so nothing new passes them.
+  // A waiting answer goes ahead of copy beats. Its context's next packet can
+  // start as soon as the answer is in the response register, so its beats
+  // must not pass it. Answers come at most every other cycle, so the copy
+  // engine keeps at least half of the slots.
   assign room = (count_q < (AW + 1)'(DEPTH + 1));
   assign open = room && !rst && !flush;
   assign abort_push = open && (abort_q != 8'd0);
-  assign cp_ready = open && (abort_q == 8'd0) && (!rsp_valid || !prefer_rsp_q);
-  assign rsp_ready = open && (abort_q == 8'd0) && (!cp_valid || prefer_rsp_q);
+  assign rsp_ready = open && (abort_q == 8'd0);
+  assign cp_ready = rsp_ready && !rsp_valid;
   assign cp_take = cp_valid && cp_ready;
   assign rsp_take = rsp_valid && rsp_ready;
   assign in_valid = abort_push || cp_take || rsp_take;
@@ -85,16 +88,6 @@ module bk_output_packer
       abort_q <= 8'hFF;
     end else if (abort_push) begin
       abort_q[abort_ctx] <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
-      prefer_rsp_q <= 1'b0;
-    end else if (cp_take) begin
-      prefer_rsp_q <= 1'b1;
-    end else if (rsp_take) begin
-      prefer_rsp_q <= 1'b0;
     end
   end
 

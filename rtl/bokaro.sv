@@ -363,6 +363,7 @@ module bokaro
   bk_config u_config (
     .core_clk       (core_clk),
     .rst            (core_rst),
+    .flush          (core_flush),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),
     .cfg_ctx        (cfg_ctx),
