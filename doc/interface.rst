@@ -170,7 +170,9 @@ more DEFLATE blocks, the last with BFINAL set. The DEFLATE bits are read
 from bit 0 of payload byte 0 onwards, as RFC 1951 section 3.1.1 orders them.
 Bytes after the end of the final DEFLATE block are discarded without error.
 Bits past the end of the payload read as zero, and an iteration that needs
-them ends the block with code 5.
+them ends the block with code 5. An undefined code counts as one bit, so it
+ends the block with code 4 while at least one bit of the payload is left and
+with code 5 when none is.
 
 A configuration packet carries one register operation in each payload beat,
 so its LENGTH is a multiple of 16. Operations run in order, after every
@@ -215,13 +217,25 @@ The input unit compares TLAST and TKEEP with LENGTH.
   whose TKEEP does not match LENGTH: that beat is marked with a framing
   error. Its bytes are taken as if TKEEP were correct.
 
-A block packet with a marked beat ends with error code 7 once the marked
-beat's bits reach the decoder. The data beats and the output length of such
-a block are not specified, and the host discards them. If the final DEFLATE
-block ends before the marked beat is reached, the block may instead complete
-with its decoded result. Either way the next packet of the context starts at
-the next descriptor and decodes exactly. A marked beat of a configuration
-packet is not executed and returns a configuration response with status 3.
+A block packet with a marked beat ends with error code 7. The data beats and
+the output length of such a block are not specified, and the host discards
+them. The error is taken when the marked beat enters the context's bit
+window, which holds up to 128 bits that have not yet been decoded. Symbols
+and header fields that end more than 128 bits before the marked beat are
+therefore decoded as usual, and an error or the end of the final DEFLATE
+block among them ends the block as it would without the marked beat. The
+outcome is free for the symbols after them, up to the first one that takes
+bits of the marked beat. The block can then end with code 7, with the code
+of an error among them, or with its decoded result if the final DEFLATE
+block ends among them. A block packet whose descriptor is marked ends with
+code 7. In every case the next packet of the context starts at the next
+descriptor and decodes exactly.
+
+A marked beat of a configuration packet is not executed and returns a
+configuration response with status 3. A wrong TKEEP on the descriptor marks
+every operation beat of the packet, so each of them answers with status 3
+and none is executed. A marked descriptor with no operation beat after it
+(TLAST on the descriptor, or LENGTH 0 without TLAST) gets no answer.
 
 Flow control
 ------------
@@ -336,10 +350,15 @@ Error codes
      - reserved
      - Not produced
 
-The first error in stream order ends the block. Except for code 7, the data
-beats carry exactly the bytes produced by the symbols before the failing
-one, and the output length counts them. A literal or match that would
-overflow is not output at all.
+The first error in stream order ends the block. When one iteration has two
+errors, code 5 for bits past the end of the payload goes first, code 4 for
+a bad distance symbol goes ahead of an overflow of the same match, and the
+output limit is checked last. Except for code 7, the data beats carry
+exactly the bytes produced by the symbols before the failing one, and the
+output length counts them. A literal or match that would overflow is not
+output at all. Each stored byte counts as a symbol of its own, so a stored
+block cut short by the end of the payload or by OUT_LIMIT outputs its bytes
+up to the cut.
 
 The code checks follow zlib. A literal/length code or a distance code that
 has a single code of length one is allowed incomplete, and so is a
@@ -361,7 +380,8 @@ written as zero. Bytes not written since the last core or fabric reset are
 undefined.
 
 Distances up to 32768 are accepted. Length and distance codes follow RFC
-1951 section 3.2.5.
+1951 section 3.2.5. Length symbol 284 with extra bits 31 gives length 258,
+as in zlib.
 
 Registers
 ---------
@@ -432,13 +452,13 @@ later in the design.
      - ``m_axis_tvalid`` falls
      - Third ``core_clk`` edge
    * - The later of the two rises
-     - ``s_axis_tready`` and ``s_axis_room`` may rise
-     - Sixth ``fabric_clk`` edge, not earlier
+     - ``s_axis_tready`` and ``s_axis_room`` rise
+     - Sixth ``fabric_clk`` edge
 
 Beats taken at the edges before ``s_axis_tready`` falls are discarded with
 the staged input. Beats transferred on ``m_axis`` before ``m_axis_tvalid``
 falls are delivered. Once they have fallen, ``s_axis_tready`` and
-``s_axis_room`` stay low up to the edge at which they may rise, and
+``s_axis_room`` stay low until the edge at which they rise, and
 ``m_axis_tvalid`` stays low until the core has left reset.
 
 Core reset. Every core unit, the output queue and the registers are
@@ -450,6 +470,11 @@ Fabric reset alone. The fabric side of the input unit and the staged input
 are cleared, and every context's decode state is cleared. Beats already in
 the output queue, completions among them, are still delivered, and the
 registers keep their values.
+
+A reset loses every configuration packet that it catches, and none of the
+packet's answers enters the output queue after the reset. After a fabric
+reset alone, its answers already in the queue are still sent, and the
+operations that ran before the reset keep their effect.
 
 The source shares ``fabric_rst_n`` and is not reset by ``core_rst_n``.
 
@@ -466,14 +491,17 @@ with TLAST low and cleared by every beat taken with TLAST high. Only
 ``fabric_rst_n`` clears the flags. When a reset ends, each context whose
 flag is set drops its beats up to and including the next one with TLAST,
 and its following beat is taken as a descriptor. These beats belong to a
-packet that was accepted before the abort beat, so the packet is lost.
+packet that was accepted before the reset, so the packet is lost.
 
 After either reset ends, and before any other beat of that context that
 follows the reset, one abort beat is sent on each of the eight contexts,
-context 0 first. An abort beat on context c means that every block packet
-of c accepted before it that has not had its completion beat is lost. Input
-is accepted again only when both resets have ended, and no sooner than the
-edge given above. History contents are undefined after either reset.
+context 0 first. Resets that come close together get one abort beat on
+every context after the last of them ends, but an abort beat that a fabric
+reset finds in the output queue is still sent, so a context can get two. An
+abort beat on context c means that every block packet of c accepted before
+the reset that has not had its completion beat is lost. Input is accepted
+again only when both resets have ended, at the edge given above. History
+contents are undefined after either reset.
 
 Ordering
 --------
@@ -491,9 +519,9 @@ Ordering
   context that precedes it in that context's packet order.
 - When ``m_axis_tready`` is held low, no beat is lost and no context
   overtakes its own order.
-- Throughput: with the sustained workload, all eight contexts busy and
-  the source following ``s_axis_room``, the block delivers at least four
-  output bytes per ``core_clk`` cycle.
+- Throughput: with the sustained workload of log-like 4 KB blocks at about
+  2.5:1, all eight contexts busy and the source following ``s_axis_room``,
+  the block delivers at least four output bytes per ``core_clk`` cycle.
 
 Copy rate
 ---------

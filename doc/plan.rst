@@ -92,7 +92,8 @@ Memories
 The macros total 18,572 um2. The kit's fakeregfile model has the wrong
 ports and the fakeram models OR their writes, so we keep our own
 behavioural models with the LEF pins in ``rtl/macros/``. The macros have
-typical timing views only, so every corner derates them by 10%.
+typical timing views only, so in every corner their delays and their setup
+and hold checks are derated by 10%.
 
 Decode loop
 -----------
@@ -173,8 +174,10 @@ bank runs at 8 bytes per cycle (one read and one write per row).
 Throughput budget
 -----------------
 
-We estimate the workload from synthetic log-like 4 KB blocks at about
-2.3:1. Such a block holds about 1,260 literals and 410 matches (mean length
+The sustained workload of the interface note (Ordering) is log-like 4 KB
+blocks at about 2.5:1. We budget on synthetic blocks of that kind at about
+2.3:1, a margin below it, because a block that compresses less holds more
+symbols. Such a block holds about 1,260 literals and 410 matches (mean length
 7), about 75 code-length symbols and 60 to 80 used codes, so about 1,670
 iterations. One context takes 4 cycles per iteration, so about 6,700 cycles
 of decoding. The header takes 100 to 300 cycles and the table fill at most
