@@ -21,9 +21,15 @@ set_load 10.0 [all_outputs]
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The SRAM macros have a typical view only, so they carry 10% either way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeregfile_128x64}]
+# The SRAM macros have a typical view only, so their delays carry 10% either
+# way and their setup and hold checks grow by 10%. A cell_delay derate does
+# not reach the check arcs, and the checks are timed with the late factor
+# for setup and the early one for hold.
+set macros [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+set_timing_derate -early -cell_check 1.10 $macros
+set_timing_derate -late -cell_check 1.10 $macros
 
 source /opt/signoff/sdc.tcl
 
