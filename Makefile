@@ -479,14 +479,14 @@ eco-trace-compare: $(ECO_SRC)/.patched
 # not run, because it belongs to the floorplan, which the ECO keeps.
 ECO_CHECK_LOG := $(ECO_DIR)/check
 ECO_CHECKS := eco-check-floorplan eco-check-scan eco-check-slvt eco-check-constraints eco-check-clock-tree \
-  eco-scan-sim eco-xcheck
+  eco-check-frozen-names eco-scan-sim eco-xcheck
 
 .PHONY: eco-check $(ECO_CHECKS)
 
 eco-check: $(ECO_CHECKS)
 
 # $(1) prefix of the targets, $(2) stage, $(3) log folder, $(4) scan
-# simulation folder
+# simulation folder, $(5) sign-off configuration
 define revision_checks
 $(1)-check-floorplan: $(ECO_RESULTS)/$(2).odb
 	$$(call floorplan_check,$(ECO_RESULTS),$(2),$(3))
@@ -503,11 +503,15 @@ $(1)-check-constraints: $(ECO_RESULTS)/$(2).odb
 $(1)-check-clock-tree: $(ECO_RESULTS)/$(2).odb
 	$$(call clock_tree_check,$(ECO_RESULTS),$(2),$(3))
 
+$(1)-check-frozen-names: $(ECO_RESULTS)/$(2).odb $(ECO_SRC)/build/base/6_final.def
+	python3 scripts/frozen_names.py $(ECO_SRC)/signoff/$(5).toml $(ECO_RESULTS)/$(2)_flops.txt \
+	  $(ECO_SRC)/build/base/6_final.def
+
 $(1)-scan-sim: $(ECO_RESULTS)/$(2).v
 	python3 scripts/scan_sim.py --simulate "$$(SIMULATE)" --netlist $(ECO_RESULTS)/$(2).v --work $(4)
 endef
 
-$(eval $(call revision_checks,eco,6_eco,$(ECO_CHECK_LOG),$(ECO_DIR)/scan_sim))
+$(eval $(call revision_checks,eco,6_eco,$(ECO_CHECK_LOG),$(ECO_DIR)/scan_sim,bokaro_eco))
 
 eco-xcheck: $(ECO_NETLIST) $(ECO_RESULTS)/6_eco.v
 	@cd $(ECO_SRC) || exit 1; status=0; \
@@ -521,13 +525,13 @@ eco-xcheck: $(ECO_NETLIST) $(ECO_RESULTS)/6_eco.v
 # runs here on the routed netlist alone.
 METAL_CHECK_LOG := $(ECO_DIR)/check_metal
 METAL_CHECKS := metal-check-floorplan metal-check-scan metal-check-slvt metal-check-constraints \
-  metal-check-clock-tree metal-scan-sim metal-xcheck
+  metal-check-clock-tree metal-check-frozen-names metal-scan-sim metal-xcheck
 
 .PHONY: metal-check $(METAL_CHECKS)
 
 metal-check: $(METAL_CHECKS)
 
-$(eval $(call revision_checks,metal,6_metal,$(METAL_CHECK_LOG),$(ECO_DIR)/scan_sim_metal))
+$(eval $(call revision_checks,metal,6_metal,$(METAL_CHECK_LOG),$(ECO_DIR)/scan_sim_metal,bokaro_eco_metal))
 
 metal-xcheck: $(ECO_RESULTS)/6_metal.v
 	cd $(ECO_SRC) && python3 scripts/xcheck.py --simulate "$(SIMULATE)" --netlist build/pnr/6_metal.v --work build/xcheck_metal

@@ -16,6 +16,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set results $::env(ECO_RESULTS)
 file mkdir $results
+set taken_flops {}
 
 # BEFORE
 # Worst setup slack at the registers that the copy issue and the symbol
@@ -168,7 +169,8 @@ proc take_spare {class target reach} {
 # scan chains already hold: the spare is renamed, and its output net, which
 # carries its chain, now feeds the new logic too.
 proc take_register {name spare} {
-  global connections nets instances
+  global connections nets instances taken_flops
+  lappend taken_flops [$spare getName]
   foreach connection $connections {
     lassign $connection owner pin net_name
     if {$owner eq $name && $pin eq "QN"} {
@@ -241,8 +243,15 @@ proc route_touched {} {
 # The database, DEF and netlist of the stage, and its timing on the wires
 # extracted again.
 proc write_results {label} {
-  global results eco_stage platform
+  global results eco_stage platform taken_flops
   write_db $results/$eco_stage.odb
+
+  # The frozen check of the revision's configuration must exempt exactly
+  # these base instances, the spare flops renamed in place.
+  set out [open $results/${eco_stage}_flops.txt w]
+  puts $out [join [lsort $taken_flops] \n]
+  close $out
+
   write_def $results/$eco_stage.def
   write_verilog $results/$eco_stage.v
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
