@@ -464,7 +464,7 @@ metal-signoff: metal-gds
 # hold no match before its block start. Each run left out is printed with
 # its first such match, and one left out without it fails. Both revisions
 # share this RTL.
-ECO_TRACE_RUNS := workload,whole_packets,block_types,errors,framing,backpressure,config,pointer_sweep,config_order,config_reset
+ECO_TRACE_RUNS := workload,whole_packets,block_types,errors,framing,backpressure,config,pointer_sweep
 
 .PHONY: eco-trace-compare
 

@@ -51,9 +51,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=pointer_sweep",
-      "+test=config_order",
-      "+test=config_reset"
+      "+test=pointer_sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,7 +26,8 @@ module bokaro_tb;
   localparam int RELEASE_EDGES = 6;         // fabric edge, after both resets rise, at which input may open
   localparam int FABRIC_RESET_EDGES = 3;    // fewest fabric edges that fabric_rst_n is held low
   localparam int ROW_BYTES = 16;
-  localparam int ANSWER_HOLD_CYCLES = 3000;  // m_axis_tready low while config_order's packets are taken
+  localparam int ANSWER_HOLD_CYCLES = 3000;  // m_axis_tready low behind a waiting configuration answer
+  localparam int ANSWER_BLOCK_LENGTH = 44;
 
   // RECORD TYPES
   localparam logic [3:0] TYPE_COMPLETION = 4'd1;
@@ -98,7 +99,7 @@ module bokaro_tb;
   string test_name;
   bit follow_room;                          // every run but whole_packets
   bit interleave_anyway;                    // +interleave: whole_packets opens each packet early, a bad source
-  bit reset_run;                            // core_reset, fabric_reset, pointer_sweep, config_reset
+  bit reset_run;                            // core_reset, fabric_reset, pointer_sweep
   bit paced_run;                            // the cases hold a packet that must run alone
   int copy_width;                           // bytes, from +copy_width, 16 by default
   bit failed;
@@ -1210,14 +1211,15 @@ module bokaro_tb;
     exp_stall[ctx].push_back(1'b0);
   endtask
 
-  // Appends a configuration packet of one optional OUT_LIMIT write and reads of the first given
+  // Appends a configuration packet of one optional OUT_LIMIT write and reads of the given
   // registers, with the responses that the bench expects for them.
   task automatic add_register_packet(input int ctx, input bit write_limit, input logic [31:0] limit,
-                                     input logic [7:0] address [4], input logic [31:0] value [4],
-                                     input int reads = 4);
+                                     input logic [7:0] address [$], input logic [31:0] value [$]);
     int beats;
+    int reads;
     int k;
 
+    reads = address.size();
     beats = reads + int'(write_limit);
     k = packet_start[ctx].size();
     packet_start[ctx].push_back(in_list[ctx].size());
@@ -1244,8 +1246,8 @@ module bokaro_tb;
   // clears them.
   task automatic register_epilogue();
     bit core;
-    logic [7:0] address [4];
-    logic [31:0] value [4];
+    logic [7:0] address [$];
+    logic [31:0] value [$];
     logic [31:0] limit [NUM_CTX];
 
     for (int c = 0; c < NUM_CTX; c++) begin
@@ -1372,8 +1374,8 @@ module bokaro_tb;
   task automatic mid_packet_resets();
     int ctx;
     int k;
-    logic [7:0] address [4];
-    logic [31:0] value [4];
+    logic [7:0] address [$];
+    logic [31:0] value [$];
 
     ctx = -1;
     for (int step = 0; step < NUM_CTX && ctx < 0; step++) begin
@@ -1407,29 +1409,41 @@ module bokaro_tb;
   endtask
 
   // ANSWERS BEHIND A STALLED OUTPUT
-  // The cases start once the first reset's abort beats are out, with m_axis_tready held low, so
-  // that a context's last answer still waits in the design when its next packet starts.
-  task automatic stalled_start();
-    wait_aborts();
-    ready_policy = READY_HOLD;
-    source_pause = 1'b0;
-  endtask
-
+  // With m_axis_tready held low, context 3 gets six reads and then a small block. The output
+  // register and queue take five answers, so the sixth still waits in the design when the block
+  // starts, and it must come out ahead of the block's beats.
   task automatic answer_order();
-    stalled_start();
+    logic [7:0] address [$];
+    logic [31:0] value [$];
+    int k;
+
+    ready_policy = READY_HOLD;
+    address = '{REG_ID, REG_BLOCKS, REG_ERRORS, REG_ID, REG_BLOCKS, REG_ERRORS};
+    value = '{ID_VALUE, 32'(blocks_seen[3] % 65536), 32'(errors_seen[3] % 65536), ID_VALUE,
+              32'(blocks_seen[3] % 65536), 32'(errors_seen[3] % 65536)};
+    add_register_packet(3, 1'b0, 32'd0, address, value);
+    add_stored_block(3, ANSWER_BLOCK_LENGTH, 32'hB0CA_0003, 1'b0, k);
     repeat (ANSWER_HOLD_CYCLES) @(posedge core_clk);
     ready_policy = READY_HIGH;
+    wait_all_done();
   endtask
 
-  // A fabric reset catches context 1's configuration packet with five answers in the output queue,
-  // one in the design and more to run. After it only the queued five, the abort beats and the
-  // answers of a new packet may come.
+  // With m_axis_tready held low, a fabric reset catches context 1's eight reads with five answers
+  // in the output register and queue, one waiting in the design and two not yet run. After the
+  // reset only the five, the abort beats and the answers of the next packet may come.
   task automatic answer_reset();
-    logic [7:0] address [4];
-    logic [31:0] value [4];
+    logic [7:0] address [$];
+    logic [31:0] value [$];
 
-    stalled_start();
-    while (!failed && src_packet[1] == 0)
+    ready_policy = READY_HOLD;
+    for (int i = 0; i < 4; i++) begin
+      address.push_back(REG_BLOCKS);
+      value.push_back(32'(blocks_seen[1] % 65536));
+      address.push_back(REG_OUT_LIMIT);
+      value.push_back(32'd4096);
+    end
+    add_register_packet(1, 1'b0, 32'd0, address, value);
+    while (!failed && has_packet(1))
       @(posedge core_clk);
     repeat ($urandom_range(300, 600)) @(posedge core_clk);
     if (failed)
@@ -1439,9 +1453,9 @@ module bokaro_tb;
     release_reset(1'b0);
     repeat (20) @(posedge core_clk);
     ready_policy = READY_HIGH;
-    address = '{REG_ID, REG_ERRORS, REG_ID, REG_ID};
-    value = '{ID_VALUE, 32'd0, ID_VALUE, ID_VALUE};
-    add_register_packet(1, 1'b0, 32'd0, address, value, 2);
+    address = '{REG_ID, REG_ERRORS};
+    value = '{ID_VALUE, 32'(errors_seen[1] % 65536)};
+    add_register_packet(1, 1'b0, 32'd0, address, value);
     wait_all_done();
   endtask
 
@@ -1526,9 +1540,7 @@ module bokaro_tb;
       fail($sformatf("+copy_width=%0d, expected 8 or 16", copy_width));
     row_cycles = 2 * ROW_BYTES / copy_width;
     interleave_anyway = $test$plusargs("interleave");
-    reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep" ||
-                test_name == "config_reset";
-    source_pause = test_name == "config_order" || test_name == "config_reset";
+    reset_run = test_name == "core_reset" || test_name == "fabric_reset" || test_name == "pointer_sweep";
     if (!failed)
       load_cases();
     open_limit = test_name == "pointer_sweep" ? 1 : MAX_BEATS;
@@ -1567,13 +1579,17 @@ module bokaro_tb;
         single_reset(1'b1);
         mid_packet_resets();
       end
-      "fabric_reset": single_reset(1'b0);
+      "fabric_reset": begin
+        single_reset(1'b0);
+        wait_all_done();
+        answer_reset();
+      end
       "pointer_sweep": sweep_resets();
-      "config_order": answer_order();
-      "config_reset": answer_reset();
       default: ;
     endcase
     wait_all_done();
+    if (test_name == "config" && !failed)
+      answer_order();
     if (reset_run && !failed)
       register_epilogue();
     draining = 1'b1;

@@ -866,25 +866,6 @@ def build_config(run):
     run.config(6, [read(model.REG_OUT_LIMIT), read(model.REG_BLOCKS)])
 
 
-
-# ANSWERS BEHIND A STALLED OUTPUT
-# The bench holds m_axis_tready low while these are sent, so that the last
-# answer of a packet still waits in the design when its context's next
-# packet starts.
-
-def build_config_order(run):
-    run.config(3, [read(model.REG_ID), read(model.REG_OUT_LIMIT), read(model.REG_BLOCKS),
-                   read(model.REG_ERRORS), read(model.REG_ID), read(model.REG_OUT_LIMIT)])
-    stream = dw.DeflateStream()
-    stream.fixed(literals(b"read lba=4096 len=8 qid=3 done in 17 us ok.\n"), final=True)
-    run.good(3, stream.data(), written=bytes(stream.output))
-    run.config(3, [read(model.REG_BLOCKS)])
-
-
-def build_config_reset(run):
-    operations = [read(model.REG_BLOCKS if index % 2 == 0 else model.REG_OUT_LIMIT) for index in range(8)]
-    run.config(1, operations)
-
 # COPY HAZARDS
 
 SWEEP_LENGTHS = (3, 4, 5, 7, 8, 9, 15, 16, 17, 18, 24, 31, 32, 33, 47, 48, 64, 100, 129, 258)
@@ -1317,8 +1298,6 @@ def build_all():
         ("core_reset", 10, lambda run: build_reset_traffic(run, 101)),
         ("fabric_reset", 11, lambda run: build_reset_traffic(run, 111)),
         ("pointer_sweep", 12, build_pointer_sweep),
-        ("config_order", 13, build_config_order),
-        ("config_reset", 14, build_config_reset),
     ]
     for name, number, builder in builders:
         run = Run(name, number)
