@@ -34,3 +34,16 @@ if {[llength $issue_endpoints] == 0} {
 }
 puts "layout margin: [llength $issue_endpoints] copy-issue endpoints held $issue_margin ps inside the clock"
 set_max_delay [expr {$issue_period - $issue_margin}] -to $issue_endpoints
+
+# Input budgets count from the register clock pin nearest the tree's mean
+# arrival. Sign-off picks and times that pin a few ps apart from the flow's
+# extracted wires, and the hold of an input that meets a register near its
+# port had 6 ps less slack there. Layout therefore repairs the hold of every
+# budgeted input 10 ps early.
+set port_hold_margin 10.0
+set fabric_reference [at_mean_arrival fabric_clk]
+set core_reference [at_mean_arrival core_clk]
+set_input_delay {*}$fabric_reference -min -$port_hold_margin \
+  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tid[*] s_axis_tlast scan_in[0]}]
+set_input_delay {*}$core_reference -min -$port_hold_margin \
+  [get_ports {m_axis_tready scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
