@@ -333,6 +333,12 @@ so each port path is one register, the pin wire and a buffer. The delays
 count from the mean clock arrival at the registers. Ports are driven by
 BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
+The minimum input delay is 0 ps, so an input that meets a register near
+its port has little hold slack, and the flow and sign-off pick and time the
+reference register a few ps apart. During layout only, ``flow/margin.sdc``
+sets every budgeted input's minimum delay to -10 ps, so that the hold repair
+at global routing leaves that room. Sign-off and the hand-off SDC keep 0 ps.
+
 Floorplan
 ---------
 
