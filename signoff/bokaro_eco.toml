@@ -17,8 +17,8 @@ gds = "build/pnr/6_eco.gds"
 [frozen]
 start = "build/base/6_final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
-except = ["u_copy.g_ctx*.fault_q*", "spare_*_SDFHx1_core"]
-reason = "the spare flops taken by the new registers are renamed in place"
+except = ["u_copy.g_ctx*.fault_q*", "spare_27_SDFHx1_core", "spare_49_SDFHx1_core", "spare_64_SDFHx1_core", "spare_70_SDFHx1_core", "spare_76_SDFHx1_core", "spare_79_SDFHx1_core", "spare_88_SDFHx1_core", "spare_91_SDFHx1_core"]
+reason = "the eight new registers take these spare flops, which are renamed in place (the ECO stage lists them)"
 
 [[mode]]
 name = "func"
