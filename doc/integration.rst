@@ -132,8 +132,8 @@ timer reads them behind the clock tree. The Liberty models hold no path
 exception with ``-through`` or ``-to``, so they can be slightly
 pessimistic.
 
-Hold inside the block has +5.8 ps at FF in sign-off of the block alone
-(base 1.3). The block has not been timed flat inside a chip here. A chip's
+Hold inside the block has +7.9 ps at FF in sign-off of the block alone
+(base 1.4). The block has not been timed flat inside a chip here. A chip's
 flat timing sees the block's clock tree behind the chip's own, and its
 hold inside the block can read a few picoseconds worse than alone, so the
 chip should time the block flat, with the block's netlist and SPEF, before
@@ -234,10 +234,10 @@ The view check is ``make check-views-base``, ``make check-views-eco`` or
        simulation of the routed netlist finds the same lengths and
        inversions.
 
-On the databases of base 1.3 and its two revisions in the working build,
+On the databases of base 1.4 and its two revisions in the working build,
 ``make handoff`` and the view checks ran for all three. They found the
-ports in agreement in each, and setup at the slow corner met by 109.4 ps
-in each of the three (``runs/base13.rst``). Release 1.3's run made the
-views again from a fresh clone, and its view checks gave the same lines
-(``runs/release.rst``, Release 1.3). The sign-off figures are in
-``runs/``.
+ports in agreement in each, and setup at the slow corner met by 139.0 ps
+in the base, 95.8 ps in the ECO revision and 65.7 ps in the metal-only
+revision (``runs/base14.rst``). Release 1.4's run made the views again
+from a fresh clone (``runs/release.rst``, Release 1.4). The sign-off
+figures are in ``runs/``.

@@ -350,3 +350,59 @@ check and of the DRC deck.
      - not measured
      - 0, and 0 in the deck
      - base's
+   * - `Base 1.4, first layout <base14.rst>`_
+     - GDS and views, sign-off stopped at a hold miss
+     - not recorded
+     - 0
+     - −3.7 at FF (sign-off), +2.2 (layout timer on extracted wires)
+     - not recorded
+     - not run
+     - not recorded
+   * - `Base 1.4, answers in order, macro checks derated <base14.rst>`_
+     - GDS and views, routed netlist proved, whole sign-off, PASS; own checks PASS
+     - +135.2 / +152.2 (router), +159.0 (sign-off)
+     - 0
+     - +7.9 at FF
+     - not recorded
+     - 0, and 0 in the deck
+     - 33,915 (57.0%)
+   * - `ECO revision on base 1.4 <base14.rst>`_
+     - ECO with added cells, whole sign-off, PASS; own checks PASS once the frozen names were committed
+     - +95.8 at the distance flag (router), +109.4 (sign-off)
+     - 0
+     - +7.9 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,919 (57.0%)
+   * - `Metal-only revision on base 1.4 <base14.rst>`_
+     - spares only, whole sign-off, PASS; own checks PASS once the frozen names were committed
+     - +122.0 at the distance flag (router), +82.9 (sign-off)
+     - 0
+     - +7.9 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - base's
+   * - `Release 1.4, base <release.rst>`_
+     - from a fresh clone: GDS and views, routed netlist proved, whole sign-off with the release bars, PASS; own checks PASS; routed DEF the same as the working build's
+     - +135.2 / +152.2 (router), +159.0 (sign-off)
+     - 0
+     - +7.9 at FF
+     - not recorded
+     - 0, and 0 in the deck
+     - 33,915 (57.0%)
+   * - `Release 1.4, ECO revision <release.rst>`_
+     - whole sign-off with the release bars, PASS; own checks PASS
+     - +95.8 at the distance flag (router), +109.4 (sign-off)
+     - 0
+     - +7.9 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - 33,919 (57.0%)
+   * - `Release 1.4, metal-only revision <release.rst>`_
+     - whole sign-off with the release bars, PASS; own checks PASS
+     - +122.0 at the distance flag (router), +82.9 (sign-off)
+     - 0
+     - +7.9 at FF
+     - not measured
+     - 0, and 0 in the deck
+     - base's

@@ -13,13 +13,93 @@ build folder and signs them off, with one command:
 next runs to (``runs/signoff.csv``). Each run had 15 cores, 8 threads for
 each layout step and one whole sign-off at a time.
 
-Releases 1.2 and 1.3 build three configurations and are run with
+Releases 1.2 to 1.4 build three configurations and are run with
 sign-off's release bars, which compare the figures with
 ``runs/signoff.csv`` and allow no open item, so the records were written
 first by whole runs in the working build (``runs/base_spares.rst``,
-``runs/base13.rst``, ``runs/eco.rst``). In 1.2 the metal-only revision had
-pending rows, so its sign-off ran without the bars; in 1.3 nothing is
-pending and all three run with them.
+``runs/base13.rst``, ``runs/base14.rst``, ``runs/eco.rst``). In 1.2 the
+metal-only revision had pending rows, so its sign-off ran without the bars;
+from 1.3 on nothing is pending and all three run with them.
+
+Release 1.4
+-----------
+
+The run of 1.4 built the three configurations from a fresh clone of commit
+``9f9632f`` (tag ``v1.4``) with an empty build folder, in a folder beside
+which sign-off finds the locked limits:
+
+::
+
+   git clone <repository> main && cd main && ln -s <empty folder> build
+   make signoff SIGNOFF_ARGS=--release
+
+It started at 04:31:38 UTC and ended at 05:51:23 UTC: 1 h 19 min 45 s
+(4,785 s) on 15 cores, with 8 threads for each layout step and one whole
+sign-off at a time. ``make`` exited with status 0: all 39 steps passed,
+the 37 of 1.3 and the two frozen-name checks
+(``eco-check-frozen-names``, ``metal-check-frozen-names``).
+
+::
+
+   SIGNOFF PASS bokaro: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup/func/SS 0.15902 ns, u_input_fabric.main_beat[3]$_DFFE_PP_/QN to u_input_fabric.room_q[2]$_DFF_P_/D
+   hold/func/FF 0.007859 ns, spare_08_SDFHx1_core/QN to g_pipe[0].u_pipe.g_param[0].slot_dist_sym[33]$_DFF_P_/SI
+
+   SIGNOFF PASS bokaro_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   setup/func/SS 0.10935 ns, u_copy.g_queue[5].u_queue.entry_q[0][3]$_DFFE_PP_/QN to u_copy.g_ctx[5].fault_q$_SDFFE_PP0P_/D
+   frozen: cells_added 43, cells_removed 8, cells_resized 0, cells_moved 0, nets_rerouted 456
+
+   SIGNOFF PASS bokaro_eco_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   setup/func/SS 0.082875 ns, u_copy.g_queue[7].u_queue.entry_q[0][11]$_DFFE_PP_/QN to u_copy.g_ctx[7].source_address_q[11]$_DFFE_PP_/D
+   frozen: 10 of 10 items passed (base_layers, placement, clock_tree, pins, outline, V7, M8, V8, M9: 0 changes)
+
+   PASS frozen names: the 8 taken spare flops and no other base instance are exempt   (each revision)
+   PASS port traces compare: 8 of 8 runs, 4 left out
+   FROZEN PASS: well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY M1 V7 M8 V8 M9 same
+
+Each ``record`` check held its configuration's figures to
+``runs/signoff.csv``, 20 of 20 items each. The three reports hold the same
+figures, key by key, as those of the working build's run at ``f4b01c4``
+(``runs/base14.rst``), apart from run times, and the routed DEF of the
+base is the same as the working build's. The hand-off
+view checks gave setup at SS of +139.0, +95.8 and +65.7 ps on the base, the
+ECO revision and the metal-only revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.4
+     - ``bokaro_eco``
+     - ``bokaro_eco_metal``
+   * - Worst setup slack at SS, func
+     - +159.0 ps
+     - +109.4 ps
+     - +82.9 ps
+   * - Worst setup slack at SS, shift
+     - +542.7 ps
+     - +542.7 ps
+     - +542.7 ps
+   * - Worst hold slack, FF
+     - +7.9 ps
+     - +7.9 ps
+     - +7.9 ps
+   * - Placed instances without fill
+     - 108,346
+     - 108,381
+     - 108,346
+   * - Power on the workload, TT
+     - 49.97 mW
+     - 49.99 mW
+     - 49.99 mW
+   * - IR drop VDD
+     - 1.55%
+     - 1.55%
+     - 1.55%
+   * - Clock skew (sign-off)
+     - 26.3 ps
+     - 26.2 ps
+     - 26.2 ps
 
 Release 1.3
 -----------

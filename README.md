@@ -14,30 +14,30 @@ base's spare cells (`bokaro_eco_metal`).
 
 ## Targets and results
 
-The figures below are from release 1.3's run: `make signoff
-SIGNOFF_ARGS=--release` from a fresh clone of commit `a235f3f` (tag `v1.3`)
+The figures below are from release 1.4's run: `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of commit `9f9632f` (tag `v1.4`)
 with an empty build folder, which signed off the three configurations one
 at a time with the release bars and ran every own check on each
-(`runs/release.rst`, Release 1.3). "Own checks" are the project's scripts.
+(`runs/release.rst`, Release 1.4). "Own checks" are the project's scripts.
 
-| Target | Specification | Base 1.3 | ECO revision | Metal-only revision | Check |
+| Target | Specification | Base 1.4 | ECO revision | Metal-only revision | Check |
 |---|---|---|---|---|---|
 | Throughput, sustained workload | at least 4.0 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | 4.57 bytes per cycle | `bench` (`workload`) |
 | Bench runs | all pass | 12 of 12, also on the synthesized and final netlists | 12 of 12, also on the netlists | 12 of 12, also on the netlists | `bench`, `gatesim` |
-| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +118.1 ps | +118.1 ps | +118.1 ps | `slack` |
-| Hold at SS and FF | no negative slack | +5.8 ps, at FF | +5.8 ps, at FF | +5.8 ps, at FF | `slack` |
+| Setup at SS, 0.63 V, 100 C with 5% OCV | no negative slack | +159.0 ps | +109.4 ps | +82.9 ps | `slack` |
+| Hold at SS and FF | no negative slack | +7.9 ps, at FF | +7.9 ps, at FF | +7.9 ps, at FF | `slack` |
 | Uncertainty, port budgets, derates | 35/30 ps setup, 8 ps hold, 400/500 ps ports | met | met | met | `sdc` |
 | Slew, capacitance, fanout | the Liberty limits | met | met | met | `electrical` |
-| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.44% at the floorplan with the spares, 56.8% routed | same outline, frozen | same outline and cells, frozen | `placement`, `check-outline` |
+| Outline | 4:1, 54% starting utilization | 489.0 x 122.0 um core, 54.45% at the floorplan with the spares, 57.0% routed | same outline, frozen | same outline and cells, frozen | `placement`, `check-outline` |
 | Die area | at most 62,340 um2 | 62,338.9 um2 | 62,338.9 um2 | 62,338.9 um2 | `goals` |
 | Signal layers | M1 to M7 | M7 at most | M7 at most | M7 at most | `routing` |
-| SLVT share | at most 28% of cells | 5.9% of the routed cells | 5.9% | 5.9% | own checks |
-| Static IR drop | at most 3% per rail | 1.54% VDD, 1.25% VSS | 1.54% VDD, 1.25% VSS | 1.54% VDD, 1.25% VSS | `ir` |
+| SLVT share | at most 28% of cells | 6.7% of the routed cells | 6.7% | 6.7% | own checks |
+| Static IR drop | at most 3% per rail | 1.55% VDD, 1.24% VSS | 1.55% VDD, 1.24% VSS | 1.55% VDD, 1.24% VSS | `ir` |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass | `drc`, `lvs` |
-| Clock skew | at most 50 ps over all sinks (the plan's bar) | 35.6 ps (sign-off); 43.5 ps at SS and 26.8 ps at FF with the macro clock pins | 35.5 ps (sign-off); 43.5 ps at SS and 26.8 ps at FF | 35.5 ps (sign-off); 43.5 ps at SS and 26.8 ps at FF | `clocks`, own checks |
-| Cells | about 50,000 (ceiling 100,000) | 89,153 after synthesis, 2,256 spares, 107,646 placed | the base's and 44 more (107,690 placed) | the base's, none added | `size` |
-| ECO size | under 150 gates, a few flops, at most 400 instances added or moved | | 144 gates and 8 flops; 52 instances added (8 of them spare flops renamed in place), 0 moved | 144 gates, 8 flops, 13 buffers and an inverter, all spares; 0 added or moved | `frozen`, `runs/eco.rst` |
-| Line and branch coverage | at least 90% | 99.5% lines, 98.4% branches | 99.5% lines, 98.5% branches | 99.5% lines, 98.5% branches | `coverage` |
+| Clock skew | at most 50 ps over all sinks (the plan's bar) | 26.3 ps (sign-off); 41.5 ps at SS and 23.9 ps at FF with the macro clock pins | 26.2 ps (sign-off); 41.5 ps at SS and 23.9 ps at FF | 26.2 ps (sign-off); 41.5 ps at SS and 23.9 ps at FF | `clocks`, own checks |
+| Cells | about 50,000 (ceiling 100,000) | 89,187 after synthesis, 2,256 spares, 108,346 placed | the base's and 35 more (108,381 placed) | the base's, none added | `size` |
+| ECO size | under 150 gates, a few flops, at most 400 instances added or moved | | 144 gates and 8 flops; 43 instances added (8 of them spare flops renamed in place), 0 moved | 144 gates, 8 flops and 7 buffers, all spares; 0 added or moved | `frozen`, `runs/base14.rst` |
+| Line and branch coverage | at least 90% | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches | `coverage` |
 | Mutants | sign-off's bars: 85%, and 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | `mutants` |
 | Routed netlist against the RTL | proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | 1,764 of 1,764 points proved | own checks |
 | Scan shift through 8 chains | every chain shifts | pass | pass | pass | own checks |
@@ -46,21 +46,21 @@ at a time with the release bars and ran every own check on each
 
 ## What is signed off and what is open
 
-In release 1.3's run, base 1.3 and both revisions gave SIGNOFF PASS with
+In release 1.4's run, base 1.4 and both revisions gave SIGNOFF PASS with
 the release bars ("SIGNOFF PASS bokaro: 29 passed", "SIGNOFF PASS
 bokaro_eco: 29 passed", "SIGNOFF PASS bokaro_eco_metal: 29 passed"), all
-37 steps of `make signoff` passed, and `signoff/pending` is empty. The
-metal-only revision closes on base 1.3, where the two metal-only attempts
-on base 1.2 did not (`runs/eco.rst`).
+39 steps of `make signoff` passed, and `signoff/pending` is empty. The
+metal-only revision closes on base 1.4 as it did on base 1.3.
 
 Open:
 
-- Hold inside the block is +5.8 ps at FF, timed in the block alone. The
+- Hold inside the block is +7.9 ps at FF, timed in the block alone. The
   block has not been timed flat inside a chip (`doc/integration.rst`,
   Views).
 - The macros have typical timing views only, and every corner derates
-  them by 10%. Every figure through a macro (setup, hold, skew at the macro
-  clock pins, power and IR drop) is therefore an estimate.
+  their delays and their setup and hold checks by 10%. Every figure through
+  a macro (setup, hold, skew at the macro clock pins, power and IR drop) is
+  therefore an estimate.
 - Sign-off's DRC deck runs on 130 of the die's 650 windows in each run
   ("the deck ran on 130 of the die's 650 windows; --seed draws others").
   More seeds on the metal-only revision are recorded in `runs/eco.rst`.
@@ -76,12 +76,12 @@ Open:
   was set by measurement: 8 bytes saves 1.7% of the cells and gives 4.18
   bytes per cycle, under the 4.4 that the plan asks of the RTL, so it stays
   16 (`runs/copy_width.rst`, `doc/plan.rst` Floorplan).
-- The netlist and the spares need 54.44% of the frozen core. The floorplan
+- The netlist and the spares need 54.45% of the frozen core. The floorplan
   holds them to 54% to the whole percent (54.5%) and stops above it
   (`doc/plan.rst`, Outline and Spare cells).
 - At 16 bytes two terms of the parameterized copy engine are constant, and
   their branches cannot be covered (`runs/copy_width.rst`); branch coverage
-  is 98.4% in the base and 98.5% in the revisions.
+  is 98.4% in each configuration.
 - The ECO revisions' port traces differ from the freeze traces in the four
   runs whose cases hold a match that reaches before its block start
   (`copy_hazards`, `ring`, `core_reset`, `fabric_reset`), by design.
@@ -91,16 +91,73 @@ Open:
 Records: the decode and pick loops, their structure, slack and history,
 are in `runs/loops.rst`, the ECO's attempts and figures in `runs/eco.rst`,
 the spare cells in `runs/base_spares.rst` (base 1.2) and `runs/base13.rst`
-(base 1.3), and the timing exceptions in `runs/exceptions.rst`.
+(base 1.3), base 1.4 and its revisions in `runs/base14.rst`, and the timing
+exceptions in `runs/exceptions.rst`.
+
+## Release 1.4
+
+Release 1.4 is the state of this repository at the release run's commit
+`9f9632f` (tag `v1.4`). Its run took 1 h 20 min on 15 cores: all 39 steps
+passed, and the three configurations gave SIGNOFF PASS with the release
+bars (`runs/release.rst`). The commits after it change only documents.
+The test command (`.ci/run`) on a clean clone of `9f9632f` with an empty
+HOME gave 8 passed, 0 failed, in 267 s.
+
+Changed since 1.3:
+
+- Configuration answers keep their place in their context's order. The
+  packer takes a waiting answer ahead of copy beats, so the next packet of
+  the context can no longer pass its last answer while m_axis is stalled,
+  and either reset clears the answer register, so no answer of a packet
+  that a fabric reset lost follows the abort beats (`doc/interface.rst`,
+  Resets). The `config` and `fabric_reset` runs hold bench-made cases of
+  both, which fail on 1.3's RTL.
+- The macros' setup and hold checks are derated by 10% in every corner,
+  as their delays were (`constraints/`, `doc/plan.rst` Memories).
+- The layout repairs the hold of every budgeted input 10 ps early, since
+  sign-off and the flow time those paths a few ps apart
+  (`doc/plan.rst`, Port budgets).
+- Each revision stage lists the spare flops that it renames, and the
+  frozen checks of both revisions exempt those eight flops alone, where
+  1.3 exempted every core spare flop. An own check holds the two lists
+  equal.
+- The interface note states the rules that a reader had to guess:
+  which packets an abort declares lost, resets close together, the edge at
+  which input reopens, marked descriptors, the framing error against the
+  bit window, two errors in one iteration, undefined codes and cut stored
+  blocks, length symbol 284 with extra bits 31, and the sustained workload.
+- Base 1.4 is the new RTL laid out again with 1.3's floorplan and spare
+  plan: setup +159.0 ps at SS (1.3: +118.1), hold +7.9 ps at FF (1.3:
+  +5.8), 108,346 placed instances (1.3: 107,646). Both revisions were
+  rebuilt on it with the same check of 144 gates and 8 flops
+  (`runs/base14.rst`).
+
+Which revision serves when:
+
+- Before the base layers are released, the distance check can ship as
+  `bokaro_eco` on base 1.4 (43 instances added, 8 of them spare flops
+  renamed in place, and 0 moved), which changes the base layers and needs a
+  full mask set.
+- After base 1.4's base layers are released, `bokaro_eco_metal` serves: it
+  changes M2 to M7 and V1 to V6 and nothing else, and is signed off.
+- On base 1.3 the revisions of release 1.3 stand as signed off there, with
+  1.3's RTL. The answer-order mend is not in them.
+
+No script or patch of the ECO or metal-only change became unneeded with
+base 1.4: both stages run on it as they ran on 1.3.
+
+What stays open at 1.4 is listed above under "What is signed off and what
+is open".
 
 ## Release 1.3
 
 Release 1.3 is the state of this repository at the release run's commit
 `a235f3f` (tag `v1.3`). Its run took 1 h 39 min on 15 cores: all 37 steps
 passed, and the three configurations gave SIGNOFF PASS with the release
-bars (`runs/release.rst`). The commits after it change only documents. The
-test command (`.ci/run`) on a clean clone of `276dd41`, whose sources are
-those of the tag, with an empty HOME gave 8 passed, 0 failed, in 273 s.
+bars (`runs/release.rst`). The commits after it up to `1e95c5e` change
+only documents. The test command (`.ci/run`) on a clean clone of
+`276dd41`, whose sources are those of the tag, with an empty HOME gave 8
+passed, 0 failed, in 273 s.
 
 Changed since 1.2:
 
